@@ -25,6 +25,11 @@ package itd_pkg;
   parameter int MQ_WAITERS = 64;
   parameter int MQ_WAITER_BITS = 6;
 
+  // lookup kinds on the bank and result paths
+  parameter logic [1:0] KIND_NEW = 2'd0;
+  parameter logic [1:0] KIND_REISSUE = 2'd1;
+  parameter logic [1:0] KIND_REPLAY = 2'd2;
+
   // bank of an ID: XOR of its BANK_BITS-wide groups
   function automatic logic [BANK_BITS-1:0] bank_of(input logic [ID_W-1:0] id);
     logic [BANK_BITS-1:0] folded;
