@@ -1,0 +1,245 @@
+Lookup, miss and fill protocol
+==============================
+
+A lookup is granted a bank slot by ``itd_sched``, reads its bank and either hits
+or misses. A miss goes to ``itd_missq``, which either admits it as a waiter or
+rejects it back to its lane. Admitted waiters wait for the fill of their ID,
+which the decoder turns into a bank write. When the write is granted, every
+waiter of that fill is replayed as an ordinary read in its own lane slot, and
+its answer leaves through the normal return path with the waiter's tag.
+
+The rules below are the ones that the two Murphi models check. They refine the
+protocol rules of the working interface description where that description
+left a choice open. Where they change it, the change is marked.
+
+Rules
+-----
+
+Scheduling
+~~~~~~~~~~
+
+1. Each bank grants at most one access every second cycle. A fill write is
+   granted first, then a replay, then a lane request. Replays and lane requests
+   share one round-robin pointer per bank.
+2. Each lane slot carries one grant per cycle. While lane k's replay
+   candidate (``rp_valid``) is set, lane k's own request is not eligible,
+   whether or not the replay is granted that cycle. A lane grant therefore never
+   depends on another bank's replay grant.
+3. A lane keeps a granted lookup in its in-flight list until a hit, an
+   ``mq_accept`` or an ``mq_reject`` arrives for it. Rejected lookups are
+   reissued ahead of new requests, oldest first.
+
+Misses
+~~~~~~
+
+4. A bank result reaches ``itd_missq`` in cycle 5. A miss that arrives at an
+   empty input FIFO can be processed in the same cycle, and its ``mq_accept``
+   or ``mq_reject`` pulse is seen by the lane in cycle 6. One miss is processed
+   per cycle, and the lanes' FIFO heads are served round robin.
+5. An arriving miss is rejected at once only if its FIFO still holds two
+   misses after this cycle's processing. A lane never receives two answers in
+   one cycle.
+6. A miss merges when an entry of its ID is open (allocated and its write not
+   yet granted in an earlier cycle). Otherwise it needs a free entry and a free
+   waiter slot. Entries and waiter slots freed in a cycle can be used from the
+   next cycle.
+7. A miss that is processed in the cycle in which its entry's write is granted
+   merges, and its waiter slot is written directly as replay-pending. Without
+   this the waiter points at a freed entry and is never replayed (case 1).
+
+Reservation (changed)
+~~~~~~~~~~~~~~~~~~~~~
+
+8. ``itd_missq`` records every lookup that it rejects, by lane and in-flight
+   slot, until that lookup is admitted or hits on a reissue. It needs no
+   ``reissue_pending`` input for this.
+9. While any lookup is recorded, a reservation names exactly one of them. It is
+   chosen by a pointer that rotates over the 32 lane and slot positions, and it
+   moves on as soon as the named lookup is admitted or hits.
+10. While a reservation is held, a miss may take a waiter slot or an entry only
+    if it is the reissue (kind REISSUE) of the named lookup. Every other miss is
+    rejected. The named reissue is admitted as soon as it arrives and a waiter
+    slot (and an entry, unless it merges) is free.
+11. A rejected lookup is therefore admitted after at most
+    NUM_LANES × INFLIGHT − 1 = 31 other rejected lookups.
+
+A reservation held per lane, and set only when a lookup is rejected while none
+is held, does not bound the wait (case 4). A younger lookup of the reserved
+lane can take the freed resource, and after the reservation is released no lane
+is reserved until the next rejection, so lookups whose reissue is in flight at
+that moment are passed over.
+
+Fills and writes
+~~~~~~~~~~~~~~~~
+
+12. An entry sends its fill request in allocation order. A fill response belongs
+    to the oldest entry whose request is outstanding and whose response has not
+    been taken (``mq_fill_entry``).
+13. ``wr_grant`` frees the entry at the end of the grant cycle, and every
+    waiter of that entry becomes replay-pending at the same edge.
+14. ``wr_hold`` is asserted while any waiter of the write's bank and set is
+    replay-pending or has its replay in flight (granted, result not yet back).
+    It is computed from the waiter table and registered. In the first cycle of a
+    new write (``wr_valid`` rising or ``wr_entry`` changed) it is asserted
+    because it has not yet been computed for that write. Because waiters become
+    pending only at a write grant to their own bank, which keeps that bank busy
+    for the next cycle, the registered hold is never late.
+
+Replays
+~~~~~~~
+
+15. Each lane has one replay candidate register. When it is empty or its replay
+    is granted, it is loaded with the lowest-numbered replay-pending waiter of
+    that lane other than the one just granted. A waiter that becomes pending is
+    offered two cycles later at the earliest.
+16. A replay that hits frees its waiter. Its answer reaches the lane after
+    the lane has seen ``mq_accept`` for that lookup, because the earliest
+    replay grant follows the accept by at least two cycles.
+17. A replay that misses keeps its waiter slot and is marked replay-missed.
+    Replay-missed waiters take the processing slot ahead of the FIFO heads when
+    they can merge or find a free entry, and while any waiter is replay-missed no
+    other miss may allocate an entry (merges still proceed). The reservation does
+    not apply to them.
+
+Invalidate and enable
+~~~~~~~~~~~~~~~~~~~~~
+
+18. Invalidate-all drops every ready, waits until no lookup is active in any
+    lane, ``itd_missq`` holds no entry, waiter, FIFO entry or pending answer, the
+    decoder is idle and the bank pipelines are empty, then clears the valid bits
+    in one cycle. A record fetched before the instance data changed can
+    therefore never survive the clear.
+19. Clearing enable only stops new lookups at the ports.
+
+Models
+------
+
+Both models are run by ``make model`` (``scripts/run_models.sh``). Each
+verifier is built from Rumur's C output with ``cc -O2 -mcx16 -pthread`` and
+run on two threads with a five-minute limit. Fields of idle table slots are
+undefined so that they do not multiply the state count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - level
+     - size
+     - states
+     - time
+   * - ``model/protocol.m``
+     - messages, any interleaving
+     - 2 lanes of 2 lookups, 1 bank of 2 sets, 2 entries, 4 waiters, FIFO of 1
+     - 1,657,029
+     - 98 s
+   * - ``model/pipeline.m``
+     - clock cycles, real latencies
+     - 2 lanes of 2 in-flight slots, 2 banks, 1 entry, 2 waiters, FIFO of 1
+     - 11,264,348
+     - 173 s
+
+In both models IDs X and Y share one bank and set, and Z maps elsewhere (the
+other set of the same bank in the protocol model, the second bank in the
+pipeline model). Lane 0 looks up X or Y, and lane 1 looks up X or Z.
+
+Both models check the following:
+
+* ownership: a lookup waiting in ``itd_missq`` owns exactly one waiter slot, no
+  lookup owns two, a waiter keeps its lookup's ID, at most one entry is open per
+  ID, and every waiting waiter points at an open entry of its own ID;
+* data: every answer carries the record of its own ID (the pipeline model
+  tracks which record each SRAM row holds, so a torn or overwritten read
+  shows, and the protocol model versions each record so a stale one shows after
+  invalidate-all);
+* order: fill responses are taken by the oldest requested entry with the
+  matching ID, and each write grant frees the oldest decoded entry;
+* answers: a hit, accept, reject or replay answer that finds its lookup in the
+  wrong state is an error, so no lookup is answered twice.
+
+Protocol model
+~~~~~~~~~~~~~~
+
+The protocol model exchanges the messages of the protocol (lookup, bank result,
+miss, accept or reject, reissue, reservation, fill request, fill response in
+order, decode, write grant, replay, replay miss, invalidate-all and enable) with
+no timing at all. The write-grant notification to ``itd_missq`` may lag the bank
+write by up to two grants, so the write hold can be late. This is how the model
+reaches replays that miss and a replay-missed waiter that finds every entry in
+use. Deadlock and livelock freedom are checked as a liveness property: from
+every reachable state, a state with every lookup answered and the miss queue
+empty can be reached.
+
+It leaves out the following:
+
+* every lane slot is used once per run, so long-running starvation is not
+  covered here (the pipeline model covers it);
+* bank results and miss answers are delivered in the step that produces them,
+  and replays are granted only after their lookup's accept has been delivered
+  (rule 16 checks that timing in the pipeline model);
+* the record of X changes once, and enable goes on, off and on once.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model advances every unit by one clock per step: the lane input
+register, the grant in cycle 1, the grant and bank request registers, row 0 and
+row 1 of the SRAM in cycles 3 and 4, the result in cycle 5 and the answer in
+cycle 6. A fill write changes row 0 two cycles after its grant and row 1 one
+cycle later. The decoder takes a response, presents the write two cycles later
+and takes the next response no sooner than four cycles after the last. Fill
+latency is free.
+
+Besides the checks above it asserts that two bank accesses never overlap, that a
+lane never gets two results or two answers in one cycle, that no write is
+granted while a replay of its set is pending or in flight, and that a rejected
+lookup is overtaken by at most three other admissions (NUM_LANES × INFLIGHT − 1
+at this size). Deadlock freedom is checked by a drain step that can start in any
+state: from then on no lookups arrive and every fill is answered at once, and
+some lookup must be answered, some miss admitted or some fill decoded or
+written at least every 16 cycles until everything is idle.
+
+It leaves out the following:
+
+* invalidate-all and enable, which the protocol model covers;
+* the free-slot search registers of the RTL, which make a freed waiter slot or
+  entry usable one cycle later than the model assumes;
+* a FIFO-full rejection, which needs one lane to receive misses from two banks
+  in consecutive cycles. With one bank for each of the lanes' IDs this is not
+  reached at this size.
+
+Cases
+-----
+
+The models reached the following cases. Each is a directed testbench test.
+
+1. Merge in the write-grant cycle. Lane 1 misses on X, and the fill answers at
+   once. A second lookup of X is timed so that its miss reaches the miss queue
+   in the cycle in which X's write is granted. In the pipeline model (fill
+   latency of one cycle) the second lookup is accepted four cycles after the
+   first. Both lookups must be answered once with X's record. Without rule 7
+   the second waiter is never replayed.
+2. Late miss after the write grant. As in case 1, but the second miss reaches
+   the miss queue one or two cycles after the grant. It opens a second entry,
+   and a second fill request for X leaves the block. Both lookups are answered
+   with X's record.
+3. Two fills of one set. X and Y share a bank and set. X has two waiters, the
+   second merged late as in case 1, and Y's fill follows X's at once. Y's write
+   must wait until X's replays have been granted, so every X waiter is answered
+   with X's record and no third fill request for X appears. In the protocol
+   model, where the hold may lag, Y's record overwrote X first, both replays
+   missed, and the waiters had to wait for a free entry behind Y and Z. They
+   were answered after a new fill of X.
+4. Starvation of a rejected lookup. In a 36-cycle trace of the pipeline model,
+   with the reservation held per lane, a rejected lookup of lane 1 was passed
+   by lane 1's younger lookup and then by two new lookups of lane 0 while no
+   reservation was held. With rules 8 to 11 the same model holds the bound.
+   At full size the test fills all 16 entries with a fill responder that returns
+   one record per four cycles, keeps three lanes issuing new IDs every cycle,
+   and sends one new ID on the fourth lane. At most 31 fill requests for other
+   IDs may leave between that lookup's first rejection and its own fill request.
+   Because at most two entries free up between its acceptance and its
+   rejection, the testbench can count from its acceptance and allow 33.
+5. Replay miss kept. A replay that misses must keep its waiter and be answered
+   after a later fill. No port stimulus reaches this with the write hold of
+   rule 14. The pipeline model never reached it, and the path is kept as a
+   safeguard.

@@ -1,0 +1,949 @@
+-- sizes
+const
+  LANES: 2;
+  TAGS: 2;
+  BANKS: 2;
+  ENTRIES: 1;
+  WAITERS: 2;
+  FIFO_DEPTH: 1;
+  OVERTAKE_LIMIT: 3;
+  STALL_LIMIT: 16;
+
+type
+  lane_t: 0..LANES-1;
+  tag_t: 0..TAGS-1;
+  bank_t: 0..BANKS-1;
+  entry_t: 0..ENTRIES-1;
+  slot_t: 0..ENTRIES-1;
+  waiter_t: 0..WAITERS-1;
+  id_t: enum {X, Y, Z};
+  kind_t: enum {NEW, REISSUE, REPLAY};
+  choice_t: 0..2;
+  position_t: 0..LANES*TAGS-1;
+  count_t: 0..OVERTAKE_LIMIT;
+
+  lookup_state_t: enum {T_IDLE, T_PORT, T_ISSUED, T_REJECTED, T_WAITER};
+  op_t: enum {OP_READ, OP_WRITE};
+  entry_state_t: enum {E_FREE, E_REQUESTED, E_TAKEN};
+  waiter_state_t: enum {W_FREE, W_WAIT, W_PENDING, W_FLIGHT, W_MISSED};
+  decoder_state_t: enum {D_IDLE, D_BUSY, D_WRITE};
+
+  lookup_rec: record
+    state: lookup_state_t;
+    id: id_t;
+    overtaken: count_t;
+  end;
+
+  stage_rec: record
+    valid: boolean;
+    op: op_t;
+    lane: lane_t;
+    kind: kind_t;
+    tag: tag_t;
+    waiter: waiter_t;
+    id: id_t;
+    data: id_t;
+    hit: boolean;
+    ok: boolean;
+  end;
+
+  result_rec: record
+    valid: boolean;
+    kind: kind_t;
+    tag: tag_t;
+    waiter: waiter_t;
+    id: id_t;
+    hit: boolean;
+    ok: boolean;
+  end;
+
+  row_rec: record
+    valid: boolean;
+    id: id_t;
+    data0: id_t;
+    data1: id_t;
+  end;
+
+  miss_rec: record
+    kind: kind_t;
+    tag: tag_t;
+    id: id_t;
+  end;
+
+  answer_rec: record
+    valid: boolean;
+    accept: boolean;
+    tag: tag_t;
+  end;
+
+  entry_rec: record
+    state: entry_state_t;
+    id: id_t;
+  end;
+
+  waiter_rec: record
+    state: waiter_state_t;
+    lane: lane_t;
+    tag: tag_t;
+    id: id_t;
+    entry: entry_t;
+  end;
+
+  candidate_rec: record
+    valid: boolean;
+    waiter: waiter_t;
+  end;
+
+  lookup_table: array [lane_t] of array [tag_t] of lookup_rec;
+  waiter_table: array [waiter_t] of waiter_rec;
+  entry_table: array [entry_t] of entry_rec;
+
+var
+  -- lanes
+  lookup: lookup_table;
+  elder: array [lane_t] of tag_t;
+
+  -- scheduler and banks
+  turn: array [bank_t] of lane_t;
+  stage1: array [bank_t] of stage_rec;
+  stage2: array [bank_t] of stage_rec;
+  stage3: array [bank_t] of stage_rec;
+  row: array [bank_t] of row_rec;
+  result: array [lane_t] of result_rec;
+
+  -- miss queue
+  fifo: array [lane_t] of array [0..FIFO_DEPTH-1] of miss_rec;
+  fifo_n: array [lane_t] of 0..FIFO_DEPTH;
+  process_turn: lane_t;
+  answer: array [lane_t] of answer_rec;
+  entry: entry_table;
+  order: array [slot_t] of entry_t;
+  order_n: 0..ENTRIES;
+  waiter: waiter_table;
+  reserved: boolean;
+  reserved_lane: lane_t;
+  reserved_tag: tag_t;
+  reserve_next: position_t;
+  replay: array [lane_t] of candidate_rec;
+  hold: boolean;
+  hold_checked: boolean;
+
+  -- fill path
+  request_q: array [slot_t] of id_t;
+  request_n: 0..ENTRIES;
+  decoder: decoder_state_t;
+  decoder_id: id_t;
+  decoder_data: id_t;
+  decoder_entry: entry_t;
+  cooldown: 0..3;
+
+  -- drain check
+  draining: boolean;
+  stall: 0..STALL_LIMIT;
+
+function bank_of(id: id_t): bank_t;
+begin
+  if id = Z then
+    return 1;
+  end;
+  return 0;
+end;
+
+function active(l: lane_t; t: tag_t): boolean;
+begin
+  return lookup[l][t].state != T_IDLE;
+end;
+
+function has_state(l: lane_t; s: lookup_state_t): boolean;
+begin
+  return exists t: tag_t do lookup[l][t].state = s end;
+end;
+
+-- oldest lookup of the lane in the given state
+function pick(l: lane_t; s: lookup_state_t): tag_t;
+var found: tag_t;
+begin
+  if !isundefined(elder[l]) & lookup[l][elder[l]].state = s then
+    return elder[l];
+  end;
+  for t: tag_t do
+    if lookup[l][t].state = s then
+      found := t;
+    end;
+  end;
+  return found;
+end;
+
+function open_entry(table: entry_table; id: id_t): boolean;
+begin
+  return exists e: entry_t do table[e].state != E_FREE & table[e].id = id end;
+end;
+
+function open_entry_of(table: entry_table; id: id_t): entry_t;
+begin
+  for e: entry_t do
+    if table[e].state != E_FREE & table[e].id = id then
+      return e;
+    end;
+  end;
+  error "no open entry";
+end;
+
+function free_entry(table: entry_table): boolean;
+begin
+  return exists e: entry_t do table[e].state = E_FREE end;
+end;
+
+function free_entry_of(table: entry_table): entry_t;
+begin
+  for e: entry_t do
+    if table[e].state = E_FREE then
+      return e;
+    end;
+  end;
+  error "no free entry";
+end;
+
+function free_waiter_of(table: waiter_table): waiter_t;
+begin
+  for w: waiter_t do
+    if table[w].state = W_FREE then
+      return w;
+    end;
+  end;
+  error "no free waiter";
+end;
+
+function pipeline_empty(): boolean;
+begin
+  return forall b: bank_t do !stage1[b].valid & !stage2[b].valid & !stage3[b].valid end
+    & forall l: lane_t do !result[l].valid & !answer[l].valid & fifo_n[l] = 0 end;
+end;
+
+function everything_idle(): boolean;
+begin
+  return pipeline_empty()
+    & (forall l: lane_t do forall t: tag_t do lookup[l][t].state = T_IDLE end end)
+    & (forall w: waiter_t do waiter[w].state = W_FREE end)
+    & (forall e: entry_t do entry[e].state = E_FREE end)
+    & decoder = D_IDLE;
+end;
+
+procedure answer_lookup(l: lane_t; t: tag_t; id: id_t; ok: boolean);
+begin
+  if draining then
+    stall := 0;
+  end;
+  if lookup[l][t].id != id | !ok then
+    error "answer carries the record of another ID";
+  end;
+  undefine lookup[l][t];
+  lookup[l][t].state := T_IDLE;
+end;
+
+-- a rejected lookup stays recorded until it is admitted or hits
+function recorded(l: lane_t; t: tag_t): boolean;
+begin
+  return !isundefined(lookup[l][t].overtaken);
+end;
+
+-- the reservation names one recorded lookup, by a pointer rotating over lanes and slots
+procedure reserve();
+var position: position_t;
+begin
+  if !reserved then
+    for step: position_t do
+      position := (reserve_next + step) % (LANES * TAGS);
+      if !reserved & recorded(position / TAGS, position % TAGS) then
+        reserved := true;
+        reserved_lane := position / TAGS;
+        reserved_tag := position % TAGS;
+        reserve_next := (position + 1) % (LANES * TAGS);
+      end;
+    end;
+  end;
+end;
+
+procedure release(l: lane_t; t: tag_t);
+begin
+  if reserved & reserved_lane = l & reserved_tag = t then
+    reserved := false;
+    undefine reserved_lane;
+    undefine reserved_tag;
+  end;
+end;
+
+procedure allocate_entry(e: entry_t; id: id_t);
+begin
+  entry[e].state := E_REQUESTED;
+  entry[e].id := id;
+  order[order_n] := e;
+  order_n := order_n + 1;
+  request_q[request_n] := id;
+  request_n := request_n + 1;
+end;
+
+procedure reject(l: lane_t; t: tag_t);
+begin
+  if isundefined(lookup[l][t].overtaken) then
+    lookup[l][t].overtaken := 0;
+  end;
+end;
+
+-- every other rejected lookup has now been overtaken once more
+procedure admit(l: lane_t; t: tag_t);
+begin
+  undefine lookup[l][t].overtaken;
+  for k: lane_t do
+    for u: tag_t do
+      if !(k = l & u = t) & !isundefined(lookup[k][u].overtaken) then
+        if lookup[k][u].overtaken = OVERTAKE_LIMIT then
+          error "rejected lookup overtaken too often";
+        end;
+        lookup[k][u].overtaken := lookup[k][u].overtaken + 1;
+      end;
+    end;
+  end;
+end;
+
+ruleset choice0: choice_t; choice1: choice_t; respond: boolean do
+rule "cycle"
+  (choice0 = 0 | exists t: tag_t do lookup[0][t].state = T_IDLE end)
+  & (choice1 = 0 | exists t: tag_t do lookup[1][t].state = T_IDLE end)
+  & (!respond | request_n > 0 & decoder = D_IDLE & cooldown = 0)
+  & (!draining | choice0 = 0 & choice1 = 0 & respond = (request_n > 0 & decoder = D_IDLE & cooldown = 0))
+==>
+var
+  old_lookup: lookup_table;
+  old_waiter: waiter_table;
+  old_entry: entry_table;
+  old_replay: array [lane_t] of candidate_rec;
+  old_answer: array [lane_t] of answer_rec;
+  old_result: array [lane_t] of result_rec;
+  old_reserved: boolean;
+  old_reserved_lane: lane_t;
+  old_reserved_tag: tag_t;
+  old_decoder: decoder_state_t;
+
+  ask: array [lane_t] of boolean;
+  ask_tag: array [lane_t] of tag_t;
+  ask_kind: array [lane_t] of kind_t;
+  replay_grant: array [lane_t] of boolean;
+  lane_grant: array [lane_t] of boolean;
+  write_grant: boolean;
+  grant_entry: entry_t;
+  new_stage1: array [bank_t] of stage_rec;
+  next3: stage_rec;
+  done: boolean;
+  l: lane_t;
+  w: waiter_t;
+  e: entry_t;
+
+  arriving: array [lane_t] of boolean;
+  arrival: array [lane_t] of miss_rec;
+  new_answer: array [lane_t] of answer_rec;
+  missed: boolean;
+  head_found: boolean;
+  head_lane: lane_t;
+  head_from_fifo: boolean;
+  head: miss_rec;
+  merge: boolean;
+  admitted: boolean;
+  choice: choice_t;
+  id: id_t;
+  progress: boolean;
+begin
+  old_lookup := lookup;
+  old_waiter := waiter;
+  old_entry := entry;
+  old_replay := replay;
+  old_answer := answer;
+  old_result := result;
+  old_reserved := reserved;
+  undefine old_reserved_lane;
+  undefine old_reserved_tag;
+  if reserved then
+    old_reserved_lane := reserved_lane;
+    old_reserved_tag := reserved_tag;
+  end;
+  old_decoder := decoder;
+  progress := false;
+
+  -- lane requests, a replay takes the lane slot
+  for k: lane_t do
+    ask[k] := false;
+    undefine ask_tag[k];
+    undefine ask_kind[k];
+    if !replay[k].valid then
+      if has_state(k, T_REJECTED) then
+        ask[k] := true;
+        ask_tag[k] := pick(k, T_REJECTED);
+        ask_kind[k] := REISSUE;
+      elsif has_state(k, T_PORT) then
+        ask[k] := true;
+        ask_tag[k] := pick(k, T_PORT);
+        ask_kind[k] := NEW;
+      end;
+    end;
+    replay_grant[k] := false;
+    lane_grant[k] := false;
+  end;
+
+  -- scheduler: fill write, then replays, then lanes
+  write_grant := false;
+  undefine grant_entry;
+  for b: bank_t do
+    undefine new_stage1[b];
+    new_stage1[b].valid := false;
+    if !stage1[b].valid then
+      if decoder = D_WRITE & bank_of(decoder_id) = b & hold_checked & !hold then
+        if exists v: waiter_t do
+          (waiter[v].state = W_PENDING | waiter[v].state = W_FLIGHT) & bank_of(waiter[v].id) = b end then
+          error "write granted while a replay of its set is pending";
+        end;
+        write_grant := true;
+        grant_entry := decoder_entry;
+        new_stage1[b].valid := true;
+        new_stage1[b].op := OP_WRITE;
+        new_stage1[b].id := decoder_id;
+        new_stage1[b].data := decoder_data;
+      else
+        done := false;
+        for step: 0..LANES-1 do
+          l := (turn[b] + step) % LANES;
+          if !done & replay[l].valid then
+            if bank_of(waiter[replay[l].waiter].id) = b then
+              done := true;
+              replay_grant[l] := true;
+              turn[b] := (l + 1) % LANES;
+              new_stage1[b].valid := true;
+              new_stage1[b].op := OP_READ;
+              new_stage1[b].lane := l;
+              new_stage1[b].kind := REPLAY;
+              new_stage1[b].waiter := replay[l].waiter;
+              new_stage1[b].id := waiter[replay[l].waiter].id;
+            end;
+          end;
+        end;
+        for step: 0..LANES-1 do
+          l := (turn[b] + step) % LANES;
+          if !done & ask[l] then
+            if bank_of(lookup[l][ask_tag[l]].id) = b then
+              done := true;
+              lane_grant[l] := true;
+              turn[b] := (l + 1) % LANES;
+              new_stage1[b].valid := true;
+              new_stage1[b].op := OP_READ;
+              new_stage1[b].lane := l;
+              new_stage1[b].kind := ask_kind[l];
+              new_stage1[b].tag := ask_tag[l];
+              new_stage1[b].id := lookup[l][ask_tag[l]].id;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  for k: lane_t do
+    if lane_grant[k] then
+      lookup[k][ask_tag[k]].state := T_ISSUED;
+    end;
+  end;
+
+  -- banks: row 1 in stage 3, row 0 in stage 2
+  for k: lane_t do
+    undefine result[k];
+    result[k].valid := false;
+  end;
+  for b: bank_t do
+    if stage2[b].valid & stage3[b].valid then
+      error "bank accessed twice in one cycle";
+    end;
+    if stage3[b].valid then
+      if stage3[b].op = OP_WRITE then
+        row[b].data1 := stage3[b].data;
+      else
+        l := stage3[b].lane;
+        if result[l].valid then
+          error "two bank results for one lane in a cycle";
+        end;
+        result[l].valid := true;
+        result[l].kind := stage3[b].kind;
+        result[l].id := stage3[b].id;
+        result[l].hit := stage3[b].hit;
+        if stage3[b].kind = REPLAY then
+          result[l].waiter := stage3[b].waiter;
+        else
+          result[l].tag := stage3[b].tag;
+        end;
+        if stage3[b].hit then
+          result[l].ok := stage3[b].ok & row[b].data1 = stage3[b].id;
+        end;
+      end;
+    end;
+    next3 := stage2[b];
+    if stage2[b].valid then
+      if stage2[b].op = OP_WRITE then
+        row[b].valid := true;
+        row[b].id := stage2[b].id;
+        row[b].data0 := stage2[b].data;
+      else
+        next3.hit := row[b].valid & row[b].id = stage2[b].id;
+        if next3.hit then
+          next3.ok := row[b].data0 = stage2[b].id;
+        end;
+      end;
+    end;
+    stage3[b] := next3;
+    stage2[b] := stage1[b];
+    stage1[b] := new_stage1[b];
+  end;
+
+  -- miss queue answers reach the lanes
+  for k: lane_t do
+    if old_answer[k].valid then
+      if lookup[k][old_answer[k].tag].state != T_ISSUED then
+        error "miss answer for a lookup not in flight";
+      end;
+      if old_answer[k].accept then
+        lookup[k][old_answer[k].tag].state := T_WAITER;
+      else
+        lookup[k][old_answer[k].tag].state := T_REJECTED;
+      end;
+    end;
+  end;
+
+  -- bank results reach the lanes and the miss queue
+  for k: lane_t do
+    arriving[k] := false;
+    undefine arrival[k];
+    undefine new_answer[k];
+    new_answer[k].valid := false;
+    if old_result[k].valid then
+      if old_result[k].kind = REPLAY then
+        w := old_result[k].waiter;
+        if old_waiter[w].state != W_FLIGHT | old_waiter[w].lane != k then
+          error "replay result for a waiter without a replay in flight";
+        end;
+        if old_result[k].hit then
+          if lookup[k][old_waiter[w].tag].state != T_WAITER then
+            error "replay answer for a tag that is not waiting";
+          end;
+          answer_lookup(k, old_waiter[w].tag, old_result[k].id, old_result[k].ok);
+          undefine waiter[w];
+          waiter[w].state := W_FREE;
+        else
+          waiter[w].state := W_MISSED;
+          undefine waiter[w].entry;
+        end;
+      else
+        if lookup[k][old_result[k].tag].state != T_ISSUED then
+          error "bank result for a lookup not in flight";
+        end;
+        if old_result[k].hit then
+          answer_lookup(k, old_result[k].tag, old_result[k].id, old_result[k].ok);
+          if old_result[k].kind = REISSUE then
+            release(k, old_result[k].tag);
+          end;
+        else
+          arriving[k] := true;
+          arrival[k].kind := old_result[k].kind;
+          arrival[k].tag := old_result[k].tag;
+          arrival[k].id := old_result[k].id;
+        end;
+      end;
+    end;
+  end;
+
+  -- fill response taken by the decoder for the oldest requested entry
+  if respond & request_n > 0 & decoder = D_IDLE & cooldown = 0 then
+    done := false;
+    for i: slot_t do
+      if !done & i < order_n then
+        if old_entry[order[i]].state = E_REQUESTED then
+          e := order[i];
+          done := true;
+        end;
+      end;
+    end;
+    if !done then
+      error "fill response with no entry due";
+    end;
+    if old_entry[e].id != request_q[0] then
+      error "fill response taken by the wrong entry";
+    end;
+    entry[e].state := E_TAKEN;
+    progress := true;
+    decoder := D_BUSY;
+    decoder_id := old_entry[e].id;
+    decoder_data := request_q[0];
+    decoder_entry := e;
+    cooldown := 3;
+    for i: slot_t do
+      if i + 1 < request_n then
+        request_q[i] := request_q[i + 1];
+      else
+        undefine request_q[i];
+      end;
+    end;
+    request_n := request_n - 1;
+  elsif decoder = D_BUSY then
+    decoder := D_WRITE;
+    cooldown := cooldown - 1;
+  elsif cooldown > 0 then
+    cooldown := cooldown - 1;
+  end;
+
+  -- write grant frees its entry
+  if write_grant then
+    progress := true;
+    if old_entry[grant_entry].state != E_TAKEN | order[0] != grant_entry then
+      error "write grant for an entry that is not the oldest decoded one";
+    end;
+    undefine entry[grant_entry];
+    entry[grant_entry].state := E_FREE;
+    for i: slot_t do
+      if i + 1 < order_n then
+        order[i] := order[i + 1];
+      else
+        undefine order[i];
+      end;
+    end;
+    order_n := order_n - 1;
+    decoder := D_IDLE;
+    undefine decoder_id;
+    undefine decoder_data;
+    undefine decoder_entry;
+  end;
+
+  -- one miss per cycle, replay-missed waiters first
+  missed := false;
+  for v: waiter_t do
+    if !missed & old_waiter[v].state = W_MISSED
+       & (open_entry(old_entry, old_waiter[v].id) | free_entry(old_entry)) then
+      missed := true;
+      if open_entry(old_entry, old_waiter[v].id) then
+        e := open_entry_of(old_entry, old_waiter[v].id);
+      else
+        e := free_entry_of(old_entry);
+        allocate_entry(e, old_waiter[v].id);
+      end;
+      waiter[v].state := W_WAIT;
+      waiter[v].entry := e;
+    end;
+  end;
+
+  head_found := false;
+  undefine head_lane;
+  head_from_fifo := false;
+  undefine head;
+  if !missed then
+    for step: 0..LANES-1 do
+      l := (process_turn + step) % LANES;
+      if !head_found & (fifo_n[l] > 0 | arriving[l]) then
+        head_found := true;
+        head_lane := l;
+        if fifo_n[l] > 0 then
+          head := fifo[l][0];
+          head_from_fifo := true;
+        else
+          head := arrival[l];
+        end;
+      end;
+    end;
+  end;
+
+  if head_found then
+    l := head_lane;
+    process_turn := (l + 1) % LANES;
+    merge := open_entry(old_entry, head.id);
+    admitted := (exists v: waiter_t do old_waiter[v].state = W_FREE end)
+      & (merge | free_entry(old_entry) & !(exists v: waiter_t do old_waiter[v].state = W_MISSED end));
+    if old_reserved & !(old_reserved_lane = l & old_reserved_tag = head.tag & head.kind = REISSUE) then
+      admitted := false;
+    end;
+    if admitted then
+      if merge then
+        e := open_entry_of(old_entry, head.id);
+        if old_entry[e].state = E_TAKEN & write_grant & grant_entry = e then
+          cover "merge in the cycle of the write grant" true;
+        end;
+      else
+        if row[bank_of(head.id)].valid & row[bank_of(head.id)].id = head.id then
+          cover "late miss allocates a second entry" true;
+        end;
+        e := free_entry_of(old_entry);
+        allocate_entry(e, head.id);
+      end;
+      w := free_waiter_of(old_waiter);
+      waiter[w].state := W_WAIT;
+      waiter[w].lane := l;
+      waiter[w].tag := head.tag;
+      waiter[w].id := head.id;
+      waiter[w].entry := e;
+      new_answer[l].valid := true;
+      new_answer[l].accept := true;
+      new_answer[l].tag := head.tag;
+      if head.kind = REISSUE & !isundefined(lookup[l][head.tag].overtaken) then
+        if old_reserved then
+          cover "reserved lookup admitted" true;
+        end;
+      end;
+      admit(l, head.tag);
+      progress := true;
+      if head.kind = REISSUE then
+        release(l, head.tag);
+      end;
+    else
+      new_answer[l].valid := true;
+      new_answer[l].accept := false;
+      new_answer[l].tag := head.tag;
+      reject(l, head.tag);
+    end;
+  end;
+
+  -- input fifos, a miss that finds its fifo full is rejected at once
+  for k: lane_t do
+    if head_found & head_lane = k & head_from_fifo then
+      for i: 0..FIFO_DEPTH-1 do
+        if i + 1 < fifo_n[k] then
+          fifo[k][i] := fifo[k][i + 1];
+        else
+          undefine fifo[k][i];
+        end;
+      end;
+      fifo_n[k] := fifo_n[k] - 1;
+    end;
+    if arriving[k] & !(head_found & head_lane = k & !head_from_fifo) then
+      if fifo_n[k] < FIFO_DEPTH then
+        fifo[k][fifo_n[k]] := arrival[k];
+        fifo_n[k] := fifo_n[k] + 1;
+      else
+        if new_answer[k].valid then
+          error "two miss answers for one lane in a cycle";
+        end;
+        new_answer[k].valid := true;
+        new_answer[k].accept := false;
+        new_answer[k].tag := arrival[k].tag;
+        reject(k, arrival[k].tag);
+      end;
+    end;
+  end;
+  answer := new_answer;
+  reserve();
+
+  -- waiters of the granted entry, including one merged this cycle, become replay-pending
+  if write_grant then
+    for v: waiter_t do
+      if waiter[v].state = W_WAIT & waiter[v].entry = grant_entry then
+        waiter[v].state := W_PENDING;
+        undefine waiter[v].entry;
+      end;
+    end;
+  end;
+
+  -- granted replays leave their candidate registers
+  for k: lane_t do
+    if replay_grant[k] then
+      if old_waiter[old_replay[k].waiter].state != W_PENDING then
+        error "replay granted for a waiter that is not pending";
+      end;
+      waiter[old_replay[k].waiter].state := W_FLIGHT;
+    end;
+    if !old_replay[k].valid | replay_grant[k] then
+      undefine replay[k];
+      replay[k].valid := false;
+      for v: waiter_t do
+        if !replay[k].valid & old_waiter[v].state = W_PENDING & old_waiter[v].lane = k
+           & !(old_replay[k].valid & old_replay[k].waiter = v) then
+          replay[k].valid := true;
+          replay[k].waiter := v;
+        end;
+      end;
+    end;
+  end;
+
+  -- write hold from the waiter table, one cycle behind
+  hold := false;
+  hold_checked := false;
+  if old_decoder = D_WRITE & !write_grant then
+    hold_checked := true;
+    hold := exists v: waiter_t do
+      (old_waiter[v].state = W_PENDING | old_waiter[v].state = W_FLIGHT)
+      & bank_of(old_waiter[v].id) = bank_of(decoder_id) end;
+  end;
+
+  -- new lookups at the ports
+  for k: lane_t do
+    if k = 0 then
+      choice := choice0;
+    else
+      choice := choice1;
+    end;
+    if choice != 0 & exists t: tag_t do old_lookup[k][t].state = T_IDLE end then
+      if choice = 1 then
+        id := X;
+      elsif k = 0 then
+        id := Y;
+      else
+        id := Z;
+      end;
+      done := false;
+      for t: tag_t do
+        if !done & old_lookup[k][t].state = T_IDLE then
+          done := true;
+          if !(exists u: tag_t do active(k, u) end) then
+            elder[k] := t;
+          elsif isundefined(elder[k]) then
+            for u: tag_t do
+              if u != t & active(k, u) then
+                elder[k] := u;
+              end;
+            end;
+          end;
+          lookup[k][t].state := T_PORT;
+          lookup[k][t].id := id;
+        end;
+      end;
+    end;
+    if !(forall t: tag_t do active(k, t) end) then
+      undefine elder[k];
+    end;
+  end;
+
+  -- while draining, something must complete every few cycles
+  if draining then
+    if progress then
+      stall := 0;
+    elsif stall = STALL_LIMIT then
+      error "no progress while draining";
+    else
+      stall := stall + 1;
+    end;
+    if everything_idle() then
+      draining := false;
+      undefine stall;
+    end;
+  end;
+end;
+end;
+
+-- no new lookups from here on, and every fill answered at once
+rule "drain"
+  !draining
+==>
+begin
+  draining := true;
+  stall := 0;
+end;
+
+startstate
+begin
+  undefine lookup;
+  undefine elder;
+  for l: lane_t do
+    for t: tag_t do
+      lookup[l][t].state := T_IDLE;
+    end;
+    fifo_n[l] := 0;
+    answer[l].valid := false;
+    result[l].valid := false;
+    replay[l].valid := false;
+  end;
+  for b: bank_t do
+    turn[b] := 0;
+  end;
+  undefine stage1;
+  undefine stage2;
+  undefine stage3;
+  undefine row;
+  for b: bank_t do
+    stage1[b].valid := false;
+    stage2[b].valid := false;
+    stage3[b].valid := false;
+    row[b].valid := false;
+  end;
+  undefine result;
+  undefine fifo;
+  undefine answer;
+  undefine replay;
+  for l: lane_t do
+    answer[l].valid := false;
+    result[l].valid := false;
+    replay[l].valid := false;
+  end;
+  process_turn := 0;
+  undefine entry;
+  for e: entry_t do
+    entry[e].state := E_FREE;
+  end;
+  undefine order;
+  order_n := 0;
+  undefine waiter;
+  for w: waiter_t do
+    waiter[w].state := W_FREE;
+  end;
+  reserved := false;
+  undefine reserved_lane;
+  undefine reserved_tag;
+  reserve_next := 0;
+  hold := false;
+  hold_checked := false;
+  undefine request_q;
+  request_n := 0;
+  decoder := D_IDLE;
+  undefine decoder_id;
+  undefine decoder_data;
+  undefine decoder_entry;
+  cooldown := 0;
+  draining := false;
+  undefine stall;
+end;
+
+-- ownership
+invariant "every waiting tag owns exactly one waiter"
+  forall l: lane_t do forall t: tag_t do
+    (lookup[l][t].state = T_WAITER
+     | lookup[l][t].state = T_ISSUED & answer[l].valid & answer[l].accept & answer[l].tag = t) =
+    (exists w: waiter_t do waiter[w].state != W_FREE & waiter[w].lane = l & waiter[w].tag = t end)
+  end end;
+
+invariant "no tag owns two waiters"
+  forall v: waiter_t do forall w: waiter_t do
+    v = w | waiter[v].state = W_FREE | waiter[w].state = W_FREE
+    | waiter[v].lane != waiter[w].lane | waiter[v].tag != waiter[w].tag
+  end end;
+
+invariant "a waiter keeps the ID of its lookup"
+  forall w: waiter_t do
+    waiter[w].state = W_FREE | lookup[waiter[w].lane][waiter[w].tag].id = waiter[w].id
+  end;
+
+invariant "one open entry per ID"
+  forall d: entry_t do forall e: entry_t do
+    d = e | entry[d].state = E_FREE | entry[e].state = E_FREE | entry[d].id != entry[e].id
+  end end;
+
+invariant "a waiting waiter belongs to an open entry of its ID"
+  forall w: waiter_t do
+    waiter[w].state != W_WAIT
+    | entry[waiter[w].entry].state != E_FREE & entry[waiter[w].entry].id = waiter[w].id
+  end;
+
+invariant "an open entry has a waiting waiter"
+  forall e: entry_t do
+    entry[e].state = E_FREE
+    | exists w: waiter_t do waiter[w].state = W_WAIT & waiter[w].entry = e end
+  end;
+
+invariant "a reservation is held while a rejected lookup waits"
+  reserved = exists l: lane_t do exists t: tag_t do recorded(l, t) end end;
+
+invariant "the reservation names a recorded lookup"
+  !reserved | recorded(reserved_lane, reserved_tag);
+
+invariant "fills keep allocation order"
+  forall i: slot_t do forall j: slot_t do
+    j >= i | i >= order_n
+    | !(entry[order[j]].state = E_REQUESTED & entry[order[i]].state = E_TAKEN)
+  end end;
