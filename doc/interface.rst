@@ -518,7 +518,8 @@ is answered exactly once with the record of its own ID.
        request after ENABLE is cleared is free, within the 5 cycles given under Registers.
    * - AHB access during a core reset
      - CTRL, STATUS and MISSES are served normally. A write to INVAL and a read of HITS answer ERROR. A HITS read that
-       is waiting when the core enters reset ends with ERROR.
+       is waiting when the core enters reset ends with ERROR if the core had not yet copied the counters, or with
+       OKAY and the count copied before the reset. It never returns a count taken during or after the reset.
 
 Resets
 ------
