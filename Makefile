@@ -1,0 +1,68 @@
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= build/flow
+NUM_CORES ?= 4
+RESULTS = $(WORK_HOME)/results/asap7/perthite_itd/base
+
+# DONT_USE_CELLS goes on the command line because the platform assigns it after the design config.
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	$(if $(SDC_FILE),SDC_FILE=$(SDC_FILE)) \
+	$(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+
+.PHONY: all synth floorplan global-place place cts global-route route final gds
+.PHONY: redo-floorplan redo-place redo-cts redo-route redo-final clean-flow
+
+all: gds
+
+# stages
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global-place:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+global-route:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+gds:
+	$(ORFS) gds
+
+# restart one stage from the database of the stage before
+redo-floorplan:
+	$(ORFS) do-floorplan
+
+redo-place:
+	$(ORFS) do-place
+
+redo-cts:
+	$(ORFS) do-cts
+
+redo-route:
+	$(ORFS) do-route
+
+redo-final:
+	$(ORFS) do-finish
+
+clean-flow:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,67 @@
+# design
+export DESIGN_NAME = perthite_itd
+export PLATFORM = asap7
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+export SDC_FILE ?= constraints/perthite_itd_flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# SRAM views
+# The SRAM has a typical view only, so the same Liberty serves both corners and the SDC derates it by 10%.
+export SRAM_MASTER = fakeram7_64x256
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
+
+# threshold voltages
+# LVT comes first because it gives the flops and clock buffers, and RVT is needed by the ICG wrapper.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = flow/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc -nofsm
+export ABC_AREA = 0
+
+# floorplan
+# Core of 322.056 x 179.01 um (5964 sites by 663 rows), with 2.16 um on every side for the M8 and M9 ring.
+# Trial synthesis gave 13,707 um2 of cells, 15,160 with scan flops, and the SRAMs add 12,448, so the core
+# holds them at 48% with an aspect of 1.80.
+export DIE_AREA = 0 0 326.376 183.33
+export CORE_AREA = 2.16 2.16 324.216 181.17
+export FOOTPRINT_TCL = flow/pins.tcl
+export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.56
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/place.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_CTS_TCL = flow/cts_pre.tcl
+export POST_CTS_TCL = flow/cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# final
+export PRE_FINAL_REPORT_TCL = flow/final.tcl
