@@ -78,12 +78,14 @@ set_max_delay -ignore_clock_latency 909 -from [get_clocks hclk] -to [get_clocks 
 # the clocks have no phase relation, so there is no hold requirement from hclk to clk
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# scan ports keep their shift budget, on both clocks because one chain ends in the hclk segment
-set_input_delay {*}$core -max 3000 [get_ports scan_in*]
+# scan ports
+# SI pins keep their setup check with scan_en held low, so scan_in gets 30% of the core period like scan_en in
+# the flow. scan_out is timed on both clocks because one chain ends in the hclk segment.
+set_input_delay {*}$core -max 270 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 3000 [get_ports scan_out*]
+set_output_delay {*}$core -max 270 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-set_output_delay {*}$fabric -max 3000 -add_delay [get_ports scan_out*]
+set_output_delay {*}$fabric -max 270 -add_delay [get_ports scan_out*]
 set_output_delay {*}$fabric -min 0 -add_delay [get_ports scan_out*]
 # scan_out repeats the last flop of a chain and is read only during shift
 set_false_path -to [get_ports scan_out*]

@@ -14,12 +14,12 @@ sdc = ["constraints/perthite_itd_func.sdc"]
 name = "shift"
 sdc = ["constraints/perthite_itd_shift.sdc"]
 
-# scan ports keep the shift budget in functional operation, where scan_en is held low
+# scan ports in functional operation, where scan_en is held low, get 30% of the core period
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 0.27]
+output_ns = [0.0, 0.27]
 
 [[macro]]
 name = "fakeram7_64x256"
