@@ -66,3 +66,26 @@ redo-final:
 
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# hand-off views
+# One openroad session per Liberty corner, because with both corners loaded the fast model takes the slow
+# clock-to-output, and one per mode, because the modes define the clocks differently.
+HANDOFF = build/handoff
+SLOW_LIBS = $(shell $(ORFS) -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+FAST_LIBS = $(shell $(ORFS) -s print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+HANDOFF_RUN = RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF) openroad -no_init -no_splash -exit flow/handoff.tcl
+
+handoff: gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/perthite_itd.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/perthite_itd.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/perthite_itd.spef
+	cp $(RESULTS)/scan_chains.tsv $(HANDOFF)/perthite_itd_scan_chains.tsv
+	HANDOFF_VIEW=abstract $(HANDOFF_RUN)
+	HANDOFF_VIEW=lib HANDOFF_CORNER=ss LIB_FILES="$(SLOW_LIBS)" $(HANDOFF_RUN)
+	HANDOFF_VIEW=lib HANDOFF_CORNER=ff LIB_FILES="$(FAST_LIBS)" $(HANDOFF_RUN)
+	HANDOFF_VIEW=sdc HANDOFF_MODE=func LIB_FILES="$(SLOW_LIBS)" $(HANDOFF_RUN)
+	HANDOFF_VIEW=sdc HANDOFF_MODE=shift LIB_FILES="$(SLOW_LIBS)" $(HANDOFF_RUN)
+
+.PHONY: handoff

@@ -12,4 +12,5 @@ the records that miss, and is hardened flat in ASAP7 at 1.1 GHz with eight 64x25
    interface
    decoder
    protocol
+   integration
    design_review

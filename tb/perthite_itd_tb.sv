@@ -1275,8 +1275,13 @@ module perthite_itd_tb;
     @(negedge hclk);
     #0.37;
     rst_n = 1'b0;
-    repeat (4) @(posedge clk);
     hits_high = count_hits;
+    for (int step = 0; step < 4; step++) begin
+      @(posedge clk);
+      if (count_hits > hits_high) begin
+        hits_high = count_hits;
+      end
+    end
 
     // accesses during the reset
     while (!pending_done) begin
