@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= build/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 RESULTS = $(WORK_HOME)/results/asap7/perthite_itd/base
 
 # DONT_USE_CELLS goes on the command line because the platform assigns it after the design config.
@@ -89,3 +89,48 @@ handoff: gds
 	HANDOFF_VIEW=sdc HANDOFF_MODE=shift LIB_FILES="$(SLOW_LIBS)" $(HANDOFF_RUN)
 
 .PHONY: handoff
+
+# checks of the design
+model:
+	scripts/run_models.sh
+
+test-units:
+	scripts/run_decode_tb.sh
+
+bench:
+	scripts/run_bench.sh
+
+xcheck:
+	scripts/run_xcheck.sh
+
+scan-sim:
+	scripts/run_scan_sim.sh $(RESULTS)
+
+targets:
+	openroad -python -exit scripts/check_targets.py $(RESULTS) flow/config.mk
+
+.PHONY: model test-units bench xcheck scan-sim targets
+
+# continuous integration, through placement
+ci: ci-signoff ci-flow ci-early ci-targets
+
+ci-signoff:
+	signoff run signoff/perthite_itd.toml --only lock,design,bench,mutants --out build/signoff/ci
+
+ci-flow: place
+
+ci-early: ci-flow
+	signoff run signoff/perthite_itd.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+ci-targets: ci-flow targets
+
+.PHONY: ci ci-signoff ci-flow ci-early ci-targets
+
+# sign-off of the routed block, with the project's own checks
+signoff: gds
+	signoff run signoff/perthite_itd.toml
+	scripts/run_xcheck.sh
+	scripts/run_scan_sim.sh $(RESULTS)
+	openroad -python -exit scripts/check_targets.py $(RESULTS) flow/config.mk
+
+.PHONY: signoff

@@ -1,0 +1,28 @@
+Runs
+====
+
+Each run of the implementation flow that decided something has a record beside this table. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and the flow's SDC, read with OpenSTA on the named database. Placement
+figures use estimated parasitics and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - trial1
+     - detailed placement
+     - -139.5
+     - -40.2
+     - not timed
+     - see record
+     - not run
+     - 28,934 with SRAMs
+     - :doc:`trial1`
