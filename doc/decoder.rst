@@ -4,13 +4,12 @@ Decode-and-invert pipeline
 The decoder (``itd_decode``) takes one fill record from the fill response
 interface, builds the instance's inverse world-to-object matrix and writes the
 448-bit response data, with the record's ID and miss-queue entry, to the bank
-write port. It accepts at most one record every four cycles, in either format,
-and produces one output row per cycle for three cycles out of four. From the
-cycle in which the first beat is taken to the first cycle of ``wr_valid`` it
-takes 21 cycles for a quantized record and 22 cycles for a full record whose
-second beat follows directly. Every idle cycle between the two beats of a full
-record, every cycle that a record waits for the four-cycle spacing, and every
-cycle of back-pressure adds one cycle.
+write port. It accepts at most one record every four cycles, in either format.
+From the cycle in which the first beat is taken to the first cycle of
+``wr_valid`` it takes 22 cycles for a quantized record and 23 cycles for a full
+record whose second beat follows directly. Every idle cycle between the two
+beats of a full record, every cycle that a record waits for the four-cycle
+spacing, and every cycle of back-pressure adds one cycle.
 
 The arithmetic is specified below to the bit. The reference model
 (``model/itd_model.py``) implements it with integers and is the golden
@@ -198,53 +197,65 @@ Pipeline
 
 A record starts when it is complete in the input register and at least four
 cycles after the previous start. Cycle S is the start cycle; row i of a step
-runs i cycles after row 0.
+runs i cycles after row 0. Every multiplication takes two cycles, one to reduce
+the partial products to carry-save form and one for the carry-propagate add.
 
 =============== ======================================================================
 cycle           step
 =============== ======================================================================
 S + i           scale i (FP16 scales converted) enters the reciprocal unit
-S + 1 … S + 4   squarer operands: (x ± y, w ± z), then (w, x, y, z), (x ± z, w ± y), (y ± z, w ± x)
-S + 2 … S + 5   four squares a cycle
-S + 3 … S + 6   rotation entries: (R10, R01), the diagonal, (R02, R20), (R21, R12)
-S + 6 + i       column i of R, magnitudes
-S + 7 + i       entries normalised to 24 bits
-S + 8 + i       dot-product multipliers, first stage
-S + 9 + i       dot-product multipliers, second stage
-S + 10 + i      largest exponent, shift distances, special cases
-S + 11 + i      windows aligned
-S + 12 + i      35-bit sum
-S + 13 + i      magnitude of the sum
-S + 14 + i      d normalised; r\ :sub:`i` leaves the reciprocal unit
-S + 15 + i      output multipliers, first stage
-S + 16 + i      output multipliers, second stage
-S + 17 + i      rounding; row i written to the output register
-S + 20          ``wr_valid`` high
+S + 2           quaternion, translation, ID, entry and attributes leave the input register
+S + 3 … S + 6   squarer operands: (x ± y, w ± z), then (w, x, y, z), (x ± z, w ± y), (y ± z, w ± x)
+S + 4 … S + 7   squares, carry-save
+S + 5 … S + 8   squares, carry-propagate
+S + 6 … S + 9   rotation entries: (R10, R01), the diagonal, (R02, R20), (R21, R12)
+S + 9 + i       column i of R, magnitudes
+S + 10 + i      entries normalised to 24 bits
+S + 11 + i      dot-product multipliers, carry-save; term exponents, largest finite term
+S + 12 + i      dot-product multipliers, carry-propagate; shift distances, special cases
+S + 13 + i      windows aligned, negated and reduced to carry-save form
+S + 14 + i      sum and its negation, magnitude; r\ :sub:`i` leaves the reciprocal unit;
+                operands of the rotation words of row i
+S + 15 + i      d normalised; output multipliers, carry-save, rotation words of row i
+S + 16 + i      output multipliers, carry-propagate, rotation words of row i
+S + 17          rounding of row 0, which waits one cycle in its own register;
+                operands of the three translation words
+S + 18          rounding of row 1; rows 0 and 1 written to the output register;
+                output multipliers, carry-save, translation words
+S + 19          rounding of row 2, written to the output register;
+                output multipliers, carry-propagate, translation words
+S + 20          rounding of the translation words, written to the output register
+S + 21          ``wr_valid`` high
 =============== ======================================================================
 
 A quantized record starts one cycle after its beat is taken, a full record one
 cycle after its second beat, unless the spacing of four cycles delays it.
 
-========================== ======= ===================================================
-unit                       count   structure
-========================== ======= ===================================================
-reciprocal (``itd_recip``) 1       15 stages: unpack, 12 stages of two radix-2 SRT
-                                   digits with a carry-save remainder and on-the-fly
-                                   quotient (the second digit's estimate is formed
-                                   for all three first digits), remainder sign and
-                                   sticky, rounding
-folded squarer             4       16-bit ones' complement operand with a correction
-(``itd_square``)                   row, four squares a cycle for four cycles
-dot-product multiplier     3       24 × 24, two stages (``itd_mul24``)
-output multiplier          4       24 × 24, two stages: three rotation words and the
-                                   translation word of a row
-rounding (``itd_round``)   4       one per output word of a row
-========================== ======= ===================================================
+=========================== ======= ==================================================
+unit                        count   structure
+=========================== ======= ==================================================
+reciprocal (``itd_recip``)  1       14 stages: unpack with the first quotient digit,
+                                    12 stages of one radix-4 SRT digit with a
+                                    carry-save remainder and on-the-fly quotient,
+                                    remainder sign and sticky; rounding follows the
+                                    last stage
+rotation unit               1       squarer operands, four folded squarers and the
+(``itd_rotation``)                  sums of four squares for the rotation entries
+folded squarer              4       16-bit ones' complement operand with a correction
+(``itd_square``)                    row, four squares a cycle for four cycles
+dot-product multiplier      3       24 × 24 (``itd_mul24``), one term of a row each
+output multiplier           3       24 × 24 (``itd_mul24``): the rotation words of
+                                    rows 0, 1 and 2, then the three translation words
+rounding (``itd_round``)    3       one per output multiplier
+=========================== ======= ==================================================
 
 The quaternion is held for the four squarer cycles, the translation and the
 record's ID, entry and attributes pass along registers that each hold a record
 for four cycles, and the entries of a row travel beside its dot product until
-the reciprocal is ready. Every register group with an enable is clocked through
+the reciprocal is ready. The dot products and reciprocals of rows 0 and 1 are
+kept until the translation words are formed. The operands of the output
+multipliers are loaded one cycle ahead, so that no multiplexer precedes a
+multiplier. Every register group with an enable is clocked through
 ``itd_clock_gate``, and its enable includes ``rst``. The valid flops of the
 pipeline, the input state and the output valid are not gated.
 
@@ -283,11 +294,12 @@ high whenever the pipeline is not stalled and does not depend on
 next entry. ``fill_rsp_format`` of the second beat is ignored.
 
 The output register holds ``wr_valid``, ``wr_id``, ``wr_entry`` and
-``wr_data`` unchanged until ``wr_grant``. Rows are written into it one per
-cycle, and ``wr_valid`` rises when the third row is written. Because
+``wr_data`` unchanged until ``wr_grant``. It is written in three consecutive
+cycles, and ``wr_valid`` rises in the cycle after the last write. Because
 ``wr_grant`` arrives late in the cycle, it drives only the output valid flop
 and a stall flop. The stall flop is set when a result waits in the output
-register and row 0 of the next record would be written in the following cycle.
+register and the first write of the next record would happen in the following
+cycle.
 While it is set the whole pipeline holds, so no record is dropped or
 overwritten, and no beat is accepted. A grant in the cycle in which
 ``wr_valid`` first rises costs no throughput; each later cycle of waiting costs

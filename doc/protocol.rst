@@ -27,23 +27,31 @@ Scheduling
    depends on another bank's replay grant.
 3. A lane keeps a granted lookup in its in-flight list until a hit, an
    ``mq_accept`` or an ``mq_reject`` arrives for it. Rejected lookups are
-   reissued ahead of new requests, oldest first.
+   reissued ahead of new requests, in the order of their rejections, so a
+   lookup that is rejected again goes behind the lane's other rejected lookups.
+   Reissuing the oldest lookup first can keep a reserved lookup from ever being
+   reissued (case 6).
 
 Misses
 ~~~~~~
 
-4. A bank result reaches ``itd_missq`` in cycle 5. A miss that arrives at an
-   empty input FIFO can be processed in the same cycle, and its ``mq_accept``
-   or ``mq_reject`` pulse is seen by the lane in cycle 6. One miss is processed
-   per cycle, and the lanes' FIFO heads are served round robin.
-5. An arriving miss is rejected at once only if its FIFO still holds two
-   misses after this cycle's processing. A lane never receives two answers in
+4. A bank result reaches ``itd_missq`` in cycle 5 and a miss is written into
+   its lane's input FIFO. One miss a cycle is moved from the FIFO heads into the
+   pick register, round robin over the lanes, and decided in the next cycle. The
+   lane therefore sees ``mq_accept`` or ``mq_reject`` in cycle 8 at the
+   earliest.
+5. An arriving miss is rejected without entering its FIFO when the FIFO holds
+   two misses and its lane is not picked, and also while any lookup is recorded
+   (rule 8) unless it is the reissue that the reservation names. Otherwise
+   misses that are bound to be rejected could fill the FIFO ahead of the named
+   reissue. These rejects wait in a queue of four per lane and leave in cycles
+   without a decision for that lane, so a lane never receives two answers in
    one cycle.
-6. A miss merges when an entry of its ID is open (allocated and its write not
-   yet granted in an earlier cycle). Otherwise it needs a free entry and a free
-   waiter slot. Entries and waiter slots freed in a cycle can be used from the
-   next cycle.
-7. A miss that is processed in the cycle in which its entry's write is granted
+6. A miss merges when an entry of its ID is open in its decision cycle
+   (allocated, and its write not granted in an earlier cycle). Otherwise it needs
+   a free entry and a free waiter slot. Entries and waiter slots freed in a
+   cycle can be used from the next cycle at the earliest.
+7. A miss that is decided in the cycle in which its entry's write is granted
    merges, and its waiter slot is written directly as replay-pending. Without
    this the waiter points at a freed entry and is never replayed (case 1).
 
@@ -55,7 +63,9 @@ Reservation (changed)
    ``reissue_pending`` input for this.
 9. While any lookup is recorded, a reservation names exactly one of them. It is
    chosen by a pointer that rotates over the 32 lane and slot positions, and it
-   moves on as soon as the named lookup is admitted or hits.
+   moves on when the named lookup is admitted or hits. In the cycle after a
+   release no miss is admitted, because the next name is taken from the
+   registered record.
 10. While a reservation is held, a miss may take a waiter slot or an entry only
     if it is the reissue (kind REISSUE) of the named lookup. Every other miss is
     rejected. The named reissue is admitted as soon as it arrives and a waiter
@@ -79,27 +89,29 @@ Fills and writes
     waiter of that entry becomes replay-pending at the same edge.
 14. ``wr_hold`` is asserted while any waiter of the write's bank and set is
     replay-pending or has its replay in flight (granted, result not yet back).
-    It is computed from the waiter table and registered. In the first cycle of a
-    new write (``wr_valid`` rising or ``wr_entry`` changed) it is asserted
-    because it has not yet been computed for that write. Because waiters become
+    It is computed from the waiter table and the written ID, which is read from
+    the entry named by ``wr_entry`` and registered, so it is asserted in the
+    first two cycles of every new write (one cycle in the pipeline model). Because waiters become
     pending only at a write grant to their own bank, which keeps that bank busy
     for the next cycle, the registered hold is never late.
 
 Replays
 ~~~~~~~
 
-15. Each lane has one replay candidate register. When it is empty or its replay
-    is granted, it is loaded with the lowest-numbered replay-pending waiter of
-    that lane other than the one just granted. A waiter that becomes pending is
-    offered two cycles later at the earliest.
+15. Each lane has one replay candidate register, loaded only when it is empty.
+    One search a cycle runs over three cycles: the next lane in turn whose
+    register is empty is chosen and its replay-pending waiters masked, the
+    lowest-numbered one is found, and its fields are read out. A waiter that
+    becomes pending at a write grant is offered five cycles later at the
+    earliest.
 16. A replay that hits frees its waiter. Its answer reaches the lane after
-    the lane has seen ``mq_accept`` for that lookup, because the earliest
-    replay grant follows the accept by at least two cycles.
-17. A replay that misses keeps its waiter slot and is marked replay-missed.
-    Replay-missed waiters take the processing slot ahead of the FIFO heads when
-    they can merge or find a free entry, and while any waiter is replay-missed no
-    other miss may allocate an entry (merges still proceed). The reservation does
-    not apply to them.
+    the lane has seen ``mq_accept`` for that lookup.
+17. A replay that misses keeps its waiter slot and is marked replay-missed. A
+    replay-missed waiter takes the pick register ahead of the FIFO heads and
+    holds it until an entry of its ID is open or an entry is free. It waits
+    one cycle after it is loaded, while its entry match is formed. While any
+    waiter is replay-missed, no other miss may allocate an entry (merges still
+    proceed). The reservation does not apply to it.
 
 Invalidate and enable
 ~~~~~~~~~~~~~~~~~~~~~
@@ -130,13 +142,14 @@ undefined so that they do not multiply the state count.
    * - ``model/protocol.m``
      - messages, any interleaving
      - 2 lanes of 2 lookups, 1 bank of 2 sets, 2 entries, 4 waiters, FIFO of 1
-     - 1,657,029
-     - 98 s
+     - 2,067,750
+     - 150 s
    * - ``model/pipeline.m``
      - clock cycles, real latencies
-     - 2 lanes of 2 in-flight slots, 2 banks, 1 entry, 2 waiters, FIFO of 1
-     - 11,264,348
-     - 173 s
+     - lane 0 with 2 in-flight slots and lane 1 with 1, 2 banks, 1 entry,
+       2 waiters, FIFO of 1
+     - 1,204,283
+     - 17 s
 
 In both models IDs X and Y share one bank and set, and Z maps elsewhere (the
 other set of the same bank in the protocol model, the second bank in the
@@ -183,26 +196,35 @@ Pipeline model
 
 The pipeline model advances every unit by one clock per step: the lane input
 register, the grant in cycle 1, the grant and bank request registers, row 0 and
-row 1 of the SRAM in cycles 3 and 4, the result in cycle 5 and the answer in
-cycle 6. A fill write changes row 0 two cycles after its grant and row 1 one
-cycle later. The decoder takes a response, presents the write two cycles later
-and takes the next response no sooner than four cycles after the last. Fill
+row 1 of the SRAM in cycles 3 and 4, the result in cycle 5, the input FIFO,
+the pick register, the decision and the answer in cycle 8. A fill write changes row 0 two cycles
+after its grant and row 1 one cycle later. The decoder takes a response,
+presents the write two cycles later, and because the write hold is asserted in
+the first cycle of every write it takes at most one record in four cycles. Fill
 latency is free.
 
 Besides the checks above it asserts that two bank accesses never overlap, that a
 lane never gets two results or two answers in one cycle, that no write is
 granted while a replay of its set is pending or in flight, and that a rejected
-lookup is overtaken by at most three other admissions (NUM_LANES × INFLIGHT − 1
-at this size). Deadlock freedom is checked by a drain step that can start in any
-state: from then on no lookups arrive and every fill is answered at once, and
-some lookup must be answered, some miss admitted or some fill decoded or
-written at least every 16 cycles until everything is idle.
+lookup is overtaken by at most two other admissions (one less than the number
+of in-flight slots at this size). Deadlock freedom is checked by a drain step
+that can start in any state: from then on no lookups arrive and every fill is
+answered at once, and some lookup must be answered, some miss admitted or some
+fill decoded or written at least every 10 cycles until everything is idle.
 
 It leaves out the following:
 
 * invalidate-all and enable, which the protocol model covers;
-* the free-slot search registers of the RTL, which make a freed waiter slot or
-  entry usable one cycle later than the model assumes;
+* the search registers of ``itd_missq``. In the RTL a freed waiter slot becomes
+  usable one cycle later, a replay candidate is offered three cycles later, a
+  replay-missed waiter acts one cycle later, and the next reservation is named
+  one cycle later than in the model. Each of these only delays a step that the
+  model already allows, and the write hold stays asserted while a replay waits.
+  The model sends a reject of an arriving miss in the next cycle and checks that
+  it never meets a decision for the same lane, where the RTL would hold it in
+  its queue;
+* lane 1 has a single in-flight slot, which keeps the model within its time
+  limit;
 * a FIFO-full rejection, which needs one lane to receive misses from two banks
   in consecutive cycles. With one bank for each of the lanes' IDs this is not
   reached at this size.
@@ -213,11 +235,12 @@ Cases
 The models reached the following cases. Each is a directed testbench test.
 
 1. Merge in the write-grant cycle. Lane 1 misses on X, and the fill answers at
-   once. A second lookup of X is timed so that its miss reaches the miss queue
-   in the cycle in which X's write is granted. In the pipeline model (fill
-   latency of one cycle) the second lookup is accepted four cycles after the
-   first. Both lookups must be answered once with X's record. Without rule 7
-   the second waiter is never replayed.
+   once. A second lookup of X is timed so that its miss is decided in the cycle
+   in which X's write is granted. In the pipeline model (fill response one cycle
+   after the request) the second lookup is accepted on lane 0 four cycles after
+   the first, and X's write is granted eleven cycles after the first. Both
+   lookups must be answered once with X's record. Without rule 7 the second
+   waiter is never replayed.
 2. Late miss after the write grant. As in case 1, but the second miss reaches
    the miss queue one or two cycles after the grant. It opens a second entry,
    and a second fill request for X leaves the block. Both lookups are answered
@@ -229,10 +252,13 @@ The models reached the following cases. Each is a directed testbench test.
    model, where the hold may lag, Y's record overwrote X first, both replays
    missed, and the waiters had to wait for a free entry behind Y and Z. They
    were answered after a new fill of X.
-4. Starvation of a rejected lookup. In a 36-cycle trace of the pipeline model,
-   with the reservation held per lane, a rejected lookup of lane 1 was passed
-   by lane 1's younger lookup and then by two new lookups of lane 0 while no
-   reservation was held. With rules 8 to 11 the same model holds the bound.
+4. Starvation of a rejected lookup. With the reservation held per lane and set
+   only on a rejection, the pipeline model found a rejected lookup overtaken
+   three times with three lookups in the system (a 48-cycle trace). With two
+   in-flight slots in both lanes, a 36-cycle trace showed lane 1's rejected
+   lookup passed by lane 1's younger lookup and then by two new lookups of
+   lane 0 while no reservation was held. With rules 8 to 11 the model holds the
+   bound.
    At full size the test fills all 16 entries with a fill responder that returns
    one record per four cycles, keeps three lanes issuing new IDs every cycle,
    and sends one new ID on the fourth lane. At most 31 fill requests for other
@@ -243,3 +269,8 @@ The models reached the following cases. Each is a directed testbench test.
    after a later fill. No port stimulus reaches this with the write hold of
    rule 14. The pipeline model never reached it, and the path is kept as a
    safeguard.
+6. Reissue order. In the protocol model a lane held two rejected lookups and the
+   reservation named the younger. The lane reissued the older one first every
+   time, it was rejected again, and the named lookup was never reissued, so no
+   lookup completed. Rules 3 and 5 remove this. The test rejects two lookups of
+   one lane while entries are full and checks that both are answered.

@@ -6,8 +6,8 @@ const
   ENTRIES: 1;
   WAITERS: 2;
   FIFO_DEPTH: 1;
-  OVERTAKE_LIMIT: 3;
-  STALL_LIMIT: 16;
+  OVERTAKE_LIMIT: 2;
+  STALL_LIMIT: 10;
 
 type
   lane_t: 0..LANES-1;
@@ -94,6 +94,21 @@ type
     waiter: waiter_t;
   end;
 
+  picked_rec: record
+    valid: boolean;
+    missed: boolean;
+    waiter: waiter_t;
+    lane: lane_t;
+    kind: kind_t;
+    tag: tag_t;
+    id: id_t;
+  end;
+
+  reject_rec: record
+    valid: boolean;
+    tag: tag_t;
+  end;
+
   lookup_table: array [lane_t] of array [tag_t] of lookup_rec;
   waiter_table: array [waiter_t] of waiter_rec;
   entry_table: array [entry_t] of entry_rec;
@@ -102,6 +117,7 @@ var
   -- lanes
   lookup: lookup_table;
   elder: array [lane_t] of tag_t;
+  reject_first: array [lane_t] of tag_t;
 
   -- scheduler and banks
   turn: array [bank_t] of lane_t;
@@ -115,6 +131,8 @@ var
   fifo: array [lane_t] of array [0..FIFO_DEPTH-1] of miss_rec;
   fifo_n: array [lane_t] of 0..FIFO_DEPTH;
   process_turn: lane_t;
+  picked: picked_rec;
+  late_reject: array [lane_t] of reject_rec;
   answer: array [lane_t] of answer_rec;
   entry: entry_table;
   order: array [slot_t] of entry_t;
@@ -135,7 +153,6 @@ var
   decoder_id: id_t;
   decoder_data: id_t;
   decoder_entry: entry_t;
-  cooldown: 0..3;
 
   -- drain check
   draining: boolean;
@@ -149,6 +166,12 @@ begin
   return 0;
 end;
 
+-- lane 0 has two in-flight slots, lane 1 one
+function usable(l: lane_t; t: tag_t): boolean;
+begin
+  return l = 0 | t = 0;
+end;
+
 function active(l: lane_t; t: tag_t): boolean;
 begin
   return lookup[l][t].state != T_IDLE;
@@ -159,7 +182,7 @@ begin
   return exists t: tag_t do lookup[l][t].state = s end;
 end;
 
--- oldest lookup of the lane in the given state
+-- oldest new lookup of the lane
 function pick(l: lane_t; s: lookup_state_t): tag_t;
 var found: tag_t;
 begin
@@ -217,7 +240,8 @@ end;
 function pipeline_empty(): boolean;
 begin
   return forall b: bank_t do !stage1[b].valid & !stage2[b].valid & !stage3[b].valid end
-    & forall l: lane_t do !result[l].valid & !answer[l].valid & fifo_n[l] = 0 end;
+    & !picked.valid
+    & forall l: lane_t do !result[l].valid & !answer[l].valid & !late_reject[l].valid & fifo_n[l] = 0 end;
 end;
 
 function everything_idle(): boolean;
@@ -309,9 +333,9 @@ end;
 ruleset choice0: choice_t; choice1: choice_t; respond: boolean do
 rule "cycle"
   (choice0 = 0 | exists t: tag_t do lookup[0][t].state = T_IDLE end)
-  & (choice1 = 0 | exists t: tag_t do lookup[1][t].state = T_IDLE end)
-  & (!respond | request_n > 0 & decoder = D_IDLE & cooldown = 0)
-  & (!draining | choice0 = 0 & choice1 = 0 & respond = (request_n > 0 & decoder = D_IDLE & cooldown = 0))
+  & (choice1 = 0 | lookup[1][0].state = T_IDLE)
+  & (!respond | request_n > 0 & decoder = D_IDLE)
+  & (!draining | choice0 = 0 & choice1 = 0 & respond = (request_n > 0 & decoder = D_IDLE))
 ==>
 var
   old_lookup: lookup_table;
@@ -347,11 +371,13 @@ var
   head_lane: lane_t;
   head_from_fifo: boolean;
   head: miss_rec;
+  v: waiter_t;
   merge: boolean;
   admitted: boolean;
   choice: choice_t;
   id: id_t;
   progress: boolean;
+  blocked: boolean;
 begin
   old_lookup := lookup;
   old_waiter := waiter;
@@ -368,6 +394,7 @@ begin
   end;
   old_decoder := decoder;
   progress := false;
+  blocked := exists k: lane_t do exists t: tag_t do recorded(k, t) end end;
 
   -- lane requests, a replay takes the lane slot
   for k: lane_t do
@@ -377,7 +404,7 @@ begin
     if !replay[k].valid then
       if has_state(k, T_REJECTED) then
         ask[k] := true;
-        ask_tag[k] := pick(k, T_REJECTED);
+        ask_tag[k] := reject_first[k];
         ask_kind[k] := REISSUE;
       elsif has_state(k, T_PORT) then
         ask[k] := true;
@@ -447,8 +474,19 @@ begin
   for k: lane_t do
     if lane_grant[k] then
       lookup[k][ask_tag[k]].state := T_ISSUED;
+      if ask_kind[k] = REISSUE then
+        undefine reject_first[k];
+        for u: tag_t do
+          if lookup[k][u].state = T_REJECTED then
+            reject_first[k] := u;
+          end;
+        end;
+      end;
     end;
   end;
+
+  -- only lane 1 uses bank 1, so its pointer never matters
+  turn[1] := 0;
 
   -- banks: row 1 in stage 3, row 0 in stage 2
   for k: lane_t do
@@ -508,6 +546,9 @@ begin
       if old_answer[k].accept then
         lookup[k][old_answer[k].tag].state := T_WAITER;
       else
+        if !(exists u: tag_t do u != old_answer[k].tag & lookup[k][u].state = T_REJECTED end) then
+          reject_first[k] := old_answer[k].tag;
+        end;
         lookup[k][old_answer[k].tag].state := T_REJECTED;
       end;
     end;
@@ -556,7 +597,7 @@ begin
   end;
 
   -- fill response taken by the decoder for the oldest requested entry
-  if respond & request_n > 0 & decoder = D_IDLE & cooldown = 0 then
+  if respond & request_n > 0 & decoder = D_IDLE then
     done := false;
     for i: slot_t do
       if !done & i < order_n then
@@ -578,7 +619,6 @@ begin
     decoder_id := old_entry[e].id;
     decoder_data := request_q[0];
     decoder_entry := e;
-    cooldown := 3;
     for i: slot_t do
       if i + 1 < request_n then
         request_q[i] := request_q[i + 1];
@@ -589,9 +629,6 @@ begin
     request_n := request_n - 1;
   elsif decoder = D_BUSY then
     decoder := D_WRITE;
-    cooldown := cooldown - 1;
-  elsif cooldown > 0 then
-    cooldown := cooldown - 1;
   end;
 
   -- write grant frees its entry
@@ -616,93 +653,129 @@ begin
     undefine decoder_entry;
   end;
 
-  -- one miss per cycle, replay-missed waiters first
-  missed := false;
-  for v: waiter_t do
-    if !missed & old_waiter[v].state = W_MISSED
-       & (open_entry(old_entry, old_waiter[v].id) | free_entry(old_entry)) then
-      missed := true;
-      if open_entry(old_entry, old_waiter[v].id) then
-        e := open_entry_of(old_entry, old_waiter[v].id);
-      else
-        e := free_entry_of(old_entry);
-        allocate_entry(e, old_waiter[v].id);
+  -- decision stage: the miss picked in the previous cycle
+  if picked.valid then
+    if picked.missed then
+      v := picked.waiter;
+      if open_entry(old_entry, picked.id) | free_entry(old_entry) then
+        if open_entry(old_entry, picked.id) then
+          e := open_entry_of(old_entry, picked.id);
+        else
+          e := free_entry_of(old_entry);
+          allocate_entry(e, picked.id);
+        end;
+        waiter[v].state := W_WAIT;
+        waiter[v].entry := e;
+        progress := true;
       end;
-      waiter[v].state := W_WAIT;
-      waiter[v].entry := e;
+    else
+      l := picked.lane;
+      merge := open_entry(old_entry, picked.id);
+      admitted := (exists u: waiter_t do old_waiter[u].state = W_FREE end)
+        & (merge | free_entry(old_entry) & !(exists u: waiter_t do old_waiter[u].state = W_MISSED end));
+      if old_reserved & !(old_reserved_lane = l & old_reserved_tag = picked.tag & picked.kind = REISSUE) then
+        admitted := false;
+      end;
+      if admitted then
+        if merge then
+          e := open_entry_of(old_entry, picked.id);
+          if old_entry[e].state = E_TAKEN & write_grant & grant_entry = e then
+            cover "merge in the cycle of the write grant" true;
+          end;
+        else
+          if row[bank_of(picked.id)].valid & row[bank_of(picked.id)].id = picked.id then
+            cover "late miss allocates a second entry" true;
+          end;
+          e := free_entry_of(old_entry);
+          allocate_entry(e, picked.id);
+        end;
+        w := free_waiter_of(old_waiter);
+        waiter[w].state := W_WAIT;
+        waiter[w].lane := l;
+        waiter[w].tag := picked.tag;
+        waiter[w].id := picked.id;
+        waiter[w].entry := e;
+        new_answer[l].valid := true;
+        new_answer[l].accept := true;
+        new_answer[l].tag := picked.tag;
+        if picked.kind = REISSUE & old_reserved then
+          cover "reserved lookup admitted" true;
+        end;
+        admit(l, picked.tag);
+        progress := true;
+        if picked.kind = REISSUE then
+          release(l, picked.tag);
+        end;
+      else
+        new_answer[l].valid := true;
+        new_answer[l].accept := false;
+        new_answer[l].tag := picked.tag;
+        reject(l, picked.tag);
+      end;
     end;
   end;
 
+  -- rejects at a full fifo leave with the decisions of the same age
+  for k: lane_t do
+    if late_reject[k].valid then
+      if new_answer[k].valid then
+        error "two miss answers for one lane in a cycle";
+      end;
+      new_answer[k].valid := true;
+      new_answer[k].accept := false;
+      new_answer[k].tag := late_reject[k].tag;
+      reject(k, late_reject[k].tag);
+    end;
+    undefine late_reject[k];
+    late_reject[k].valid := false;
+  end;
+
+  -- pick stage: a replay-missed waiter holds the register until it finds an entry
   head_found := false;
   undefine head_lane;
   head_from_fifo := false;
-  undefine head;
-  if !missed then
-    for step: 0..LANES-1 do
-      l := (process_turn + step) % LANES;
-      if !head_found & (fifo_n[l] > 0 | arriving[l]) then
-        head_found := true;
-        head_lane := l;
-        if fifo_n[l] > 0 then
+  if picked.valid & picked.missed then
+    if waiter[picked.waiter].state != W_MISSED then
+      undefine picked;
+      picked.valid := false;
+    end;
+  else
+    undefine picked;
+    picked.valid := false;
+    missed := false;
+    for u: waiter_t do
+      if !missed & old_waiter[u].state = W_MISSED then
+        missed := true;
+        picked.valid := true;
+        picked.missed := true;
+        picked.waiter := u;
+        picked.id := old_waiter[u].id;
+      end;
+    end;
+    if !missed then
+      for step: 0..LANES-1 do
+        l := (process_turn + step) % LANES;
+        if !head_found & fifo_n[l] > 0 then
+          head_found := true;
+          head_lane := l;
           head := fifo[l][0];
           head_from_fifo := true;
-        else
-          head := arrival[l];
         end;
       end;
+    end;
+    if head_found then
+      process_turn := (head_lane + 1) % LANES;
+      picked.valid := true;
+      picked.missed := false;
+      picked.lane := head_lane;
+      picked.kind := head.kind;
+      picked.tag := head.tag;
+      picked.id := head.id;
     end;
   end;
 
-  if head_found then
-    l := head_lane;
-    process_turn := (l + 1) % LANES;
-    merge := open_entry(old_entry, head.id);
-    admitted := (exists v: waiter_t do old_waiter[v].state = W_FREE end)
-      & (merge | free_entry(old_entry) & !(exists v: waiter_t do old_waiter[v].state = W_MISSED end));
-    if old_reserved & !(old_reserved_lane = l & old_reserved_tag = head.tag & head.kind = REISSUE) then
-      admitted := false;
-    end;
-    if admitted then
-      if merge then
-        e := open_entry_of(old_entry, head.id);
-        if old_entry[e].state = E_TAKEN & write_grant & grant_entry = e then
-          cover "merge in the cycle of the write grant" true;
-        end;
-      else
-        if row[bank_of(head.id)].valid & row[bank_of(head.id)].id = head.id then
-          cover "late miss allocates a second entry" true;
-        end;
-        e := free_entry_of(old_entry);
-        allocate_entry(e, head.id);
-      end;
-      w := free_waiter_of(old_waiter);
-      waiter[w].state := W_WAIT;
-      waiter[w].lane := l;
-      waiter[w].tag := head.tag;
-      waiter[w].id := head.id;
-      waiter[w].entry := e;
-      new_answer[l].valid := true;
-      new_answer[l].accept := true;
-      new_answer[l].tag := head.tag;
-      if head.kind = REISSUE & !isundefined(lookup[l][head.tag].overtaken) then
-        if old_reserved then
-          cover "reserved lookup admitted" true;
-        end;
-      end;
-      admit(l, head.tag);
-      progress := true;
-      if head.kind = REISSUE then
-        release(l, head.tag);
-      end;
-    else
-      new_answer[l].valid := true;
-      new_answer[l].accept := false;
-      new_answer[l].tag := head.tag;
-      reject(l, head.tag);
-    end;
-  end;
-
-  -- input fifos, a miss that finds its fifo full is rejected at once
+  -- input fifos. a miss that finds its fifo full is rejected one cycle later, and so is
+  -- every miss but the named reissue while a lookup is recorded, or the fifo could keep it out
   for k: lane_t do
     if head_found & head_lane = k & head_from_fifo then
       for i: 0..FIFO_DEPTH-1 do
@@ -714,18 +787,14 @@ begin
       end;
       fifo_n[k] := fifo_n[k] - 1;
     end;
-    if arriving[k] & !(head_found & head_lane = k & !head_from_fifo) then
-      if fifo_n[k] < FIFO_DEPTH then
+    if arriving[k] then
+      if fifo_n[k] < FIFO_DEPTH & !(blocked & !(old_reserved & old_reserved_lane = k
+         & old_reserved_tag = arrival[k].tag & arrival[k].kind = REISSUE)) then
         fifo[k][fifo_n[k]] := arrival[k];
         fifo_n[k] := fifo_n[k] + 1;
       else
-        if new_answer[k].valid then
-          error "two miss answers for one lane in a cycle";
-        end;
-        new_answer[k].valid := true;
-        new_answer[k].accept := false;
-        new_answer[k].tag := arrival[k].tag;
-        reject(k, arrival[k].tag);
+        late_reject[k].valid := true;
+        late_reject[k].tag := arrival[k].tag;
       end;
     end;
   end;
@@ -780,7 +849,7 @@ begin
     else
       choice := choice1;
     end;
-    if choice != 0 & exists t: tag_t do old_lookup[k][t].state = T_IDLE end then
+    if choice != 0 & exists t: tag_t do old_lookup[k][t].state = T_IDLE & usable(k, t) end then
       if choice = 1 then
         id := X;
       elsif k = 0 then
@@ -790,7 +859,7 @@ begin
       end;
       done := false;
       for t: tag_t do
-        if !done & old_lookup[k][t].state = T_IDLE then
+        if !done & old_lookup[k][t].state = T_IDLE & usable(k, t) then
           done := true;
           if !(exists u: tag_t do active(k, u) end) then
             elder[k] := t;
@@ -841,6 +910,7 @@ startstate
 begin
   undefine lookup;
   undefine elder;
+  undefine reject_first;
   for l: lane_t do
     for t: tag_t do
       lookup[l][t].state := T_IDLE;
@@ -873,6 +943,12 @@ begin
     replay[l].valid := false;
   end;
   process_turn := 0;
+  undefine picked;
+  picked.valid := false;
+  undefine late_reject;
+  for l: lane_t do
+    late_reject[l].valid := false;
+  end;
   undefine entry;
   for e: entry_t do
     entry[e].state := E_FREE;
@@ -895,7 +971,6 @@ begin
   undefine decoder_id;
   undefine decoder_data;
   undefine decoder_entry;
-  cooldown := 0;
   draining := false;
   undefine stall;
 end;

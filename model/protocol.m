@@ -27,6 +27,7 @@ type
   lookup_rec: record
     state: tag_state_t;
     id: id_t;
+    recorded: boolean;
   end;
 
   result_msg: record
@@ -72,6 +73,7 @@ var
   -- lanes
   lookup: array [lane_t] of array [tag_t] of lookup_rec;
   elder: array [lane_t] of tag_t;
+  reject_first: array [lane_t] of tag_t;
 
   -- bank and its channels
   bank: array [set_t] of set_rec;
@@ -85,7 +87,7 @@ var
   waiter: array [waiter_t] of waiter_rec;
   reserved: boolean;
   reserved_lane: lane_t;
-  reserve_next: lane_t;
+  reserved_tag: tag_t;
 
   -- fill path
   request_q: array [slot_t] of id_t;
@@ -133,12 +135,7 @@ begin
   return exists t: tag_t do active(l, t) end;
 end;
 
-function reissue_pending(l: lane_t): boolean;
-begin
-  return exists t: tag_t do lookup[l][t].state = T_REJECTED end;
-end;
-
--- lane request order: oldest rejected lookup, then oldest new lookup
+-- lane request order: rejected lookups in the order of their rejections, then the oldest new lookup
 function candidate(l: lane_t; state: tag_state_t): tag_t;
 var pick: tag_t;
 begin
@@ -263,6 +260,26 @@ begin
   clear_elder(l);
 end;
 
+-- a rejected lookup stays recorded until it is admitted or hits
+function recorded(l: lane_t; t: tag_t): boolean;
+begin
+  return active(l, t) & lookup[l][t].recorded;
+end;
+
+function any_recorded(): boolean;
+begin
+  return exists l: lane_t do exists t: tag_t do recorded(l, t) end end;
+end;
+
+procedure release(l: lane_t; t: tag_t);
+begin
+  if reserved & reserved_lane = l & reserved_tag = t then
+    reserved := false;
+    undefine reserved_lane;
+    undefine reserved_tag;
+  end;
+end;
+
 procedure send_answer(l: lane_t; accept: boolean; t: tag_t);
 begin
   if lookup[l][t].state != T_ISSUED then
@@ -270,32 +287,14 @@ begin
   end;
   if accept then
     lookup[l][t].state := T_WAITER;
+    lookup[l][t].recorded := false;
+    release(l, t);
   else
-    lookup[l][t].state := T_REJECTED;
-  end;
-end;
-
--- reservation goes round robin over lanes holding rejected lookups
-procedure reserve(rejected: lane_t);
-var l: lane_t;
-begin
-  if !reserved then
-    for step: 0..LANES-1 do
-      l := (reserve_next + step) % LANES;
-      if !reserved & (reissue_pending(l) | l = rejected) then
-        reserved := true;
-        reserved_lane := l;
-        reserve_next := (l + 1) % LANES;
-      end;
+    if !(exists u: tag_t do u != t & lookup[l][u].state = T_REJECTED end) then
+      reject_first[l] := t;
     end;
-  end;
-end;
-
-procedure release(l: lane_t);
-begin
-  if reserved & reserved_lane = l then
-    reserved := false;
-    undefine reserved_lane;
+    lookup[l][t].state := T_REJECTED;
+    lookup[l][t].recorded := true;
   end;
 end;
 
@@ -347,10 +346,10 @@ begin
       error "bank result for a lookup not in flight";
     end;
     if m.hit then
+      release(l, m.tag);
       answer_lookup(l, m.tag, m.id, m.ver);
-      if m.kind = REISSUE then
-        release(l);
-      end;
+    elsif any_recorded() & !(reserved & reserved_lane = l & reserved_tag = m.tag & m.kind = REISSUE) then
+      send_answer(l, false, m.tag);
     elsif fifo_n[l] < FIFO_DEPTH then
       fifo[l][fifo_n[l]].kind := m.kind;
       fifo[l][fifo_n[l]].tag := m.tag;
@@ -358,7 +357,6 @@ begin
       fifo_n[l] := fifo_n[l] + 1;
     else
       send_answer(l, false, m.tag);
-      reserve(l);
     end;
   end;
 end;
@@ -374,6 +372,7 @@ ruleset l: lane_t; t: tag_t; id: id_t do
     end;
     lookup[l][t].state := T_PORT;
     lookup[l][t].id := id;
+    lookup[l][t].recorded := false;
   end;
 end;
 
@@ -420,8 +419,14 @@ ruleset l: lane_t do
   var m: result_msg;
   begin
     if has_candidate(l, T_REJECTED) then
-      t := candidate(l, T_REJECTED);
+      t := reject_first[l];
       kind := REISSUE;
+      undefine reject_first[l];
+      for u: tag_t do
+        if u != t & lookup[l][u].state = T_REJECTED then
+          reject_first[l] := u;
+        end;
+      end;
     else
       t := candidate(l, T_PORT);
       kind := NEW;
@@ -474,7 +479,7 @@ ruleset l: lane_t do
 
     merge := open_entry(m.id);
     admit := free_waiter() & (merge | free_entry() & !replay_missed());
-    if reserved & !(reserved_lane = l & m.kind = REISSUE) then
+    if any_recorded() & !(reserved & reserved_lane = l & reserved_tag = m.tag & m.kind = REISSUE) then
       admit := false;
     end;
 
@@ -491,13 +496,12 @@ ruleset l: lane_t do
       waiter[w].tag := m.tag;
       waiter[w].id := m.id;
       waiter[w].entry := e;
-      send_answer(l, true, m.tag);
-      if m.kind = REISSUE then
-        release(l);
+      if reserved then
+        cover "reserved lookup admitted" true;
       end;
+      send_answer(l, true, m.tag);
     else
       send_answer(l, false, m.tag);
-      reserve(l);
     end;
   end;
 end;
@@ -584,6 +588,18 @@ begin
   grant_n := grant_n - 1;
 end;
 
+-- the reservation names one recorded lookup, any of them
+ruleset l: lane_t; t: tag_t do
+  rule "reserve"
+    !reserved & recorded(l, t)
+  ==>
+  begin
+    reserved := true;
+    reserved_lane := l;
+    reserved_tag := t;
+  end;
+end;
+
 -- enable and invalidate-all
 rule "enable change"
   enable_phase < 3
@@ -620,6 +636,7 @@ startstate
 begin
   undefine lookup;
   undefine elder;
+  undefine reject_first;
   for l: lane_t do
     for t: tag_t do
       lookup[l][t].state := T_IDLE;
@@ -643,7 +660,7 @@ begin
   end;
   reserved := false;
   undefine reserved_lane;
-  reserve_next := 0;
+  undefine reserved_tag;
   undefine request_q;
   request_n := 0;
   response_full := false;
@@ -696,9 +713,8 @@ invariant "fills keep allocation order"
     | !(entry[order[j]].state = E_REQUESTED & entry[order[i]].state = E_TAKEN)
   end end;
 
-invariant "reservation is held for a lane with a rejected lookup"
-  !reserved | reissue_pending(reserved_lane)
-  | exists t: tag_t do lookup[reserved_lane][t].state = T_ISSUED end;
+invariant "the reservation names a recorded lookup"
+  !reserved | recorded(reserved_lane, reserved_tag);
 
 -- progress
 liveness "every lookup is answered"
@@ -712,6 +728,3 @@ cover "late miss allocates behind a granted write"
 cover "replay miss with every entry in use"
   replay_missed() & !free_entry();
 
-cover "reserved lane admitted"
-  reserved & exists l: lane_t do exists t: tag_t do
-    lookup[l][t].state = T_WAITER & l = reserved_lane end end;

@@ -25,11 +25,23 @@ module itd_decode
   localparam logic [1:0] INFINITE = 2'd2;
   localparam logic [1:0] NAN = 2'd3;
 
-  // cycle after the start of a record at which row 0 enters the row stages and
-  // is rounded; row r follows r cycles later
-  localparam int NORM_ABS = 6;
-  localparam int OUT_ROUND = 17;
-  localparam int LAST = OUT_ROUND + 2;
+  // first cycle of each step after the start of a record; row i of a row step
+  // follows i cycles later
+  localparam int AT_RECORD = 2;
+  localparam int AT_SQUARES = 3;
+  localparam int AT_COMBINE = 6;
+  localparam int AT_ABS = 9;
+  localparam int AT_NORM = 10;
+  localparam int AT_TERM = 11;
+  localparam int AT_ALIGN = 13;
+  localparam int AT_SUM = 14;
+  localparam int AT_DOT = 15;
+  localparam int AT_INPUTS = 14;
+  localparam int AT_WORD = 15;
+  localparam int AT_HOLD = 17;
+  localparam int OUT_FIRST = 18;
+  localparam int OUT_LAST = 20;
+  localparam int LAST = OUT_LAST;
 
   localparam int INFO_W = ID_W + MQ_ENTRY_BITS + 64;
 
@@ -67,30 +79,39 @@ module itd_decode
     return {half[15], 8'(half[14:10]) + 8'd112, half[9:0], 13'd0};
   endfunction
 
-  function automatic logic [16:0] widen(input logic [15:0] value);
-    return {value[15], value};
-  endfunction
-
-  function automatic logic [5:0] leading_zeros33(input logic [32:0] value);
-    logic [5:0] count;
-    count = 6'd33;
-    for (int i = 0; i < 33; i++) begin
-      if (value[i]) begin
-        count = 6'(32 - i);
+  // leading zeros, tree over bit pairs
+  function automatic logic [6:0] leading_zeros(input logic [63:0] value);
+    logic [63:0]      zero;
+    logic [63:0][6:0] count;
+    for (int i = 0; i < 64; i++) begin
+      zero[i] = ~value[63-i];
+      count[i] = '0;
+    end
+    for (int level = 1; level <= 6; level++) begin
+      for (int node = 0; node < (64 >> level); node++) begin
+        logic       left_zero;
+        logic [6:0] left_count;
+        logic [6:0] right_count;
+        left_zero = zero[2*node];
+        left_count = count[2*node];
+        right_count = count[2*node+1];
+        zero[node] = left_zero & zero[2*node+1];
+        count[node] = left_zero ? (right_count | (7'd1 << (level - 1))) : left_count;
       end
     end
-    return count;
+    return zero[0] ? 7'd64 : count[0];
   endfunction
 
-  function automatic logic [5:0] leading_zeros34(input logic [33:0] value);
-    logic [5:0] count;
-    count = 6'd34;
-    for (int i = 0; i < 34; i++) begin
-      if (value[i]) begin
-        count = 6'(33 - i);
+  // shift by the count, largest step first
+  function automatic logic [63:0] shift_up(input logic [63:0] value, input logic [6:0] count);
+    logic [63:0] result;
+    result = value;
+    for (int k = 5; k >= 0; k--) begin
+      if (count[k]) begin
+        result = result << (1 << k);
       end
     end
-    return count;
+    return result;
   endfunction
 
   // pipeline control
@@ -140,7 +161,7 @@ module itd_decode
     return positions[stage] | positions[stage+1] | positions[stage+2];
   endfunction
 
-  // row of the record that occupies a row stage
+  // row in a row step
   function automatic logic [1:0] row_of(input logic [LAST+2:0] positions, input int stage);
     if (positions[stage+1]) begin
       return 2'd1;
@@ -150,9 +171,10 @@ module itd_decode
     return 2'd0;
   endfunction
 
-  // the output register blocks row 0 of the next record until it is granted;
-  // the stall is registered so that wr_grant reaches only this flop and the output valid
-  assign out_valid_next = (out_valid & ~wr_grant) | (advance & at[LAST]);
+  // the output register holds off the next record's first write until the
+  // grant; the stall is registered so that wr_grant reaches only this flop and
+  // the output valid
+  assign out_valid_next = (out_valid & ~wr_grant) | (advance & at[OUT_LAST]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -160,7 +182,7 @@ module itd_decode
       stall <= 1'b0;
     end else begin
       out_valid <= out_valid_next;
-      stall <= out_valid_next & (advance ? at[OUT_ROUND-1] : at[OUT_ROUND]);
+      stall <= out_valid_next & (advance ? at[OUT_FIRST-1] : at[OUT_FIRST]);
     end
   end
 
@@ -168,47 +190,47 @@ module itd_decode
   assign dec_idle = ~(held | waiting | (|position) | out_valid);
 
   // gated register groups
-  localparam int GROUPS = 18;
+  localparam int GROUPS = 20;
   localparam int G_BEAT = 0;
   localparam int G_TAIL = 1;
-  localparam int G_QUAT = 2;
-  localparam int G_MOVE_A = 3;
-  localparam int G_MOVE_B = 4;
-  localparam int G_INFO_A = 5;
-  localparam int G_INFO_B = 6;
-  localparam int G_INFO_C = 7;
-  localparam int G_INFO_D = 8;
-  localparam int G_OPERAND = 9;
-  localparam int G_SQUARE = 10;
-  localparam int G_ROT_XY = 11;
-  localparam int G_ROT_DIAG = 12;
-  localparam int G_ROT_XZ = 13;
-  localparam int G_ROT_YZ = 14;
-  localparam int G_OUT_ROW0 = 15;
-  localparam int G_OUT_ROW1 = 16;
-  localparam int G_OUT_ROW2 = 17;
+  localparam int G_RECORD_A = 2;
+  localparam int G_RECORD_B = 3;
+  localparam int G_RECORD_C = 4;
+  localparam int G_RECORD_D = 5;
+  localparam int G_ROT_XY = 6;
+  localparam int G_ROT_DIAG = 7;
+  localparam int G_ROT_XZ = 8;
+  localparam int G_ROT_YZ = 9;
+  localparam int G_DOT = 10;
+  localparam int G_SAVED = 12;
+  localparam int G_INPUTS = 14;
+  localparam int G_WORD = 15;
+  localparam int G_HOLD = 16;
+  localparam int G_OUT_FIRST = 17;
+  localparam int G_OUT_SECOND = 18;
+  localparam int G_OUT_LAST = 19;
 
   logic [GROUPS-1:0] group_load;
   logic [GROUPS-1:0] group_clk;
 
   assign group_load[G_BEAT] = take_first;
   assign group_load[G_TAIL] = take_second;
-  assign group_load[G_QUAT] = start;
-  assign group_load[G_MOVE_A] = advance & at[2];
-  assign group_load[G_MOVE_B] = advance & at[6];
-  assign group_load[G_INFO_A] = advance & at[2];
-  assign group_load[G_INFO_B] = advance & at[6];
-  assign group_load[G_INFO_C] = advance & at[10];
-  assign group_load[G_INFO_D] = advance & at[14];
-  assign group_load[G_OPERAND] = advance & (at[1] | at[2] | at[3] | at[4]);
-  assign group_load[G_SQUARE] = advance & (at[2] | at[3] | at[4] | at[5]);
-  assign group_load[G_ROT_XY] = advance & at[3];
-  assign group_load[G_ROT_DIAG] = advance & at[4];
-  assign group_load[G_ROT_XZ] = advance & at[5];
-  assign group_load[G_ROT_YZ] = advance & at[6];
-  assign group_load[G_OUT_ROW0] = advance & at[OUT_ROUND];
-  assign group_load[G_OUT_ROW1] = advance & at[OUT_ROUND+1];
-  assign group_load[G_OUT_ROW2] = advance & at[OUT_ROUND+2];
+  assign group_load[G_RECORD_A] = advance & at[AT_RECORD];
+  assign group_load[G_RECORD_B] = advance & at[AT_RECORD+4];
+  assign group_load[G_RECORD_C] = advance & at[AT_RECORD+8];
+  assign group_load[G_RECORD_D] = advance & at[AT_RECORD+12];
+  assign group_load[G_ROT_XY] = advance & at[AT_COMBINE];
+  assign group_load[G_ROT_DIAG] = advance & at[AT_COMBINE+1];
+  assign group_load[G_ROT_XZ] = advance & at[AT_COMBINE+2];
+  assign group_load[G_ROT_YZ] = advance & at[AT_COMBINE+3];
+  assign group_load[G_DOT+1:G_DOT] = {2{advance}} & at[AT_DOT+1:AT_DOT];
+  assign group_load[G_SAVED+1:G_SAVED] = {2{advance}} & at[AT_INPUTS+1:AT_INPUTS];
+  assign group_load[G_INPUTS] = advance & (|at[AT_INPUTS+3:AT_INPUTS]);
+  assign group_load[G_WORD] = advance & (|at[AT_WORD+3:AT_WORD]);
+  assign group_load[G_HOLD] = advance & at[AT_HOLD];
+  assign group_load[G_OUT_FIRST] = advance & at[OUT_FIRST];
+  assign group_load[G_OUT_SECOND] = advance & at[OUT_FIRST+1];
+  assign group_load[G_OUT_LAST] = advance & at[OUT_LAST];
 
   for (genvar g = 0; g < GROUPS; g++) begin : group_gates
     itd_clock_gate gate (
@@ -239,8 +261,8 @@ module itd_decode
 
   // unpack
   logic [3:0][15:0] beat_quaternion;
-  logic [95:0] beat_moves;
-  logic [63:0] beat_attributes;
+  logic [95:0]      beat_moves;
+  logic [63:0]      beat_attributes;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -254,57 +276,52 @@ module itd_decode
     beat_attributes = quantized ? beat[255:192] : tail;
   end
 
-  // per-record registers, each kept for four cycles
-  logic [3:0][15:0] quaternion;
+  // per-record registers, four cycles each
+  // plain copies alternate in polarity because the flops have only an inverted
+  // output, and a copy of the same polarity costs an inverter per bit
+  logic [3:0][15:0]  quaternion;
   logic [95:0]       moves_a;
   logic [95:0]       moves_b;
+  logic [95:0]       moves_c;
   logic [INFO_W-1:0] info_a;
   logic [INFO_W-1:0] info_b;
   logic [INFO_W-1:0] info_c;
   logic [INFO_W-1:0] info_d;
 
-  always_ff @(posedge group_clk[G_QUAT]) begin
+  always_ff @(posedge group_clk[G_RECORD_A]) begin
     quaternion <= beat_quaternion;
-  end
-
-  always_ff @(posedge group_clk[G_MOVE_A]) begin
     moves_a <= beat_moves;
-  end
-
-  always_ff @(posedge group_clk[G_MOVE_B]) begin
-    moves_b <= moves_a;
-  end
-
-  always_ff @(posedge group_clk[G_INFO_A]) begin
     info_a <= {beat_attributes, fill_entry, fill_id};
   end
 
-  always_ff @(posedge group_clk[G_INFO_B]) begin
-    info_b <= info_a;
+  always_ff @(posedge group_clk[G_RECORD_B]) begin
+    moves_b <= ~moves_a;
+    info_b <= ~info_a;
   end
 
-  always_ff @(posedge group_clk[G_INFO_C]) begin
-    info_c <= info_b;
+  always_ff @(posedge group_clk[G_RECORD_C]) begin
+    moves_c <= ~moves_b;
+    info_c <= ~info_b;
   end
 
-  always_ff @(posedge group_clk[G_INFO_D]) begin
-    info_d <= info_c;
+  always_ff @(posedge group_clk[G_RECORD_D]) begin
+    info_d <= ~info_c;
   end
 
-  // reciprocals, one scale per cycle
-  logic [31:0] scale_word;
-  logic [1:0]  scale_index;
-  logic [1:0]  inverse_kind;
-  logic        inverse_sign;
-  logic [7:0]  inverse_exponent;
-  logic [23:0] inverse_significand;
+  // reciprocals, one scale a cycle
+  logic [2:0][31:0] scale_words;
+  logic [1:0]       inverse_kind;
+  logic             inverse_sign;
+  logic [7:0]       inverse_exponent;
+  logic [23:0]      inverse_significand;
 
   always_comb begin
-    scale_index = row_of(at, 0);
-    if (quantized) begin
-      scale_word = fp16_to_fp32(beat[16*scale_index +: 16]);
-    end else begin
-      scale_word = beat[32*scale_index +: 32];
+    for (int i = 0; i < 3; i++) begin
+      if (quantized) begin
+        scale_words[i] = fp16_to_fp32(beat[16*i +: 16]);
+      end else begin
+        scale_words[i] = beat[32*i +: 32];
+      end
     end
   end
 
@@ -313,92 +330,31 @@ module itd_decode
     .rst         (rst),
     .scan_en     (scan_en),
     .advance     (advance),
-    .in_valid    (row_here(at, 0)),
-    .scale       (scale_word),
+    .first       (start),
+    .scales      (scale_words),
     .kind        (inverse_kind),
     .sign        (inverse_sign),
     .exponent    (inverse_exponent),
     .significand (inverse_significand)
   );
 
-  // quaternion squares, four a cycle in the order xy, diagonal, xz, yz
-  logic [1:0]  operand_slot;
-  logic [15:0] pair_a;
-  logic [15:0] pair_b;
-  logic [15:0] pair_c;
-  logic [15:0] pair_d;
-  logic [3:0][16:0] operand_value;
-  logic [3:0][15:0] operand_magnitude;
-  logic [3:0]       operand_negative;
-  logic [3:0][32:0] square;
-  logic [3:0][32:0] square_value;
-
-  always_comb begin
-    operand_slot = at[1] ? 2'd0 : at[2] ? 2'd1 : at[3] ? 2'd2 : 2'd3;
-    case (operand_slot)
-      2'd0: begin
-        pair_a = quaternion[1];
-        pair_b = quaternion[2];
-        pair_c = quaternion[0];
-        pair_d = quaternion[3];
-      end
-      2'd2: begin
-        pair_a = quaternion[1];
-        pair_b = quaternion[3];
-        pair_c = quaternion[0];
-        pair_d = quaternion[2];
-      end
-      default: begin
-        pair_a = quaternion[2];
-        pair_b = quaternion[3];
-        pair_c = quaternion[0];
-        pair_d = quaternion[1];
-      end
-    endcase
-    if (operand_slot == 2'd1) begin
-      for (int c = 0; c < 4; c++) begin
-        operand_value[c] = widen(quaternion[c]);
-      end
-    end else begin
-      operand_value[0] = {pair_a[15], pair_a} + {pair_b[15], pair_b};
-      operand_value[1] = {pair_a[15], pair_a} - {pair_b[15], pair_b};
-      operand_value[2] = {pair_c[15], pair_c} + {pair_d[15], pair_d};
-      operand_value[3] = {pair_c[15], pair_c} - {pair_d[15], pair_d};
-    end
-  end
-
-  always_ff @(posedge group_clk[G_OPERAND]) begin
-    for (int c = 0; c < 4; c++) begin
-      logic [16:0] value;
-      value = operand_value[c];
-      operand_magnitude[c] <= value[15:0] ^ {16{value[16]}};
-      operand_negative[c] <= value[16];
-    end
-  end
-
-  for (genvar c = 0; c < 4; c++) begin : squarers
-    itd_square squarer (
-      .magnitude (operand_magnitude[c]),
-      .negative  (operand_negative[c]),
-      .square    (square_value[c])
-    );
-  end
-
-  always_ff @(posedge group_clk[G_SQUARE]) begin
-    square <= square_value;
-  end
-
-  // rotation entries, exact, in units of 2^-30
-  logic signed [34:0] combine_plus;
-  logic signed [34:0] combine_minus;
-  logic signed [34:0] combine_diagonal;
+  // rotation entries
+  logic signed [34:0]    combine_plus;
+  logic signed [34:0]    combine_minus;
+  logic signed [34:0]    combine_diagonal;
   logic [2:0][2:0][33:0] rotation;
 
-  always_comb begin
-    combine_plus = 35'(square[0]) - 35'(square[1]) + 35'(square[2]) - 35'(square[3]);
-    combine_minus = 35'(square[0]) - 35'(square[1]) - 35'(square[2]) + 35'(square[3]);
-    combine_diagonal = 35'(square[0]) + 35'(square[1]) - 35'(square[2]) - 35'(square[3]);
-  end
+  itd_rotation rotation_unit (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .advance          (advance),
+    .record           (at[AT_SQUARES-1]),
+    .quaternion       (quaternion),
+    .combine_plus     (combine_plus),
+    .combine_minus    (combine_minus),
+    .combine_diagonal (combine_diagonal)
+  );
 
   always_ff @(posedge group_clk[G_ROT_XY]) begin
     rotation[1][0] <= combine_plus[34:1];
@@ -421,25 +377,33 @@ module itd_decode
     rotation[1][2] <= combine_minus[34:1];
   end
 
-  // row stages
-  localparam int ROW_STAGES = 11;
+  // row steps
   localparam int S_ABS = 0;
-  localparam int S_SHIFT = 1;
-  localparam int S_MUL1 = 2;
-  localparam int S_MUL2 = 3;
-  localparam int S_ALIGN = 4;
-  localparam int S_ALIGN_SHIFT = 5;
-  localparam int S_ADD = 6;
-  localparam int S_SUM_ABS = 7;
-  localparam int S_NORM = 8;
-  localparam int S_OUT1 = 9;
-  localparam int S_OUT2 = 10;
+  localparam int S_NORM = 1;
+  localparam int S_CARRY = 2;
+  localparam int S_TERM = 5;
+  localparam int S_WINDOW = 6;
+  localparam int S_ALIGN = 7;
+  localparam int S_SUM = 8;
+  localparam int ROW_STEPS = 9;
 
-  logic [ROW_STAGES-1:0] row_load;
-  logic [ROW_STAGES-1:0] row_clk;
+  function automatic int row_at(input int step);
+    case (step)
+      S_ABS: return AT_ABS;
+      S_NORM: return AT_NORM;
+      S_TERM: return AT_TERM;
+      S_WINDOW: return AT_TERM + 1;
+      S_ALIGN: return AT_ALIGN;
+      S_SUM: return AT_SUM;
+      default: return AT_TERM + step - S_CARRY;
+    endcase
+  endfunction
 
-  for (genvar s = 0; s < ROW_STAGES; s++) begin : row_gates
-    assign row_load[s] = advance & row_here(at, NORM_ABS + s);
+  logic [ROW_STEPS-1:0] row_load;
+  logic [ROW_STEPS-1:0] row_clk;
+
+  for (genvar s = 0; s < ROW_STEPS; s++) begin : row_gates
+    assign row_load[s] = advance & row_here(at, row_at(s));
     itd_clock_gate gate (
       .clk     (clk),
       .enable  (rst | row_load[s]),
@@ -448,14 +412,13 @@ module itd_decode
     );
   end
 
-  // column of R for this row, then magnitudes
-  logic [1:0]  abs_row;
+  // column of R for this row
+  logic [1:0]       abs_row;
+  logic [2:0][33:0] column;
   logic [2:0][32:0] entry_magnitude;
   logic [2:0]       entry_sign;
 
-  assign abs_row = row_of(at, NORM_ABS);
-
-  logic [2:0][33:0] column;
+  assign abs_row = row_of(at, AT_ABS);
 
   always_comb begin
     case (abs_row)
@@ -465,155 +428,168 @@ module itd_decode
     endcase
   end
 
+  // magnitudes, negating by a prefix OR
+  logic [2:0][32:0] magnitude_next;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      logic [33:0] value;
+      logic [32:0] magnitude;
+      value = column[j];
+      for (int i = 0; i < 33; i++) begin
+        magnitude[i] = value[i] ^ (value[33] & (|(value[32:0] & ((33'd1 << i) - 33'd1))));
+      end
+      magnitude_next[j] = magnitude;
+    end
+  end
+
   always_ff @(posedge row_clk[S_ABS]) begin
     for (int j = 0; j < 3; j++) begin
       logic [33:0] value;
       value = column[j];
       entry_sign[j] <= value[33];
-      entry_magnitude[j] <= value[33] ? 33'(-value) : value[32:0];
     end
+    entry_magnitude <= magnitude_next;
   end
 
-  // normalise to 24 bits, truncating
+  // normalise to 24 bits
   logic [2:0]       entry_zero;
   logic [2:0]       entry_negative;
   logic [2:0][5:0]  entry_lead;
   logic [2:0][23:0] entry_significand;
 
-  always_ff @(posedge row_clk[S_SHIFT]) begin
+  always_ff @(posedge row_clk[S_NORM]) begin
     for (int j = 0; j < 3; j++) begin
-      logic [5:0]  lead;
-      logic [32:0] shifted;
-      lead = leading_zeros33(entry_magnitude[j]);
-      shifted = entry_magnitude[j] << lead;
+      logic [6:0]  lead;
+      logic [63:0] shifted;
+      lead = leading_zeros({entry_magnitude[j], 31'd0});
+      shifted = shift_up({entry_magnitude[j], 31'd0}, lead);
       entry_zero[j] <= entry_magnitude[j] == 33'd0;
       entry_negative[j] <= entry_sign[j];
-      entry_lead[j] <= lead;
-      entry_significand[j] <= shifted[32:9];
+      entry_lead[j] <= lead[5:0];
+      entry_significand[j] <= shifted[63:40];
     end
   end
 
-  // entries ride along with the dot product until the reciprocal is ready
-  logic [S_NORM:S_MUL1][95:0] carried;
+  // entries wait for the reciprocal, alternating in polarity
+  logic [95:0] carried [4];
 
-  always_ff @(posedge row_clk[S_MUL1]) begin
-    carried[S_MUL1] <= {entry_zero, entry_negative, entry_lead, entry_significand};
-  end
+  assign carried[0] = {entry_zero, entry_negative, entry_lead, entry_significand};
 
-  for (genvar s = S_MUL1 + 1; s <= S_NORM; s++) begin : carry_stages
-    always_ff @(posedge row_clk[s]) begin
-      carried[s] <= carried[s-1];
+  for (genvar s = 1; s <= 3; s++) begin : carry_steps
+    logic [95:0] entries;
+
+    always_ff @(posedge row_clk[S_CARRY+s-1]) begin
+      entries <= ~carried[s-1];
     end
+
+    assign carried[s] = entries;
   end
 
   // dot product terms
-  logic [2:0][1:0]  term_kind;
-  logic [2:0]       term_sign;
-  logic [2:0][9:0]  term_exponent;
-  logic [2:0][23:0] move_significand;
-  logic [2:0][1:0]  mul_kind;
-  logic [2:0]       mul_sign;
-  logic [2:0][9:0]  mul_exponent;
-  logic [2:0][1:0]  prod_kind;
-  logic [2:0]       prod_sign;
-  logic [2:0][9:0]  prod_exponent;
-  logic [2:0][47:0] term_product;
+  logic [2:0][1:0]         term_kind_next;
+  logic [2:0]              term_sign_next;
+  logic [2:0][9:0]         term_exponent_next;
+  logic [2:0][23:0]        move_significand;
+  logic [2:0]              term_top_next;
+  logic [2:0][1:0]         term_kind;
+  logic [2:0]              term_sign;
+  logic [2:0][9:0]         term_exponent;
+  logic [2:0]              term_top;
+  logic [2:0][31:0]        term_product;
+  logic [2:0][31:0]        term_window;
 
   always_comb begin
+    logic [2:0] order;
+    logic [2:0] normal;
+
     for (int j = 0; j < 3; j++) begin
       logic [31:0] move;
-      logic [1:0]  move_kind;
-      move = moves_b[32*j +: 32];
-      move_kind = fp32_kind(move);
-      term_kind[j] = product_kind(entry_zero[j] ? ZERO : NORMAL, move_kind);
-      term_sign[j] = entry_negative[j] ^ move[31];
-      term_exponent[j] = 10'(move[30:23]) - 10'(entry_lead[j]) - 10'd155;
+      move = moves_c[32*j +: 32];
+      term_kind_next[j] = product_kind(entry_zero[j] ? ZERO : NORMAL, fp32_kind(move));
+      term_sign_next[j] = entry_negative[j] ^ move[31];
+      term_exponent_next[j] = 10'(move[30:23]) - 10'(entry_lead[j]) - 10'd155;
       move_significand[j] = {1'b1, move[22:0]};
     end
+
+    // largest finite term, first on a tie
+    order[0] = $signed(term_exponent_next[0]) >= $signed(term_exponent_next[1]);
+    order[1] = $signed(term_exponent_next[0]) >= $signed(term_exponent_next[2]);
+    order[2] = $signed(term_exponent_next[1]) >= $signed(term_exponent_next[2]);
+    for (int j = 0; j < 3; j++) begin
+      normal[j] = term_kind_next[j] == NORMAL;
+    end
+    term_top_next[0] = normal[0] & (~normal[1] | order[0]) & (~normal[2] | order[1]);
+    term_top_next[1] = normal[1] & ~term_top_next[0] & (~normal[2] | order[2]);
+    term_top_next[2] = ~term_top_next[0] & ~term_top_next[1];
   end
 
-  always_ff @(posedge row_clk[S_MUL1]) begin
-    mul_kind <= term_kind;
-    mul_sign <= term_sign;
-    mul_exponent <= term_exponent;
-  end
-
-  always_ff @(posedge row_clk[S_MUL2]) begin
-    prod_kind <= mul_kind;
-    prod_sign <= mul_sign;
-    prod_exponent <= mul_exponent;
+  always_ff @(posedge row_clk[S_TERM]) begin
+    term_kind <= term_kind_next;
+    term_sign <= term_sign_next;
+    term_exponent <= term_exponent_next;
+    term_top <= term_top_next;
   end
 
   for (genvar j = 0; j < 3; j++) begin : dot_multipliers
-    itd_mul24 term (
+    itd_mul24 #(
+      .KEEP (32)
+    ) term (
       .clk          (clk),
       .rst          (rst),
       .scan_en      (scan_en),
-      .load_partial (row_load[S_MUL1]),
-      .load_product (row_load[S_MUL2]),
+      .load         (row_load[S_TERM]),
       .multiplicand (entry_significand[j]),
       .multiplier   (move_significand[j]),
-      .product      (term_product[j])
+      .product      (term_product[j]),
+      .sticky       ()
     );
   end
 
-  // align to the largest finite term
-  logic signed [9:0] top_exponent;
-  logic [2:0][31:0]  window_next;
+  // window shifts and special cases
+  logic [2:0]        term_normal;
+  logic [2:0]        window_sign_next;
   logic [2:0][5:0]   window_shift_next;
+  logic [9:0]        top_exponent;
   logic [1:0]        sum_kind;
   logic              sum_infinite_sign;
-  logic [2:0][31:0]  window;
-  logic [2:0][5:0]   window_shift;
+  logic [2:0]        window_normal;
   logic [2:0]        window_sign;
-  logic signed [9:0] align_exponent;
-  logic [1:0]        align_kind;
-  logic              align_infinite_sign;
+  logic [2:0][5:0]   window_shift;
+  logic [9:0]        window_exponent;
+  logic [1:0]        window_kind;
+  logic              window_infinite_sign;
 
   always_comb begin
-    logic signed [9:0] exponent0;
-    logic signed [9:0] exponent1;
-    logic signed [9:0] exponent2;
-    logic              any_nan;
-    logic              positive_infinite;
-    logic              negative_infinite;
-    logic              any_finite;
+    logic       any_nan;
+    logic       positive_infinite;
+    logic       negative_infinite;
+
+    for (int j = 0; j < 3; j++) begin
+      term_normal[j] = term_kind[j] == NORMAL;
+    end
+    top_exponent = ({10{term_top[0]}} & term_exponent[0]) | ({10{term_top[1]}} & term_exponent[1])
+                 | ({10{term_top[2]}} & term_exponent[2]);
+    for (int j = 0; j < 3; j++) begin
+      logic [9:0] distance;
+      distance = top_exponent - term_exponent[j];
+      window_shift_next[j] = (distance[9:5] != 5'd0) ? 6'd32 : {1'b0, distance[4:0]};
+      window_sign_next[j] = term_sign[j] & term_normal[j];
+    end
 
     any_nan = 1'b0;
     positive_infinite = 1'b0;
     negative_infinite = 1'b0;
-    any_finite = 1'b0;
-    exponent0 = (prod_kind[0] == NORMAL) ? prod_exponent[0] : -10'sd512;
-    exponent1 = (prod_kind[1] == NORMAL) ? prod_exponent[1] : -10'sd512;
-    exponent2 = (prod_kind[2] == NORMAL) ? prod_exponent[2] : -10'sd512;
     for (int j = 0; j < 3; j++) begin
-      any_nan = any_nan | (prod_kind[j] == NAN);
-      positive_infinite = positive_infinite | (prod_kind[j] == INFINITE && !prod_sign[j]);
-      negative_infinite = negative_infinite | (prod_kind[j] == INFINITE && prod_sign[j]);
-      any_finite = any_finite | (prod_kind[j] == NORMAL);
-    end
-    top_exponent = exponent0;
-    if (exponent1 > top_exponent) begin
-      top_exponent = exponent1;
-    end
-    if (exponent2 > top_exponent) begin
-      top_exponent = exponent2;
-    end
-    for (int j = 0; j < 3; j++) begin
-      logic signed [10:0] distance;
-      logic signed [9:0]  exponent;
-      logic [47:0]        product;
-      product = term_product[j];
-      exponent = (prod_kind[j] == NORMAL) ? prod_exponent[j] : -10'sd512;
-      distance = 11'(top_exponent) - 11'(exponent);
-      window_shift_next[j] = (distance > 11'sd32) ? 6'd32 : distance[5:0];
-      window_next[j] = (prod_kind[j] == NORMAL) ? product[47:16] : 32'd0;
+      any_nan = any_nan | (term_kind[j] == NAN);
+      positive_infinite = positive_infinite | (term_kind[j] == INFINITE && !term_sign[j]);
+      negative_infinite = negative_infinite | (term_kind[j] == INFINITE && term_sign[j]);
     end
     if (any_nan || (positive_infinite && negative_infinite)) begin
       sum_kind = NAN;
     end else if (positive_infinite || negative_infinite) begin
       sum_kind = INFINITE;
-    end else if (any_finite) begin
+    end else if (|term_normal) begin
       sum_kind = NORMAL;
     end else begin
       sum_kind = ZERO;
@@ -621,170 +597,245 @@ module itd_decode
     sum_infinite_sign = negative_infinite;
   end
 
-  always_ff @(posedge row_clk[S_ALIGN]) begin
-    window <= window_next;
+  always_ff @(posedge row_clk[S_WINDOW]) begin
+    term_window <= term_product;
+    window_normal <= term_normal;
+    window_sign <= window_sign_next;
     window_shift <= window_shift_next;
-    window_sign <= prod_sign;
-    align_exponent <= top_exponent;
-    align_kind <= sum_kind;
-    align_infinite_sign <= sum_infinite_sign;
+    window_exponent <= top_exponent;
+    window_kind <= sum_kind;
+    window_infinite_sign <= sum_infinite_sign;
   end
 
-  logic [2:0][31:0]  aligned;
-  logic [2:0]        aligned_sign;
-  logic signed [9:0] aligned_exponent;
-  logic [1:0]        aligned_kind;
-  logic              aligned_infinite_sign;
+  // align, negate and reduce to carry-save form; the pair is one short of the
+  // sum so that the sum and its negation each need only a carry-in of one
+  logic [3:0][34:0]  align_rows;
+  logic [34:0]       align_sum_next;
+  logic [34:0]       align_carry_next;
+  logic [34:0]       align_sum;
+  logic [34:0]       align_carry;
+  logic [9:0]        align_exponent;
+  logic [1:0]        align_kind;
+  logic              align_infinite_sign;
 
-  always_ff @(posedge row_clk[S_ALIGN_SHIFT]) begin
+  always_comb begin
     for (int j = 0; j < 3; j++) begin
-      aligned[j] <= window[j] >> window_shift[j];
+      logic [31:0] window;
+      window = window_normal[j] ? term_window[j] : 32'd0;
+      align_rows[j] = 35'(window >> window_shift[j]) ^ {35{window_sign[j]}};
     end
-    aligned_sign <= window_sign;
-    aligned_exponent <= align_exponent;
-    aligned_kind <= align_kind;
-    aligned_infinite_sign <= align_infinite_sign;
+    align_rows[3] = 35'(window_sign[0]) + 35'(window_sign[1]) + 35'(window_sign[2]) - 35'd1;
   end
 
-  // signed sum of the aligned terms
-  logic [34:0]       dot_sum;
-  logic signed [9:0] sum_exponent;
-  logic [1:0]        sum_kind_q;
-  logic              sum_infinite_sign_q;
+  itd_compress #(
+    .ROWS  (4),
+    .WIDTH (35)
+  ) align_tree (
+    .rows  (align_rows),
+    .sum   (align_sum_next),
+    .carry (align_carry_next)
+  );
 
-  always_ff @(posedge row_clk[S_ADD]) begin
-    dot_sum <= (35'(aligned[0]) ^ {35{aligned_sign[0]}}) + (35'(aligned[1]) ^ {35{aligned_sign[1]}})
-             + (35'(aligned[2]) ^ {35{aligned_sign[2]}})
-             + 35'(aligned_sign[0]) + 35'(aligned_sign[1]) + 35'(aligned_sign[2]);
-    sum_exponent <= aligned_exponent;
-    sum_kind_q <= aligned_kind;
-    sum_infinite_sign_q <= aligned_infinite_sign;
+  always_ff @(posedge row_clk[S_ALIGN]) begin
+    align_sum <= align_sum_next;
+    align_carry <= align_carry_next;
+    align_exponent <= window_exponent;
+    align_kind <= window_kind;
+    align_infinite_sign <= window_infinite_sign;
   end
 
+  // sum and its negation
+  logic [34:0]       sum_positive;
+  logic [34:0]       sum_negative;
+  logic [35:0]       total_positive;
+  logic [35:0]       total_negative;
   logic [33:0]       dot_magnitude;
   logic              dot_negative;
-  logic signed [9:0] magnitude_exponent;
+  logic [9:0]        magnitude_exponent;
   logic [1:0]        magnitude_kind;
   logic              magnitude_infinite_sign;
 
-  always_ff @(posedge row_clk[S_SUM_ABS]) begin
-    dot_negative <= dot_sum[34];
-    dot_magnitude <= dot_sum[34] ? 34'(-dot_sum) : dot_sum[33:0];
-    magnitude_exponent <= sum_exponent;
-    magnitude_kind <= sum_kind_q;
-    magnitude_infinite_sign <= sum_infinite_sign_q;
+  // the carry-in enters through an extra low bit
+  assign total_positive = {align_sum, 1'b1} + {align_carry, 1'b1};
+  assign total_negative = {~align_sum, 1'b1} + {~align_carry, 1'b1};
+  assign sum_positive = total_positive[35:1];
+  assign sum_negative = total_negative[35:1];
+
+  always_ff @(posedge row_clk[S_SUM]) begin
+    dot_negative <= sum_positive[34];
+    dot_magnitude <= sum_positive[34] ? sum_negative[33:0] : sum_positive[33:0];
+    magnitude_exponent <= align_exponent;
+    magnitude_kind <= align_kind;
+    magnitude_infinite_sign <= align_infinite_sign;
   end
 
-  // dot product, truncated to 24 bits
-  logic [1:0]        dot_kind;
-  logic              dot_sign;
-  logic signed [9:0] dot_exponent;
-  logic [23:0]       dot_significand;
+  // dot product, truncated to 24 bits; its exponent includes the 23 that the
+  // translation word adds
+  logic [1:0]  dot_kind;
+  logic        dot_sign;
+  logic [9:0]  dot_exponent;
+  logic [23:0] dot_significand;
 
-  always_ff @(posedge row_clk[S_NORM]) begin
-    logic [5:0]  lead;
-    logic [33:0] shifted;
-    lead = leading_zeros34(dot_magnitude);
-    shifted = dot_magnitude << lead;
-    dot_significand <= shifted[33:10];
-    dot_exponent <= magnitude_exponent + 10'sd10 - 10'(lead);
+  always_comb begin
+    logic [6:0]  lead;
+    logic [63:0] shifted;
+    lead = leading_zeros({dot_magnitude, 30'd0});
+    shifted = shift_up({dot_magnitude, 30'd0}, lead);
+    dot_significand = shifted[63:40];
+    dot_exponent = magnitude_exponent + 10'd33 - 10'(lead[5:0]);
     if (magnitude_kind == NORMAL && dot_magnitude == 34'd0) begin
-      dot_kind <= ZERO;
+      dot_kind = ZERO;
     end else begin
-      dot_kind <= magnitude_kind;
+      dot_kind = magnitude_kind;
     end
     if (magnitude_kind == INFINITE) begin
-      dot_sign <= magnitude_infinite_sign;
+      dot_sign = magnitude_infinite_sign;
     end else if (magnitude_kind == NORMAL) begin
-      dot_sign <= dot_negative;
+      dot_sign = dot_negative;
     end else begin
-      dot_sign <= 1'b0;
+      dot_sign = 1'b0;
     end
   end
 
-  // output words: three rotation products and the translation product
+  // rows 0 and 1 wait for the translation words
+  logic [36:0] dot_row [2];
+  logic [34:0] saved_row [2];
+
+  for (genvar r = 0; r < 2; r++) begin : row_registers
+    logic [36:0] dot_value;
+    logic [34:0] saved_value;
+
+    always_ff @(posedge group_clk[G_DOT+r]) begin
+      dot_value <= {dot_kind, dot_sign, dot_exponent, dot_significand};
+    end
+
+    always_ff @(posedge group_clk[G_SAVED+r]) begin
+      saved_value <= {inverse_kind, inverse_sign, inverse_exponent, inverse_significand};
+    end
+
+    assign dot_row[r] = dot_value;
+    assign saved_row[r] = saved_value;
+  end
+
+  // output multipliers: rotation words of rows 0 to 2, then the translation
+  // words; operands are loaded a cycle ahead so that no multiplexer precedes a
+  // multiplier
+  logic             loading_translation;
   logic [2:0]       carried_zero;
   logic [2:0]       carried_negative;
   logic [2:0][5:0]  carried_lead;
   logic [2:0][23:0] carried_significand;
-  logic [3:0][1:0]  word_kind;
-  logic [3:0]       word_sign;
-  logic [3:0][9:0]  word_base;
-  logic [3:0][23:0] word_operand;
-  logic [3:0][1:0]  out_kind;
-  logic [3:0]       out_sign;
-  logic [3:0][9:0]  out_base;
-  logic [3:0][1:0]  round_kind;
-  logic [3:0]       round_sign;
-  logic [3:0][9:0]  round_base;
-  logic [3:0][47:0] word_product;
-  logic [3:0][31:0] word;
+  logic [2:0][36:0] operand_next;
+  logic [2:0][34:0] factor_next;
+  logic [2:0][1:0]  operand_kind;
+  logic [2:0]       operand_sign;
+  logic [2:0][9:0]  operand_exponent;
+  logic [2:0][23:0] operand_significand;
+  logic [2:0][1:0]  factor_kind;
+  logic [2:0]       factor_sign;
+  logic [2:0][7:0]  factor_exponent;
+  logic [2:0][23:0] factor_significand;
 
-  assign {carried_zero, carried_negative, carried_lead, carried_significand} = carried[S_NORM];
+  assign loading_translation = at[AT_INPUTS+3];
+  assign {carried_zero, carried_negative, carried_lead, carried_significand} = ~carried[3];
 
   always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      word_kind[j] = product_kind(carried_zero[j] ? ZERO : NORMAL, inverse_kind);
-      word_sign[j] = carried_negative[j] ^ inverse_sign;
-      word_base[j] = 10'(inverse_exponent) - 10'(carried_lead[j]) + 10'd2;
-      word_operand[j] = carried_significand[j];
+    for (int k = 0; k < 3; k++) begin
+      if (!loading_translation) begin
+        operand_next[k] = {carried_zero[k] ? ZERO : NORMAL, carried_negative[k],
+                           10'd2 - 10'(carried_lead[k]), carried_significand[k]};
+        factor_next[k] = {inverse_kind, inverse_sign, inverse_exponent, inverse_significand};
+      end else if (k < 2) begin
+        operand_next[k] = {dot_row[k][36:35], ~dot_row[k][34], dot_row[k][33:0]};
+        factor_next[k] = saved_row[k];
+      end else begin
+        operand_next[k] = {dot_kind, ~dot_sign, dot_exponent, dot_significand};
+        factor_next[k] = {inverse_kind, inverse_sign, inverse_exponent, inverse_significand};
+      end
     end
-    word_kind[3] = product_kind(dot_kind, inverse_kind);
-    word_sign[3] = ~(dot_sign ^ inverse_sign);
-    word_base[3] = 10'(dot_exponent) + 10'(inverse_exponent) + 10'd23;
-    word_operand[3] = dot_significand;
   end
 
-  always_ff @(posedge row_clk[S_OUT1]) begin
-    out_kind <= word_kind;
-    out_sign <= word_sign;
-    out_base <= word_base;
+  always_ff @(posedge group_clk[G_INPUTS]) begin
+    for (int k = 0; k < 3; k++) begin
+      {operand_kind[k], operand_sign[k], operand_exponent[k], operand_significand[k]} <= operand_next[k];
+      {factor_kind[k], factor_sign[k], factor_exponent[k], factor_significand[k]} <= factor_next[k];
+    end
   end
 
-  always_ff @(posedge row_clk[S_OUT2]) begin
-    round_kind <= out_kind;
-    round_sign <= out_sign;
-    round_base <= out_base;
+  logic [2:0][1:0]  word_kind;
+  logic [2:0]       word_sign;
+  logic [2:0][9:0]  word_base;
+  logic [2:0][25:0] word_high;
+  logic [2:0]       word_sticky;
+  logic [2:0][31:0] word;
+
+  always_ff @(posedge group_clk[G_WORD]) begin
+    for (int k = 0; k < 3; k++) begin
+      word_kind[k] <= product_kind(operand_kind[k], factor_kind[k]);
+      word_sign[k] <= operand_sign[k] ^ factor_sign[k];
+      word_base[k] <= operand_exponent[k] + 10'(factor_exponent[k]);
+    end
   end
 
-  for (genvar w = 0; w < 4; w++) begin : word_multipliers
-    itd_mul24 scaling (
+  for (genvar k = 0; k < 3; k++) begin : word_multipliers
+    itd_mul24 #(
+      .KEEP (26)
+    ) scaling (
       .clk          (clk),
       .rst          (rst),
       .scan_en      (scan_en),
-      .load_partial (row_load[S_OUT1]),
-      .load_product (row_load[S_OUT2]),
-      .multiplicand (word_operand[w]),
-      .multiplier   (inverse_significand),
-      .product      (word_product[w])
+      .load         (group_load[G_WORD]),
+      .multiplicand (operand_significand[k]),
+      .multiplier   (factor_significand[k]),
+      .product      (word_high[k]),
+      .sticky       (word_sticky[k])
     );
 
     itd_round rounding (
-      .kind    (round_kind[w]),
-      .sign    (round_sign[w]),
-      .base    (round_base[w]),
-      .product (word_product[w]),
-      .word    (word[w])
+      .clk            (clk),
+      .rst            (rst),
+      .scan_en        (scan_en),
+      .load           (advance & (|at[AT_WORD+4:AT_WORD+1])),
+      .product_kind   (word_kind[k]),
+      .product_sign   (word_sign[k]),
+      .product_base   (word_base[k]),
+      .product_high   (word_high[k]),
+      .product_sticky (word_sticky[k]),
+      .word           (word[k])
     );
   end
 
-  // output register, one row per cycle
-  logic [2:0][127:0] out_row;
-  logic [63:0]  out_attributes;
+  // output register
+  // row 0 is rounded a cycle before the output register may be written, so it
+  // waits in its own register and is copied inverted
+  logic [95:0]      hold_row;
+  logic [95:0]      out_row0;
+  logic [95:0]      out_row1;
+  logic [95:0]      out_row2;
+  logic [2:0][31:0] out_translation;
+  logic [63:0]      out_attributes;
 
-  always_ff @(posedge group_clk[G_OUT_ROW0]) begin
-    out_row[0] <= word;
-    {out_attributes, wr_entry, wr_id} <= info_d;
+  always_ff @(posedge group_clk[G_HOLD]) begin
+    hold_row <= word;
   end
 
-  always_ff @(posedge group_clk[G_OUT_ROW1]) begin
-    out_row[1] <= word;
+  always_ff @(posedge group_clk[G_OUT_FIRST]) begin
+    out_row0 <= ~hold_row;
+    out_row1 <= word;
+    {out_attributes, wr_entry, wr_id} <= ~info_d;
   end
 
-  always_ff @(posedge group_clk[G_OUT_ROW2]) begin
-    out_row[2] <= word;
+  always_ff @(posedge group_clk[G_OUT_SECOND]) begin
+    out_row2 <= word;
   end
 
-  assign wr_data = {out_attributes, out_row[2], out_row[1], out_row[0]};
+  always_ff @(posedge group_clk[G_OUT_LAST]) begin
+    out_translation <= word;
+  end
+
+  assign wr_data = {out_attributes,
+                    out_translation[2], out_row2,
+                    out_translation[1], out_row1,
+                    out_translation[0], ~out_row0};
 
 endmodule

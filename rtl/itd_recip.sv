@@ -1,14 +1,17 @@
+// kept apart in synthesis so that its adders are mapped for their own delay;
+// mapped inside the decoder they were slowed to its slowest path
+(* keep_hierarchy *)
 module itd_recip (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        scan_en,
-  input  logic        advance,
-  input  logic        in_valid,
-  input  logic [31:0] scale,
-  output logic [1:0]  kind,
-  output logic        sign,
-  output logic [7:0]  exponent,
-  output logic [23:0] significand
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic             advance,
+  input  logic             first,
+  input  logic [2:0][31:0] scales,
+  output logic [1:0]       kind,
+  output logic             sign,
+  output logic [7:0]       exponent,
+  output logic [23:0]      significand
 );
 
   localparam logic [1:0] ZERO = 2'd0;
@@ -16,34 +19,65 @@ module itd_recip (
   localparam logic [1:0] INFINITE = 2'd2;
   localparam logic [1:0] NAN = 2'd3;
 
-  // stage 0 unpacks, stages 1 to 12 retire two quotient digits each,
-  // stage 13 resolves the remainder and stage 14 rounds
+  // unpack with the first digit, twelve radix-4 digits, remainder; rounding
+  // follows the last register
   localparam int STEPS = 12;
-  localparam int STAGES = STEPS + 3;
+  localparam int STAGES = STEPS + 2;
 
-  // estimate of the next partial remainder from the top bits of one carry-save step
-  function automatic logic [3:0] next_estimate(input logic [26:0] twice_sum, input logic [26:0] twice_carry,
-                                               input logic [26:0] addend, input logic carry_in);
-    logic [26:0] sum;
-    logic [26:0] majority;
-    logic [26:0] carry;
-    sum = twice_sum ^ twice_carry ^ addend;
-    majority = (twice_sum & twice_carry) | (twice_sum & addend) | (twice_carry & addend);
-    carry = {majority[25:0], carry_in};
-    return sum[25:22] + carry[25:22];
+  // digit selection, returns {negative, positive, double}
+  function automatic logic [2:0] select_digit(input logic [6:0] estimate, input logic [2:0] index);
+    logic signed [6:0] value;
+    logic signed [6:0] above_two;
+    logic signed [6:0] above_one;
+    logic signed [6:0] above_zero;
+    logic signed [6:0] above_minus;
+
+    value = estimate;
+    case (index)
+      3'd0: {above_two, above_one, above_zero, above_minus} = {7'sd12, 7'sd4, -7'sd4, -7'sd13};
+      3'd1: {above_two, above_one, above_zero, above_minus} = {7'sd14, 7'sd4, -7'sd6, -7'sd15};
+      3'd2: {above_two, above_one, above_zero, above_minus} = {7'sd15, 7'sd4, -7'sd6, -7'sd16};
+      3'd3: {above_two, above_one, above_zero, above_minus} = {7'sd16, 7'sd4, -7'sd6, -7'sd18};
+      3'd4: {above_two, above_one, above_zero, above_minus} = {7'sd18, 7'sd6, -7'sd6, -7'sd20};
+      3'd5: {above_two, above_one, above_zero, above_minus} = {7'sd20, 7'sd6, -7'sd8, -7'sd20};
+      3'd6: {above_two, above_one, above_zero, above_minus} = {7'sd20, 7'sd8, -7'sd8, -7'sd22};
+      default: {above_two, above_one, above_zero, above_minus} = {7'sd24, 7'sd8, -7'sd8, -7'sd24};
+    endcase
+    if (value >= above_two) begin
+      return 3'b011;
+    end else if (value >= above_one) begin
+      return 3'b010;
+    end else if (value >= above_zero) begin
+      return 3'b000;
+    end else if (value >= above_minus) begin
+      return 3'b100;
+    end
+    return 3'b101;
   endfunction
 
+  // the scales of a record enter one a cycle, from the cycle of first on
+  logic              second;
+  logic              third;
+  logic              in_valid;
+  logic [31:0]       scale;
   logic [STAGES-1:0] valid;
   logic [STAGES-1:0] load;
   logic [STAGES-1:0] stage_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      second <= 1'b0;
+      third <= 1'b0;
       valid <= '0;
     end else if (advance) begin
+      second <= first;
+      third <= second;
       valid <= {valid[STAGES-2:0], in_valid};
     end
   end
+
+  assign in_valid = first | second | third;
+  assign scale = second ? scales[1] : third ? scales[2] : scales[0];
 
   assign load = {STAGES{advance}} & {valid[STAGES-2:0], in_valid};
 
@@ -57,7 +91,8 @@ module itd_recip (
   end
 
   // unpack
-  logic [1:0]  in_kind;
+  logic [1:0] in_kind;
+  logic       first_two;
 
   always_comb begin
     if (scale[30:23] == 8'd0) begin
@@ -69,177 +104,148 @@ module itd_recip (
     end else begin
       in_kind = NAN;
     end
+    first_two = scale[22:21] == 2'b00;
   end
 
-  // digit recurrence on 1/2 divided by the half significand, carry-save remainder
-  // with 24 fraction bits and on-the-fly quotient conversion
+  // 1/4 is divided by the significand taken as d in [1/2, 1), so the quotient
+  // lies in (1/4, 1/2]; the carry-save remainder has three integer bits
   logic [STEPS:0][26:0] rem_sum;
   logic [STEPS:0][26:0] rem_carry;
-  logic [STEPS:0][24:0] quotient;
-  logic [STEPS:0][24:0] quotient_less;
-  logic [STEPS:0][23:0] step_divisor;
+  logic [STEPS:0][25:0] quotient;
+  logic [STEPS:0][25:0] quotient_less;
+  logic [STEPS:0][22:0] fraction;
   logic [STEPS:0][7:0]  step_exponent;
   logic [STEPS:0][1:0]  step_kind;
   logic [STEPS:0]       step_sign;
 
-  // the first digit is always 1, leaving 1 - d in carry-save form
+  // first digit 2 below d = 5/8, else 1; remainder 1 - q*d
   always_ff @(posedge stage_clk[0]) begin
-    rem_sum[0] <= ~{4'b0001, scale[22:0]};
+    if (first_two) begin
+      rem_sum[0] <= ~{2'b00, 1'b1, scale[22:0], 1'b0};
+      quotient[0] <= 26'd2;
+      quotient_less[0] <= 26'd1;
+    end else begin
+      rem_sum[0] <= ~{3'b000, 1'b1, scale[22:0]};
+      quotient[0] <= 26'd1;
+      quotient_less[0] <= 26'd0;
+    end
     rem_carry[0] <= 27'h100_0001;
-    quotient[0] <= 25'd1;
-    quotient_less[0] <= 25'd0;
-    step_divisor[0] <= {1'b1, scale[22:0]};
+    fraction[0] <= scale[22:0];
     step_exponent[0] <= scale[30:23];
     step_kind[0] <= in_kind;
     step_sign[0] <= scale[31];
   end
 
+  // divisor, exponent, kind and sign are copied inverted, so odd stages hold
+  // them inverted; the flops have only an inverted output, and a plain copy
+  // costs an inverter per bit
   for (genvar s = 1; s <= STEPS; s++) begin : steps
-    logic [2:0][26:0] sum_next;
-    logic [2:0][26:0] carry_next;
-    logic [2:0][24:0] quotient_next;
-    logic [2:0][24:0] quotient_less_next;
-    logic [1:0][3:0]  estimate;
+    localparam logic INVERTED = 1'((s - 1) % 2);
 
-    // the second digit's estimate is formed for all three first digits in
-    // parallel, so that only a multiplexer separates the two selections
-    always_comb begin
-      logic [26:0] twice_sum;
-      logic [26:0] twice_carry;
-      logic [26:0] divisor_plus;
-      logic [26:0] divisor_minus;
-      logic [3:0]  after_one;
-      logic [3:0]  after_zero;
-      logic [3:0]  after_minus;
-      logic        first_one;
-      logic        first_minus;
-
-      twice_sum = rem_sum[s-1] << 1;
-      twice_carry = rem_carry[s-1] << 1;
-      divisor_plus = {3'b000, step_divisor[s-1]};
-      divisor_minus = ~divisor_plus;
-      estimate[0] = twice_sum[26:23] + twice_carry[26:23];
-      after_one = next_estimate(twice_sum, twice_carry, divisor_minus, 1'b1);
-      after_zero = next_estimate(twice_sum, twice_carry, 27'd0, 1'b0);
-      after_minus = next_estimate(twice_sum, twice_carry, divisor_plus, 1'b0);
-      first_one = ~estimate[0][3];
-      first_minus = estimate[0][3] & (estimate[0] != 4'b1111);
-      if (first_one) begin
-        estimate[1] = after_one;
-      end else if (first_minus) begin
-        estimate[1] = after_minus;
-      end else begin
-        estimate[1] = after_zero;
-      end
-    end
+    logic [22:0] divisor_fraction;
+    logic [6:0]  estimate;
+    logic        negative;
+    logic        positive;
+    logic        double;
+    logic [26:0] divisor;
+    logic [26:0] multiple;
+    logic [26:0] addend;
+    logic [26:0] shifted_sum;
+    logic [26:0] shifted_carry;
+    logic [26:0] majority;
+    logic [1:0]  digit_bits;
+    logic [1:0]  digit_less_bits;
 
     always_comb begin
-      sum_next[0] = rem_sum[s-1];
-      carry_next[0] = rem_carry[s-1];
-      quotient_next[0] = quotient[s-1];
-      quotient_less_next[0] = quotient_less[s-1];
-      for (int i = 0; i < 2; i++) begin
-        logic [26:0] twice_sum;
-        logic [26:0] twice_carry;
-        logic [26:0] addend;
-        logic [26:0] majority;
-        logic [24:0] previous;
-        logic [24:0] previous_less;
-        logic [3:0]  digit_estimate;
-        logic        digit_one;
-        logic        digit_minus;
-
-        twice_sum = sum_next[i] << 1;
-        twice_carry = carry_next[i] << 1;
-        digit_estimate = estimate[i];
-        digit_one = ~digit_estimate[3];
-        digit_minus = digit_estimate[3] & (digit_estimate != 4'b1111);
-        if (digit_one) begin
-          addend = ~{3'b000, step_divisor[s-1]};
-        end else if (digit_minus) begin
-          addend = {3'b000, step_divisor[s-1]};
-        end else begin
-          addend = '0;
-        end
-        majority = (twice_sum & twice_carry) | (twice_sum & addend) | (twice_carry & addend);
-        sum_next[i+1] = twice_sum ^ twice_carry ^ addend;
-        carry_next[i+1] = {majority[25:0], digit_one};
-
-        previous = quotient_next[i];
-        previous_less = quotient_less_next[i];
-        if (digit_one) begin
-          quotient_next[i+1] = {previous[23:0], 1'b1};
-          quotient_less_next[i+1] = {previous[23:0], 1'b0};
-        end else if (digit_minus) begin
-          quotient_next[i+1] = {previous_less[23:0], 1'b1};
-          quotient_less_next[i+1] = {previous_less[23:0], 1'b0};
-        end else begin
-          quotient_next[i+1] = {previous[23:0], 1'b0};
-          quotient_less_next[i+1] = {previous_less[23:0], 1'b1};
-        end
-      end
+      estimate = rem_sum[s-1][24:18] + rem_carry[s-1][24:18];
+      divisor_fraction = fraction[s-1] ^ {23{INVERTED}};
+      {negative, positive, double} = select_digit(estimate, divisor_fraction[22:20]);
+      divisor = {3'b000, 1'b1, divisor_fraction};
+      multiple = ({27{(positive | negative) & ~double}} & divisor) | ({27{double}} & (divisor << 1));
+      addend = multiple ^ {27{positive}};
+      shifted_sum = rem_sum[s-1] << 2;
+      shifted_carry = rem_carry[s-1] << 2;
+      majority = (shifted_sum & shifted_carry) | (shifted_sum & addend) | (shifted_carry & addend);
+      digit_bits = {(positive & double) | negative, (positive | negative) & ~double};
+      digit_less_bits = {~positive & ~(negative & double), double | ~(positive | negative)};
     end
 
     always_ff @(posedge stage_clk[s]) begin
-      rem_sum[s] <= sum_next[2];
-      rem_carry[s] <= carry_next[2];
-      quotient[s] <= quotient_next[2];
-      quotient_less[s] <= quotient_less_next[2];
-      step_divisor[s] <= step_divisor[s-1];
-      step_exponent[s] <= step_exponent[s-1];
-      step_kind[s] <= step_kind[s-1];
-      step_sign[s] <= step_sign[s-1];
+      rem_sum[s] <= shifted_sum ^ shifted_carry ^ addend;
+      rem_carry[s] <= {majority[25:0], positive};
+      if (negative) begin
+        quotient[s] <= {quotient_less[s-1][23:0], digit_bits};
+      end else begin
+        quotient[s] <= {quotient[s-1][23:0], digit_bits};
+      end
+      if (positive) begin
+        quotient_less[s] <= {quotient[s-1][23:0], digit_less_bits};
+      end else begin
+        quotient_less[s] <= {quotient_less[s-1][23:0], digit_less_bits};
+      end
+      fraction[s] <= ~fraction[s-1];
+      step_exponent[s] <= ~step_exponent[s-1];
+      step_kind[s] <= ~step_kind[s-1];
+      step_sign[s] <= ~step_sign[s-1];
     end
   end
 
-  // remainder sign selects the quotient, remainder zero gives the sticky bit
+  // remainder sign and sticky; x + y is zero exactly when (x ^ y) == (x | y) << 1
   logic [26:0] remainder;
-  logic [26:0] remainder_restored;
-  logic [24:0] final_quotient;
+  logic [26:0] restored_sum;
+  logic [26:0] restored_carry;
+  logic [26:0] last_divisor;
+  logic        remainder_zero;
+  logic        restored_zero;
+  logic [25:0] final_quotient;
   logic        final_sticky;
   logic [7:0]  final_exponent;
   logic [1:0]  final_kind;
   logic        final_sign;
 
-  assign remainder = rem_sum[STEPS] + rem_carry[STEPS];
-  assign remainder_restored = rem_sum[STEPS] + rem_carry[STEPS] + {3'b000, step_divisor[STEPS]};
+  always_comb begin
+    remainder = rem_sum[STEPS] + rem_carry[STEPS];
+    last_divisor = {3'b000, 1'b1, fraction[STEPS]};
+    restored_sum = rem_sum[STEPS] ^ rem_carry[STEPS] ^ last_divisor;
+    restored_carry = ((rem_sum[STEPS] & rem_carry[STEPS]) | (rem_sum[STEPS] & last_divisor)
+                      | (rem_carry[STEPS] & last_divisor)) << 1;
+    remainder_zero = (rem_sum[STEPS] ^ rem_carry[STEPS]) == ((rem_sum[STEPS] | rem_carry[STEPS]) << 1);
+    restored_zero = (restored_sum ^ restored_carry) == ((restored_sum | restored_carry) << 1);
+  end
 
   always_ff @(posedge stage_clk[STEPS+1]) begin
     if (remainder[26]) begin
       final_quotient <= quotient_less[STEPS];
-      final_sticky <= remainder_restored != 27'd0;
+      final_sticky <= ~restored_zero;
     end else begin
       final_quotient <= quotient[STEPS];
-      final_sticky <= remainder != 27'd0;
+      final_sticky <= ~remainder_zero;
     end
     final_exponent <= step_exponent[STEPS];
     final_kind <= step_kind[STEPS];
     final_sign <= step_sign[STEPS];
   end
 
-  // round to nearest even; the quotient lies in [1/2, 1) with 25 bits
+  // round to nearest even; bit 25 is set only for a power of two
   logic              round_up;
   logic [24:0]       rounded;
+  logic              carry;
   logic signed [9:0] biased;
-  logic [1:0]        result_kind;
 
   always_comb begin
     round_up = final_quotient[0] & (final_sticky | final_quotient[1]);
     rounded = {1'b0, final_quotient[24:1]} + 25'(round_up);
-    biased = 10'sd253 - {2'b00, final_exponent} + 10'(rounded[24]);
+    carry = final_quotient[25] | rounded[24];
+    biased = 10'sd253 - {2'b00, final_exponent} + 10'(carry);
     case (final_kind)
-      ZERO: result_kind = INFINITE;
-      INFINITE: result_kind = ZERO;
-      NAN: result_kind = NAN;
-      default: result_kind = (biased <= 10'sd0) ? ZERO : NORMAL;
+      ZERO: kind = INFINITE;
+      INFINITE: kind = ZERO;
+      NAN: kind = NAN;
+      default: kind = (biased <= 10'sd0) ? ZERO : NORMAL;
     endcase
-  end
-
-  always_ff @(posedge stage_clk[STEPS+2]) begin
-    kind <= result_kind;
-    sign <= final_sign;
-    exponent <= biased[7:0];
-    significand <= rounded[24] ? 24'h80_0000 : rounded[23:0];
+    sign = final_sign;
+    exponent = biased[7:0];
+    significand = carry ? 24'h80_0000 : rounded[23:0];
   end
 
 endmodule

@@ -1,12 +1,37 @@
 module itd_square (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        load_partial,
+  input  logic        load_square,
   input  logic [15:0] magnitude,
   input  logic        negative,
   output logic [32:0] square
 );
 
+  logic partial_clk;
+  logic square_clk;
+
+  itd_clock_gate partial_gate (
+    .clk     (clk),
+    .enable  (rst | load_partial),
+    .scan_en (scan_en),
+    .gclk    (partial_clk)
+  );
+
+  itd_clock_gate square_gate (
+    .clk     (clk),
+    .enable  (rst | load_square),
+    .scan_en (scan_en),
+    .gclk    (square_clk)
+  );
+
   // rows of the folded array: bit i on the diagonal, bit pairs i<j once at weight i+j+1
-  logic [32:0] rows [17];
-  logic [32:0] total;
+  logic [16:0][32:0] rows;
+  logic [32:0]       tree_sum;
+  logic [32:0]       tree_carry;
+  logic [32:0]       partial_sum;
+  logic [32:0]       partial_carry;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -23,13 +48,24 @@ module itd_square (
     end else begin
       rows[16] = '0;
     end
-
-    total = '0;
-    for (int i = 0; i < 17; i++) begin
-      total = total + rows[i];
-    end
   end
 
-  assign square = total;
+  itd_compress #(
+    .ROWS  (17),
+    .WIDTH (33)
+  ) tree (
+    .rows  (rows),
+    .sum   (tree_sum),
+    .carry (tree_carry)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_sum <= tree_sum;
+    partial_carry <= tree_carry;
+  end
+
+  always_ff @(posedge square_clk) begin
+    square <= partial_sum + partial_carry;
+  end
 
 endmodule

@@ -8,7 +8,7 @@ out=build/decode/tb
 mkdir -p $out
 
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-sources="rtl/itd_pkg.sv $cells rtl/itd_clock_gate.sv rtl/itd_square.sv rtl/itd_mul24.sv rtl/itd_round.sv rtl/itd_recip.sv rtl/itd_decode.sv tb/itd_decode_tb.sv"
+sources="rtl/itd_pkg.sv $cells rtl/itd_clock_gate.sv rtl/itd_compress.sv rtl/itd_square.sv rtl/itd_rotation.sv rtl/itd_mul24.sv rtl/itd_round.sv rtl/itd_recip.sv rtl/itd_decode.sv tb/itd_decode_tb.sv"
 
 if [ "$simulator" = icarus ]; then
   iverilog -g2012 -o $out/itd_decode_tb.vvp -s itd_decode_tb $sources

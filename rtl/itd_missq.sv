@@ -1,0 +1,978 @@
+module itd_missq
+  import itd_pkg::*;
+(
+  input  logic                                     clk,
+  input  logic                                     rst,
+  input  logic                                     scan_en,
+
+  // bank results
+  input  logic [NUM_LANES-1:0]                     res_valid,
+  input  logic [NUM_LANES-1:0]                     res_hit,
+  input  logic [NUM_LANES-1:0][1:0]                res_kind,
+  input  logic [NUM_LANES-1:0][ID_W-1:0]           res_id,
+  input  logic [NUM_LANES-1:0][TAG_W-1:0]          res_tag,
+  input  logic [NUM_LANES-1:0][SLOT_BITS-1:0]      res_slot,
+  input  logic [NUM_LANES-1:0][MQ_WAITER_BITS-1:0] res_waiter,
+  input  logic [NUM_LANES-1:0][BANK_BITS-1:0]      res_bank,
+
+  // miss answers
+  output logic [NUM_LANES-1:0]                     mq_accept,
+  output logic [NUM_LANES-1:0]                     mq_reject,
+  output logic [NUM_LANES-1:0][SLOT_BITS-1:0]      mq_slot,
+  input  logic [NUM_LANES-1:0]                     reissue_pending,
+
+  // replay candidates
+  output logic [NUM_LANES-1:0]                     rp_valid,
+  output logic [NUM_LANES-1:0][ID_W-1:0]           rp_id,
+  output logic [NUM_LANES-1:0][TAG_W-1:0]          rp_tag,
+  output logic [NUM_LANES-1:0][BANK_BITS-1:0]      rp_bank,
+  output logic [NUM_LANES-1:0][MQ_WAITER_BITS-1:0] rp_waiter,
+  input  logic [NUM_LANES-1:0]                     rp_grant,
+
+  // fill write
+  input  logic                                     wr_valid,
+  input  logic [MQ_ENTRY_BITS-1:0]                 wr_entry,
+  input  logic                                     wr_grant,
+  output logic                                     wr_hold,
+
+  // decoder
+  output logic                                     mq_fill_valid,
+  output logic [ID_W-1:0]                          mq_fill_id,
+  output logic [MQ_ENTRY_BITS-1:0]                 mq_fill_entry,
+  input  logic                                     dec_fill_take,
+
+  // fill requests
+  output logic                                     fill_req_valid,
+  output logic [ID_W-1:0]                          fill_req_id,
+  input  logic                                     fill_req_ready,
+
+  output logic                                     mq_idle
+);
+
+  localparam int FIFO_DEPTH = 2;
+  localparam int POSITIONS = NUM_LANES * INFLIGHT;
+  localparam int POSITION_BITS = LANE_BITS + SLOT_BITS;
+  localparam int QUEUE_BITS = MQ_ENTRY_BITS + 1;
+
+  typedef enum logic [2:0] {
+    W_FREE,
+    W_WAIT,
+    W_PENDING,
+    W_FLIGHT,
+    W_MISSED
+  } waiter_state_t;
+
+  // lowest set bit, one-hot, through a log-depth prefix OR rather than a carry chain
+  function automatic logic [MQ_WAITERS-1:0] lowest_waiter(input logic [MQ_WAITERS-1:0] bits);
+    logic [MQ_WAITERS-1:0] below;
+    below = bits << 1;
+    for (int shift = 1; shift < MQ_WAITERS; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [MQ_ENTRIES-1:0] lowest_entry(input logic [MQ_ENTRIES-1:0] bits);
+    logic [MQ_ENTRIES-1:0] below;
+    below = bits << 1;
+    for (int shift = 1; shift < MQ_ENTRIES; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [MQ_WAITER_BITS-1:0] waiter_index(input logic [MQ_WAITERS-1:0] onehot);
+    logic [MQ_WAITER_BITS-1:0] index;
+    index = '0;
+    for (int w = 0; w < MQ_WAITERS; w++) begin
+      if (onehot[w]) begin
+        index = index | MQ_WAITER_BITS'(w);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [MQ_ENTRY_BITS-1:0] entry_index(input logic [MQ_ENTRIES-1:0] onehot);
+    logic [MQ_ENTRY_BITS-1:0] index;
+    index = '0;
+    for (int e = 0; e < MQ_ENTRIES; e++) begin
+      if (onehot[e]) begin
+        index = index | MQ_ENTRY_BITS'(e);
+      end
+    end
+    return index;
+  endfunction
+
+  // first request at or after the pointer, one-hot
+  function automatic logic [NUM_LANES-1:0] rotate_lanes(input logic [NUM_LANES-1:0] request,
+                                                         input logic [LANE_BITS-1:0] pointer);
+    logic [2*NUM_LANES-1:0] doubled;
+    logic [2*NUM_LANES-1:0] masked;
+    logic [2*NUM_LANES-1:0] first;
+    logic [2*NUM_LANES-1:0] below;
+    doubled = {request, request};
+    masked = doubled & ({2*NUM_LANES{1'b1}} << pointer);
+    below = masked << 1;
+    for (int shift = 1; shift < 2 * NUM_LANES; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    first = masked & ~below;
+    return first[NUM_LANES-1:0] | first[2*NUM_LANES-1:NUM_LANES];
+  endfunction
+
+  function automatic logic [POSITIONS-1:0] rotate_positions(input logic [POSITIONS-1:0] request,
+                                                             input logic [POSITION_BITS-1:0] pointer);
+    logic [2*POSITIONS-1:0] doubled;
+    logic [2*POSITIONS-1:0] masked;
+    logic [2*POSITIONS-1:0] first;
+    logic [2*POSITIONS-1:0] below;
+    doubled = {request, request};
+    masked = doubled & ({2*POSITIONS{1'b1}} << pointer);
+    below = masked << 1;
+    for (int shift = 1; shift < 2 * POSITIONS; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    first = masked & ~below;
+    return first[POSITIONS-1:0] | first[2*POSITIONS-1:POSITIONS];
+  endfunction
+
+  // waiter table
+  waiter_state_t [MQ_WAITERS-1:0]               waiter_state;
+  logic [MQ_WAITERS-1:0][MQ_ENTRY_BITS-1:0]     waiter_entry;
+  logic [MQ_WAITERS-1:0][LANE_BITS-1:0]         waiter_lane;
+  logic [MQ_WAITERS-1:0][TAG_W-1:0]             waiter_tag;
+  logic [MQ_WAITERS-1:0][ID_W-1:0]              waiter_id;
+  logic [MQ_WAITERS-1:0][BANK_BITS-1:0]         waiter_bank;
+
+  // entries and fill order
+  logic [MQ_ENTRIES-1:0]                        entry_valid;
+  logic [MQ_ENTRIES-1:0][ID_W-1:0]              entry_id;
+  logic [MQ_ENTRIES-1:0][MQ_ENTRY_BITS-1:0]     fill_queue;
+  logic [QUEUE_BITS-1:0]                        queue_tail;
+  logic [QUEUE_BITS-1:0]                        queue_request;
+  logic [QUEUE_BITS-1:0]                        queue_sent;
+  logic [QUEUE_BITS-1:0]                        queue_response;
+
+  // lane input fifos
+  logic [NUM_LANES-1:0][1:0]                    fifo_count;
+  logic [NUM_LANES-1:0]                         fifo_read;
+  logic [NUM_LANES-1:0]                         fifo_write;
+  logic [NUM_LANES-1:0][FIFO_DEPTH-1:0]         fifo_reissue;
+  logic [NUM_LANES-1:0][FIFO_DEPTH-1:0][SLOT_BITS-1:0] fifo_slot;
+  logic [NUM_LANES-1:0][FIFO_DEPTH-1:0][TAG_W-1:0]     fifo_tag;
+  logic [NUM_LANES-1:0][FIFO_DEPTH-1:0][ID_W-1:0]      fifo_id;
+  logic [NUM_LANES-1:0][FIFO_DEPTH-1:0][BANK_BITS-1:0] fifo_bank;
+
+  // control registers
+  logic [LANE_BITS-1:0]                         process_turn;
+  logic [LANE_BITS-1:0]                         load_turn;
+  logic [MQ_WAITERS-1:0]                        free_waiter;
+  logic [POSITIONS-1:0]                         recorded;
+  logic                                         reserved;
+  logic [POSITION_BITS-1:0]                     reserved_position;
+  logic [POSITION_BITS-1:0]                     reserve_next;
+  logic                                         hold;
+  logic                                         hold_checked;
+
+  // waiter state decode
+  logic [MQ_WAITERS-1:0] is_free;
+  logic [MQ_WAITERS-1:0] is_pending;
+  logic [MQ_WAITERS-1:0] is_missed;
+  logic [MQ_WAITERS-1:0] replay_busy;
+  logic [NUM_LANES-1:0][MQ_WAITERS-1:0] pending_of_lane;
+  logic [NUM_LANES-1:0] has_pending;
+  logic any_missed;
+
+  always_comb begin
+    for (int w = 0; w < MQ_WAITERS; w++) begin
+      is_free[w] = waiter_state[w] == W_FREE;
+      is_pending[w] = waiter_state[w] == W_PENDING;
+      is_missed[w] = waiter_state[w] == W_MISSED;
+      replay_busy[w] = waiter_state[w] == W_PENDING || waiter_state[w] == W_FLIGHT;
+    end
+    for (int l = 0; l < NUM_LANES; l++) begin
+      for (int w = 0; w < MQ_WAITERS; w++) begin
+        pending_of_lane[l][w] = is_pending[w] && waiter_lane[w] == LANE_BITS'(l);
+      end
+    end
+    any_missed = |is_missed;
+  end
+
+  // a lane with a replay-pending waiter, one cycle old, so a search may find none
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (rst) begin
+        has_pending[l] <= 1'b0;
+      end else begin
+        has_pending[l] <= |pending_of_lane[l];
+      end
+    end
+  end
+
+  // arriving misses and fifo heads
+  logic [NUM_LANES-1:0]                 arrive;
+  logic [NUM_LANES-1:0]                 head_valid;
+  logic [NUM_LANES-1:0]                 head_reissue;
+  logic [NUM_LANES-1:0][SLOT_BITS-1:0]  head_slot;
+  logic [NUM_LANES-1:0][TAG_W-1:0]      head_tag;
+  logic [NUM_LANES-1:0][ID_W-1:0]       head_id;
+  logic [NUM_LANES-1:0][BANK_BITS-1:0]  head_bank;
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      arrive[l] = res_valid[l] && !res_hit[l] && res_kind[l] != KIND_REPLAY;
+      head_valid[l] = fifo_count[l] != 2'd0;
+      head_reissue[l] = fifo_reissue[l][fifo_read[l]];
+      head_slot[l] = fifo_slot[l][fifo_read[l]];
+      head_tag[l] = fifo_tag[l][fifo_read[l]];
+      head_id[l] = fifo_id[l][fifo_read[l]];
+      head_bank[l] = fifo_bank[l][fifo_read[l]];
+    end
+  end
+
+  // pick stage: one miss a cycle into the pick register, a replay-missed waiter first
+  logic                      pick_open;
+  logic                      load_missed;
+  logic [NUM_LANES-1:0]      lane_pick;
+  logic                      head_picked;
+  logic                      head_reissue_sel;
+  logic [LANE_BITS-1:0]      head_lane_sel;
+  logic [SLOT_BITS-1:0]      head_slot_sel;
+  logic [TAG_W-1:0]          head_tag_sel;
+  logic [ID_W-1:0]           head_id_sel;
+  logic [BANK_BITS-1:0]      head_bank_sel;
+  logic [ID_W-1:0]           load_id;
+  logic                      load_pending;
+  logic                      load_to_missed;
+  logic [NUM_LANES-1:0]      load_to_lane;
+  logic [MQ_WAITERS-1:0]     load_select;
+
+  logic                      picked_valid;
+  logic                      picked_missed;
+  logic [MQ_WAITERS-1:0]     picked_waiter;
+  logic                      picked_reissue;
+  logic [LANE_BITS-1:0]      picked_lane;
+  logic [SLOT_BITS-1:0]      picked_slot;
+  logic [TAG_W-1:0]          picked_tag;
+  logic [ID_W-1:0]           picked_id;
+  logic [BANK_BITS-1:0]      picked_bank;
+  logic                      missed_go;
+  logic [MQ_ENTRIES-1:0]     picked_match;
+  logic                      picked_fresh;
+  logic                      picked_same;
+  logic [MQ_ENTRIES-1:0]     allocated;
+  logic [ID_W-1:0]           pick_id;
+  logic [MQ_ENTRIES-1:0]     pick_match;
+  logic [MQ_ENTRIES-1:0]     allocate_onehot;
+
+  always_comb begin
+    pick_open = !picked_valid || !picked_missed;
+    load_missed = load_pending && load_to_missed;
+    lane_pick = rotate_lanes(head_valid, process_turn) & {NUM_LANES{pick_open && !load_missed}};
+    head_picked = |lane_pick;
+    head_reissue_sel = 1'b0;
+    head_lane_sel = '0;
+    head_slot_sel = '0;
+    head_tag_sel = '0;
+    head_id_sel = '0;
+    head_bank_sel = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (lane_pick[l]) begin
+        head_reissue_sel = head_reissue_sel | head_reissue[l];
+        head_lane_sel = head_lane_sel | LANE_BITS'(l);
+        head_slot_sel = head_slot_sel | head_slot[l];
+        head_tag_sel = head_tag_sel | head_tag[l];
+        head_id_sel = head_id_sel | head_id[l];
+        head_bank_sel = head_bank_sel | head_bank[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      picked_valid <= 1'b0;
+      picked_missed <= 1'b0;
+      picked_waiter <= '0;
+      picked_match <= '0;
+      picked_fresh <= 1'b0;
+    end else if (pick_open) begin
+      picked_fresh <= load_missed;
+      picked_valid <= load_missed || head_picked;
+      picked_missed <= load_missed;
+      picked_waiter <= load_select;
+      picked_match <= pick_match;
+    end else begin
+      picked_valid <= !missed_go;
+      picked_missed <= !missed_go;
+      picked_match <= pick_match;
+      picked_fresh <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      picked_same <= 1'b0;
+      allocated <= '0;
+    end else begin
+      picked_same <= picked_valid && picked_id == pick_id;
+      allocated <= allocate_onehot;
+    end
+  end
+
+  // the entry match is found one cycle early, and an entry that the decision stage opens in that cycle for
+  // the same ID is added in the next. a replay-missed waiter gets its match one cycle after it is loaded, so it
+  // waits that cycle.
+  always_comb begin
+    pick_id = pick_open ? head_id_sel : picked_id;
+    for (int e = 0; e < MQ_ENTRIES; e++) begin
+      pick_match[e] = entry_valid[e] && entry_id[e] == pick_id;
+    end
+  end
+
+  logic pick_gclk;
+
+  itd_clock_gate pick_gate (
+    .clk     (clk),
+    .enable  (load_missed || head_picked || rst),
+    .scan_en (scan_en),
+    .gclk    (pick_gclk)
+  );
+
+  always_ff @(posedge pick_gclk) begin
+    picked_reissue <= head_reissue_sel;
+    picked_lane <= head_lane_sel;
+    picked_slot <= head_slot_sel;
+    picked_tag <= head_tag_sel;
+    picked_id <= load_missed ? load_id : head_id_sel;
+    picked_bank <= head_bank_sel;
+  end
+
+  // merge or allocate
+  logic [MQ_ENTRIES-1:0]     entry_match;
+  logic                      merge;
+  logic [MQ_ENTRY_BITS-1:0]  merge_entry;
+  logic [MQ_ENTRIES-1:0]     entry_free;
+  logic                      entry_available;
+  logic [POSITION_BITS-1:0]  picked_position;
+  logic                      reservation_allows;
+  logic                      head_admit;
+  logic                      head_reject;
+  logic                      allocate;
+  logic [MQ_ENTRY_BITS-1:0]  target_entry;
+  logic                      granted_target;
+  logic [MQ_WAITERS-1:0]     waiter_allocate;
+
+  always_comb begin
+    entry_match = (picked_match | allocated & {MQ_ENTRIES{picked_same}}) & entry_valid;
+    merge = |entry_match;
+    merge_entry = entry_index(entry_match);
+    entry_free = lowest_entry(~entry_valid);
+    entry_available = |entry_free;
+
+    picked_position = {picked_lane, picked_slot};
+    reservation_allows = ~|recorded
+      || (reserved && picked_reissue && picked_position == reserved_position);
+    head_admit = picked_valid && !picked_missed && |free_waiter
+      && (merge || entry_available && !any_missed) && reservation_allows;
+    head_reject = picked_valid && !picked_missed && !head_admit;
+    missed_go = picked_valid && picked_missed && !picked_fresh && (merge || entry_available);
+
+    allocate = (head_admit || missed_go) && !merge;
+    allocate_onehot = entry_free & {MQ_ENTRIES{allocate}};
+    target_entry = merge ? merge_entry : entry_index(entry_free);
+    waiter_allocate = free_waiter & {MQ_WAITERS{head_admit}};
+  end
+
+  // a waiter merged in its entry's write-grant cycle starts replay-pending, or it would never be replayed
+  assign granted_target = merge && entry_match[wr_entry] && wr_grant;
+
+  // misses rejected on arrival wait in a short queue per lane and leave in cycles without a decision for that lane
+  localparam int REJECT_DEPTH = 4;
+
+  logic [NUM_LANES-1:0]                                   full_reject;
+  logic [NUM_LANES-1:0]                                   late_reject;
+  logic [NUM_LANES-1:0][SLOT_BITS-1:0]                    late_slot;
+  logic [NUM_LANES-1:0][REJECT_DEPTH-1:0][SLOT_BITS-1:0]  reject_queue;
+  logic [NUM_LANES-1:0][2:0]                              reject_count;
+  logic [NUM_LANES-1:0]                                   fifo_pop;
+  logic [NUM_LANES-1:0]                fifo_push;
+
+  // while a lookup is recorded only the named reissue may enter a fifo, or misses that will be rejected could keep it out
+  logic [NUM_LANES-1:0] arrival_allowed;
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      arrival_allowed[l] = ~|recorded || reserved && res_kind[l] == KIND_REISSUE
+        && {LANE_BITS'(l), res_slot[l]} == reserved_position;
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      fifo_pop[l] = lane_pick[l];
+      full_reject[l] = arrive[l] && (fifo_count[l] == 2'd2 && !lane_pick[l] || !arrival_allowed[l]);
+      fifo_push[l] = arrive[l] && !full_reject[l];
+    end
+  end
+
+  // answers to the lanes
+  logic [NUM_LANES-1:0] decided_lane;
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      decided_lane[l] = picked_valid && !picked_missed && picked_lane == LANE_BITS'(l);
+      late_reject[l] = reject_count[l] != 3'd0 && !decided_lane[l];
+      late_slot[l] = reject_queue[l][0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (rst) begin
+        reject_count[l] <= '0;
+      end else begin
+        reject_count[l] <= reject_count[l] - 3'(late_reject[l]) + 3'(full_reject[l]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      for (int i = 0; i < REJECT_DEPTH; i++) begin
+        if (full_reject[l] && 3'(i) == reject_count[l] - 3'(late_reject[l])) begin
+          reject_queue[l][i] <= res_slot[l];
+        end else if (late_reject[l] && i < REJECT_DEPTH - 1) begin
+          reject_queue[l][i] <= reject_queue[l][i + 1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (rst) begin
+        mq_accept[l] <= 1'b0;
+        mq_reject[l] <= 1'b0;
+        mq_slot[l] <= '0;
+      end else begin
+        mq_accept[l] <= decided_lane[l] && head_admit;
+        mq_reject[l] <= decided_lane[l] && head_reject || late_reject[l];
+        mq_slot[l] <= late_reject[l] ? late_slot[l] : picked_slot;
+      end
+    end
+  end
+
+  // fifo control
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (rst) begin
+        fifo_count[l] <= '0;
+        fifo_read[l] <= 1'b0;
+        fifo_write[l] <= 1'b0;
+      end else begin
+        fifo_count[l] <= fifo_count[l] - {1'b0, fifo_pop[l]} + {1'b0, fifo_push[l]};
+        fifo_read[l] <= fifo_read[l] ^ fifo_pop[l];
+        fifo_write[l] <= fifo_write[l] ^ fifo_push[l];
+      end
+    end
+  end
+
+  // fifo data
+  for (genvar l = 0; l < NUM_LANES; l++) begin : lane_fifo
+    for (genvar s = 0; s < FIFO_DEPTH; s++) begin : slot
+      logic load;
+      logic gclk;
+
+      assign load = fifo_push[l] && fifo_write[l] == 1'(s);
+
+      itd_clock_gate gate (
+        .clk     (clk),
+        .enable  (load || rst),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      logic                 reissue_q;
+      logic [SLOT_BITS-1:0] slot_q;
+      logic [TAG_W-1:0]     tag_q;
+      logic [ID_W-1:0]      id_q;
+      logic [BANK_BITS-1:0] bank_q;
+
+      always_ff @(posedge gclk) begin
+        reissue_q <= res_kind[l] == KIND_REISSUE;
+        slot_q <= res_slot[l];
+        tag_q <= res_tag[l];
+        id_q <= res_id[l];
+        bank_q <= res_bank[l];
+      end
+
+      assign fifo_reissue[l][s] = reissue_q;
+      assign fifo_slot[l][s] = slot_q;
+      assign fifo_tag[l][s] = tag_q;
+      assign fifo_id[l][s] = id_q;
+      assign fifo_bank[l][s] = bank_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      process_turn <= '0;
+    end else if (head_picked) begin
+      process_turn <= head_lane_sel + 1'b1;
+    end
+  end
+
+  // rejected lookups stay recorded until admitted or answered by a reissue hit
+  logic [POSITIONS-1:0] record_set;
+  logic [POSITIONS-1:0] record_clear;
+  logic [POSITIONS-1:0] recorded_next;
+
+  always_comb begin
+    record_set = '0;
+    record_clear = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (late_reject[l]) begin
+        record_set[{LANE_BITS'(l), late_slot[l]}] = 1'b1;
+      end
+      if (res_valid[l] && res_hit[l] && res_kind[l] == KIND_REISSUE) begin
+        record_clear[{LANE_BITS'(l), res_slot[l]}] = 1'b1;
+      end
+    end
+    if (head_reject) begin
+      record_set[picked_position] = 1'b1;
+    end
+    if (head_admit) begin
+      record_clear[picked_position] = 1'b1;
+    end
+    recorded_next = recorded & ~record_clear | record_set;
+  end
+
+  // reservation names one recorded lookup, chosen by a pointer rotating over lanes and slots
+  logic [POSITIONS-1:0]     reserve_pick;
+  logic [POSITION_BITS-1:0] reserve_pick_position;
+
+  always_comb begin
+    reserve_pick = rotate_positions(recorded, reserve_next);
+    reserve_pick_position = '0;
+    for (int p = 0; p < POSITIONS; p++) begin
+      if (reserve_pick[p]) begin
+        reserve_pick_position = reserve_pick_position | POSITION_BITS'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recorded <= '0;
+      reserved <= 1'b0;
+      reserved_position <= '0;
+      reserve_next <= '0;
+    end else begin
+      recorded <= recorded_next;
+      if (reserved) begin
+        reserved <= recorded_next[reserved_position];
+      end else if (|recorded) begin
+        reserved <= 1'b1;
+        reserved_position <= reserve_pick_position;
+        reserve_next <= reserve_pick_position + 1'b1;
+      end
+    end
+  end
+
+  // entries
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < MQ_ENTRIES; e++) begin
+      if (rst) begin
+        entry_valid[e] <= 1'b0;
+      end else if (allocate_onehot[e]) begin
+        entry_valid[e] <= 1'b1;
+      end else if (wr_grant && wr_entry == MQ_ENTRY_BITS'(e)) begin
+        entry_valid[e] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < MQ_ENTRIES; e++) begin : entry_store
+    logic gclk;
+
+    itd_clock_gate gate (
+      .clk     (clk),
+      .enable  (allocate_onehot[e] || rst),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    logic [ID_W-1:0] id_q;
+
+    always_ff @(posedge gclk) begin
+      id_q <= picked_id;
+    end
+
+    assign entry_id[e] = id_q;
+  end
+
+  // fill order queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_tail <= '0;
+      queue_response <= '0;
+    end else begin
+      if (allocate) begin
+        queue_tail <= queue_tail + 1'b1;
+      end
+      if (dec_fill_take) begin
+        queue_response <= queue_response + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      fill_queue[queue_tail[MQ_ENTRY_BITS-1:0]] <= entry_index(entry_free);
+    end
+  end
+
+  // the entry due for the next fill response, registered for the decoder
+  logic [MQ_ENTRY_BITS-1:0] response_next;
+  logic [MQ_ENTRY_BITS-1:0] response_entry;
+
+  assign response_next = queue_response[MQ_ENTRY_BITS-1:0] + MQ_ENTRY_BITS'(dec_fill_take);
+  assign response_entry = fill_queue[response_next];
+  assign mq_fill_valid = queue_sent != queue_response;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mq_fill_entry <= '0;
+      mq_fill_id <= '0;
+    end else begin
+      mq_fill_entry <= response_entry;
+      mq_fill_id <= entry_id[response_entry];
+    end
+  end
+
+  // fill request register
+  logic request_load;
+  logic request_gclk;
+
+  assign request_load = queue_request != queue_tail && (!fill_req_valid || fill_req_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_req_valid <= 1'b0;
+      queue_request <= '0;
+      queue_sent <= '0;
+    end else begin
+      if (request_load) begin
+        fill_req_valid <= 1'b1;
+        queue_request <= queue_request + 1'b1;
+      end else if (fill_req_ready) begin
+        fill_req_valid <= 1'b0;
+      end
+      if (fill_req_valid && fill_req_ready) begin
+        queue_sent <= queue_sent + 1'b1;
+      end
+    end
+  end
+
+  itd_clock_gate request_gate (
+    .clk     (clk),
+    .enable  (request_load || rst),
+    .scan_en (scan_en),
+    .gclk    (request_gclk)
+  );
+
+  always_ff @(posedge request_gclk) begin
+    fill_req_id <= entry_id[fill_queue[queue_request[MQ_ENTRY_BITS-1:0]]];
+  end
+
+  // free waiter slot, searched one cycle ahead without the slot offered now
+  logic [MQ_WAITERS-1:0] free_search;
+
+  assign free_search = lowest_waiter(is_free & ~free_waiter);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_waiter <= '0;
+    end else if (!(|free_waiter) || head_admit) begin
+      free_waiter <= free_search;
+    end
+  end
+
+  // waiter search over three cycles: choose and mask, find the lowest, read out
+  logic                    search_missed;
+  logic [NUM_LANES-1:0]    search_lane;
+  logic [MQ_WAITERS-1:0]   search_pending;
+  logic                    vector_valid;
+  logic                    vector_missed;
+  logic [NUM_LANES-1:0]    vector_lane;
+  logic [MQ_WAITERS-1:0]   vector_bits;
+  logic [NUM_LANES-1:0]    lane_busy;
+  logic [TAG_W-1:0]        load_tag;
+  logic [BANK_BITS-1:0]    load_bank;
+
+  always_comb begin
+    lane_busy = rp_valid | (vector_lane & {NUM_LANES{vector_valid}}) | (load_to_lane & {NUM_LANES{load_pending}});
+    search_missed = any_missed && !(picked_valid && picked_missed) && !load_missed
+      && !(vector_valid && vector_missed);
+    search_lane = rotate_lanes(~lane_busy & has_pending, load_turn) & {NUM_LANES{!search_missed}};
+    search_pending = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (search_lane[l]) begin
+        search_pending = search_pending | pending_of_lane[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vector_valid <= 1'b0;
+      vector_missed <= 1'b0;
+      vector_lane <= '0;
+      vector_bits <= '0;
+      load_pending <= 1'b0;
+      load_to_missed <= 1'b0;
+      load_to_lane <= '0;
+      load_select <= '0;
+    end else begin
+      vector_valid <= search_missed || |search_lane;
+      vector_missed <= search_missed;
+      vector_lane <= search_lane;
+      vector_bits <= search_missed ? is_missed : search_pending;
+      load_pending <= vector_valid;
+      load_to_missed <= vector_missed;
+      load_to_lane <= vector_lane;
+      load_select <= lowest_waiter(vector_bits);
+    end
+  end
+
+  // read the selected waiter bit by bit, so each bit is one balanced OR tree
+  logic [ID_W-1:0][MQ_WAITERS-1:0]      id_column;
+  logic [TAG_W-1:0][MQ_WAITERS-1:0]     tag_column;
+  logic [BANK_BITS-1:0][MQ_WAITERS-1:0] bank_column;
+
+  always_comb begin
+    for (int w = 0; w < MQ_WAITERS; w++) begin
+      for (int b = 0; b < ID_W; b++) begin
+        id_column[b][w] = waiter_id[w][b];
+      end
+      for (int b = 0; b < TAG_W; b++) begin
+        tag_column[b][w] = waiter_tag[w][b];
+      end
+      for (int b = 0; b < BANK_BITS; b++) begin
+        bank_column[b][w] = waiter_bank[w][b];
+      end
+    end
+    for (int b = 0; b < ID_W; b++) begin
+      load_id[b] = |(id_column[b] & load_select);
+    end
+    for (int b = 0; b < TAG_W; b++) begin
+      load_tag[b] = |(tag_column[b] & load_select);
+    end
+    for (int b = 0; b < BANK_BITS; b++) begin
+      load_bank[b] = |(bank_column[b] & load_select);
+    end
+  end
+
+  logic [LANE_BITS-1:0] searched_lane;
+
+  always_comb begin
+    searched_lane = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (search_lane[l]) begin
+        searched_lane = searched_lane | LANE_BITS'(l);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_turn <= '0;
+    end else if (|search_lane) begin
+      load_turn <= searched_lane + 1'b1;
+    end
+  end
+
+  // replay candidate registers
+  for (genvar l = 0; l < NUM_LANES; l++) begin : replay_candidate
+    logic gclk;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rp_valid[l] <= 1'b0;
+        rp_waiter[l] <= '0;
+      end else if (load_pending && load_to_lane[l]) begin
+        rp_valid[l] <= |load_select;
+        rp_waiter[l] <= waiter_index(load_select);
+      end else if (rp_grant[l]) begin
+        rp_valid[l] <= 1'b0;
+      end
+    end
+
+    itd_clock_gate gate (
+      .clk     (clk),
+      .enable  (load_pending && load_to_lane[l] || rst),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    logic [ID_W-1:0]      id_q;
+    logic [TAG_W-1:0]     tag_q;
+    logic [BANK_BITS-1:0] bank_q;
+
+    always_ff @(posedge gclk) begin
+      id_q <= load_id;
+      tag_q <= load_tag;
+      bank_q <= load_bank;
+    end
+
+    assign rp_id[l] = id_q;
+    assign rp_tag[l] = tag_q;
+    assign rp_bank[l] = bank_q;
+  end
+
+  // waiter states
+  logic [MQ_WAITERS-1:0] granted_replay;
+  logic [MQ_WAITERS-1:0] replay_hit;
+  logic [MQ_WAITERS-1:0] replay_miss;
+
+  always_comb begin
+    granted_replay = '0;
+    replay_hit = '0;
+    replay_miss = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      for (int w = 0; w < MQ_WAITERS; w++) begin
+        if (rp_valid[l] && rp_grant[l] && rp_waiter[l] == MQ_WAITER_BITS'(w)) begin
+          granted_replay[w] = 1'b1;
+        end
+        if (res_valid[l] && res_kind[l] == KIND_REPLAY && res_waiter[l] == MQ_WAITER_BITS'(w)) begin
+          replay_hit[w] = replay_hit[w] | res_hit[l];
+          replay_miss[w] = replay_miss[w] | !res_hit[l];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < MQ_WAITERS; w++) begin
+      if (rst) begin
+        waiter_state[w] <= W_FREE;
+      end else begin
+        case (waiter_state[w])
+          W_FREE: begin
+            if (waiter_allocate[w]) begin
+              waiter_state[w] <= granted_target ? W_PENDING : W_WAIT;
+            end
+          end
+          W_WAIT: begin
+            if (wr_grant && waiter_entry[w] == wr_entry) begin
+              waiter_state[w] <= W_PENDING;
+            end
+          end
+          W_PENDING: begin
+            if (granted_replay[w]) begin
+              waiter_state[w] <= W_FLIGHT;
+            end
+          end
+          W_FLIGHT: begin
+            if (replay_hit[w]) begin
+              waiter_state[w] <= W_FREE;
+            end else if (replay_miss[w]) begin
+              waiter_state[w] <= W_MISSED;
+            end
+          end
+          W_MISSED: begin
+            if (missed_go && picked_waiter[w]) begin
+              waiter_state[w] <= granted_target ? W_PENDING : W_WAIT;
+            end
+          end
+          default: begin
+            waiter_state[w] <= W_FREE;
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < MQ_WAITERS; w++) begin
+      if (waiter_allocate[w] || missed_go && picked_waiter[w]) begin
+        waiter_entry[w] <= target_entry;
+      end
+    end
+  end
+
+  for (genvar w = 0; w < MQ_WAITERS; w++) begin : waiter_store
+    logic gclk;
+
+    itd_clock_gate gate (
+      .clk     (clk),
+      .enable  (waiter_allocate[w] || rst),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    logic [LANE_BITS-1:0] lane_q;
+    logic [TAG_W-1:0]     tag_q;
+    logic [ID_W-1:0]      id_q;
+    logic [BANK_BITS-1:0] bank_q;
+
+    always_ff @(posedge gclk) begin
+      lane_q <= picked_lane;
+      tag_q <= picked_tag;
+      id_q <= picked_id;
+      bank_q <= picked_bank;
+    end
+
+    assign waiter_lane[w] = lane_q;
+    assign waiter_tag[w] = tag_q;
+    assign waiter_id[w] = id_q;
+    assign waiter_bank[w] = bank_q;
+  end
+
+  // write hold. the written ID is read from its entry, which is freed only at the grant, and registered, and the
+  // hold is then computed from it, so a new write is held for its first two cycles.
+  logic [ID_W-1:0]       write_id;
+  logic                  write_seen;
+  logic [MQ_WAITERS-1:0] same_set;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_id <= '0;
+      write_seen <= 1'b0;
+    end else begin
+      write_id <= entry_id[wr_entry];
+      write_seen <= wr_valid && !wr_grant;
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < MQ_WAITERS; w++) begin
+      same_set[w] = replay_busy[w] && waiter_bank[w] == bank_of(write_id)
+        && set_of(waiter_id[w]) == set_of(write_id);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold <= 1'b0;
+      hold_checked <= 1'b0;
+    end else begin
+      hold <= wr_valid && |same_set;
+      hold_checked <= wr_valid && !wr_grant && write_seen;
+    end
+  end
+
+  assign wr_hold = hold || !hold_checked;
+
+  // idle for invalidate-all
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mq_idle <= 1'b0;
+    end else begin
+      mq_idle <= !(|entry_valid) && &is_free && !(|fifo_count) && !(|arrive)
+        && !picked_valid && !(|reject_count) && !fill_req_valid && queue_request == queue_tail
+        && !(|mq_accept) && !(|mq_reject) && !(|recorded);
+    end
+  end
+
+endmodule
