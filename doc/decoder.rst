@@ -275,7 +275,7 @@ port               dir   width  function
 ``mq_fill_valid``  in    1      the oldest entry with a request outstanding has no response yet
 ``mq_fill_id``     in    24     ID of that entry
 ``mq_fill_entry``  in    4      that entry
-``dec_fill_take``  out   1      pulse: the first beat of the entry's response is taken
+``dec_fill_take``  out   1      pulse one cycle after the first beat is taken
 ``wr_valid``       out   1      a decoded record waits for its bank write
 ``wr_id``          out   24     its ID
 ``wr_entry``       out   4      its miss-queue entry

@@ -133,7 +133,17 @@ module itd_decode
   assign fill_rsp_ready = ~rst & advance & (held | (mq_fill_valid & ~waiting & ~position[1]));
   assign take_first = fill_rsp_valid & fill_rsp_ready & ~held;
   assign take_second = fill_rsp_valid & fill_rsp_ready & held;
-  assign dec_fill_take = take_first;
+
+  // the miss queue moves to its next entry one cycle after a first beat is taken, so fill_rsp_valid from the
+  // port does not reach its entry select in the same cycle; the next first beat comes three cycles later at the
+  // earliest
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dec_fill_take <= 1'b0;
+    end else begin
+      dec_fill_take <= take_first;
+    end
+  end
   assign start = advance & waiting & ~(position[1] | position[2] | position[3]);
 
   always_ff @(posedge clk) begin

@@ -17,6 +17,7 @@ module itd_decode_tb;
   logic [ID_W-1:0]          mq_fill_id;
   logic [MQ_ENTRY_BITS-1:0] mq_fill_entry;
   logic                     dec_fill_take;
+  logic                     first_taken = 1'b0;
   logic                     wr_valid;
   logic [ID_W-1:0]          wr_id;
   logic [MQ_ENTRY_BITS-1:0] wr_entry;
@@ -153,24 +154,24 @@ module itd_decode_tb;
   end
 
   // transfers and checks on the rising edge
+  // dec_fill_take follows the first beat's transfer by one cycle
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    first_taken <= !rst && fill_rsp_valid && fill_rsp_ready && send_beat == 0;
     if (!rst) begin
+      if (dec_fill_take !== first_taken) begin
+        $display("BENCH FAIL: dec_fill_take is %b one cycle after a first-beat transfer of %b", dec_fill_take,
+                 first_taken);
+        errors++;
+      end
       if (fill_rsp_valid && fill_rsp_ready) begin
         logic [RECORD_W-1:0] record;
         record = records[record_of(send_index)];
         if (send_beat == 0) begin
-          if (!dec_fill_take) begin
-            $display("BENCH FAIL: first beat of record %0d taken without dec_fill_take", send_index);
-            errors++;
-          end
           take_cycle[send_index % MAX_RECORDS] <= cycle;
           if (send_index == 0) begin
             first_take <= cycle;
           end
-        end else if (dec_fill_take) begin
-          $display("BENCH FAIL: dec_fill_take on the second beat of record %0d", send_index);
-          errors++;
         end
         fill_rsp_valid <= 1'b0;
         if (record[960] == 1'b0 && send_beat == 0) begin
@@ -181,9 +182,6 @@ module itd_decode_tb;
           send_index <= send_index + 1;
           send_wait <= $urandom_range(max_gap, 0);
         end
-      end else if (dec_fill_take) begin
-        $display("BENCH FAIL: dec_fill_take without a transfer");
-        errors++;
       end
 
       if (wr_valid && !seen_valid) begin
