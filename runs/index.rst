@@ -26,3 +26,12 @@ figures use estimated parasitics and ideal clocks.
      - not run
      - 28,934 with SRAMs
      - :doc:`trial1`
+   * - trial2
+     - detailed placement
+     - -148.1
+     - -5.0
+     - not timed
+     - not run
+     - not run
+     - 28,610 with SRAMs
+     - :doc:`trial2`
