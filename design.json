@@ -10,6 +10,12 @@
     "rtl/itd_bank.sv",
     "rtl/itd_xbar_ret.sv",
     "rtl/itd_missq.sv",
+    "rtl/itd_compress.sv",
+    "rtl/itd_mul24.sv",
+    "rtl/itd_round.sv",
+    "rtl/itd_recip.sv",
+    "rtl/itd_square.sv",
+    "rtl/itd_rotation.sv",
     "rtl/itd_decode.sv",
     "rtl/itd_cdc.sv",
     "rtl/itd_ahb.sv",
@@ -60,7 +66,9 @@
       "+test=invalidate",
       "+test=missq_full",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=write_grant",
+      "+test=starvation"
     ]
   },
   "spec": "doc/specification.rst",
