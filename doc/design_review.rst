@@ -20,118 +20,120 @@ kept for the reason given.
      - serious
      - Merging into an entry ends when its write is granted. A replay compares the ID like any read, and a replay
        that misses is a new miss.
-     - To be covered by the pipeline model and a bench test of back-to-back fills to one set with a late miss of the
-       first ID.
+     - Pipeline model (a miss in the write-grant cycle and a late miss that opens a second entry). Bench runs
+       test=late_merge and test=write_grant pass.
    * - R2
      - Entries held from miss until replay give about 16 cycles per record with four waiters, less than the fill and
        decoder latency, and one record per four cycles cannot hold.
      - serious
      - Entries are freed at the write grant and the waiters are kept in a separate list. The fill latency that the rate
        assumes is specified.
-     - To be covered by the fill phase of the sustained workload with four waiters per record.
+     - Bench run test=workload, fill phase: 0.112 records per cycle, which fails (listed as pending).
    * - R3
      - A record written with four waiters holds its bank until its replays end. The next record for another set of
        that bank waits and the rate falls to about 4.75 cycles per record.
      - serious
      - Only a write to the same bank and set waits for pending replays.
-     - To be covered by the fill phase of the workload with consecutive records to one bank.
+     - Bench run test=workload, fill phase with consecutive records to one bank: fails on rate with R2.
    * - R4
      - The decoder in a 44 x 103 um strip needs 83% local density, where its deepest logic must close at 1.1 GHz.
      - serious
      - The decoder gets the right strip (about 50 x 145 um, about 50% local density), and the miss queue moves to the
        top band.
-     - To be covered by the trial placement density map and the decoder region utilization.
+     - Trials 1 and 2: the decoder fills the right strip; in trial 2 no decoder endpoint fails at placement.
    * - R5
      - A crossbar trunk in the centre column needs 1,792 vertical wires where about 1,300 tracks exist.
      - serious
      - No trunk. Each bank group's beats rise over its own macros, and the AND-OR sits beside the lanes.
-     - To be covered by the first global route (overflow and congestion of the top band).
+     - Trial 1: global route of the placement ended with an overflow of 2 on M2 at 31.5% use.
    * - R6
      - The planned cells add to 55,500, and with about 12,000 cells added by the flow the 280 x 156 um outline is too
        small for 48% utilization.
      - serious
      - Estimates corrected to about 50,000 logic cells and 12,000 added cells, core about 290 x 161 um, re-derived from
        trial synthesis.
-     - To be covered by the trial synthesis cell area and the outline fixed at RTL freeze.
+     - Trial 1 synthesis (98,690 cells, 15,160 um2 of cells with scan); the core was sized from it.
    * - R7
      - A fabric reset alone leaves the core's invalidate toggle out of step and starts a spurious invalidate, a counter
        read just after it returns a torn value, and a core reset during a counter read can end it OKAY with reset data.
      - serious
      - Each reset is synchronized into the other domain and resets both halves of every handshake. Core-backed
        accesses answer ERROR until a handshake has completed.
-     - To be covered by bench tests of each reset alone in mid-traffic with an invalidate and a counter read pending.
+     - Bench runs test=core_reset and test=fabric_reset pass.
    * - R8
      - A synchronous reset does not reach a register behind a closed clock gate. ENABLE, miss-queue valid bits or
        ``laneN_rsp_valid`` can survive a reset or stay unknown.
      - serious
      - Every clock-gate enable includes its domain's reset, and valid bits and state flops are never gated.
-     - To be covered by the four-state Icarus simulation and the bench resets in mid-traffic.
+     - Four-state Icarus check (scripts/run_xcheck.sh): not yet run on the full top.
    * - R9
      - The rotation is not divided by the quaternion norm, so a Q1.15 identity gives a diagonal of 1 - 2\ :sup:`-14`
        and the result differs from the exact inverse.
      - serious as reported
      - Not adopted, because the requirements fix the homogeneous form. The error bound and the zero quaternion case
        are specified.
-     - To be covered by the bench and model checks of known rotations against the exact inverse.
+     - Reference model's check against an exact inverse over 38,170 words; identity, rotations and special values in
+       tests/cases/records.hex, checked by the decoder unit testbench and the bench.
    * - R10
      - With ``scan_en`` held constant in both modes, signoff rejects the scan enable and shift-mode hold through the
        clock gates is never timed.
      - minor
      - ``scan_en`` is free and timed as an input in shift mode.
-     - To be covered by the early signoff run in both modes.
+     - The early sign-off run in both modes on trial netlists.
    * - R11
      - Scan shift writes the SRAMs and leaves the valid flops arbitrary, and functional mode after scan can hit stale
        sets.
      - minor
      - SRAM enables are held off while ``scan_en`` is high, and a core reset is required after scan.
-     - To be covered by the scan shift simulation followed by a reset and a lookup.
+     - Scan shift simulation on trial 1: no SRAM enable during shift, then a reset and a lookup.
    * - R12
      - With a synchronized reset, the ready outputs stay high while the logic behind them is already in reset.
      - minor
      - Ready outputs are AND-ed with the negated domain reset.
-     - To be covered by a bench assertion that no transfer is accepted in reset.
+     - Bench assertions on laneN_req_ready and fill_rsp_ready in every run.
    * - R13
      - A replay's answer reaches a lane that has no record of its tag, and the hit flag has no wire.
      - minor
      - The beats carry the hit flag, and beat 1 carries the tag.
-     - To be covered by a bench test of merged misses from several lanes.
+     - Bench run test=merge passes.
    * - R14
      - Two counter reads take two snapshots, and counting at the banks counts a cold lookup both as a miss and as a
        hit.
      - minor
      - Both counters are sampled at one instant, and each lookup is counted once at its first bank read.
-     - To be covered by a bench check of the counters after a known mix.
+     - Bench run test=counters passes.
    * - R15
      - A gated lane output register holds ``laneN_rsp_valid`` high after its clock stops, and a response repeats.
      - minor
      - Valid bits are never gated (R8).
-     - To be covered by the bench check that every tag is answered once.
+     - Bench scoreboard in every run: each tag answered exactly once.
    * - R16
      - With four banks and the set fixed at ``id[7:3]``, consecutive IDs use only half the sets.
      - minor
      - The set is the five ID bits above the bank bits.
-     - To be covered by a bench run at four banks if that size is chosen.
+     - Not applicable: NUM_BANKS is 8.
    * - R17
      - At four lookups per cycle every bank cycle is used. Fills and replays in the same window lower the rate and
        delay hits past 7 cycles.
      - minor
      - The workload runs in phases (hits, fills, mixed), and a lookup held back by a write or a replay is contention.
-     - To be covered by the lookup rate, record rate and hit latency of the workload phases.
+     - Bench run test=workload runs hit, fill and mixed phases; the hit phase gives 4.000 lookups per cycle and a
+       latency of 7.
    * - R18
      - The SRAM's 50 ps input hold at FF exceeds what a flop beside it provides.
      - minor
      - The SRAM clocks run about 20 ps ahead of their input registers, and the channels keep room for hold buffers.
-     - To be covered by hold at FF in the routed runs.
+     - Not yet covered: no clock tree has been built.
    * - R19
      - Two SRAMs and a 33 um channel fill a 100 um group with no room for halos, and the die was given as the core.
      - minor
      - Groups of 104 um with 2 um halos, and the die is the core plus the power ring.
-     - To be covered by the floorplan check of halos, keep-outs and macro orientation.
+     - scripts/check_targets.py (halo, rows and channel items) on trials 1 and 2.
    * - R20
      - The registers named in the plan add to about 10,000 flops, not 9,000.
      - minor
      - About 10,000 flops in eight chains of about 1,250.
-     - To be covered by the scan chain report and the shift simulation.
+     - Trial 2: 20,180 flops in 8 chains of 2,519 to 2,520; scan shift simulation on trial 1.
 
 Second reading
 --------------
@@ -153,25 +155,25 @@ A second reading of the corrected plan found four more faults. Their fixes are p
      - serious
      - The miss queue keeps the waiter of every replay until the replay hits and never rejects a replay. A replay
        without a free entry takes the next one that is freed.
-     - To be covered by the pipeline model and a bench test of replays that miss with the miss queue full.
+     - Message model reaches a replay that misses with the miss queue full; the pipeline model never reaches it from
+       the ports, so no bench run does.
    * - R22
      - A lane's rejected lookup is reissued, but each entry freed in the meantime goes to a new miss from another lane,
        so the lookup can wait without bound.
      - serious
      - On a rejection the miss queue reserves the next free resources for one lane with rejected lookups, in
        round-robin order, until that lane's lookup is admitted or hits.
-     - To be covered by the message model and a bench test of one lane's misses against a stream of misses on the
-       other lanes.
+     - Pipeline model's bounded-wait check; bench run test=starvation passes.
    * - R23
      - An AHB access whose address phase falls in the first cycle after ``hresetn`` rises meets a slave still held by
        its synchronized reset and is lost without an error.
      - serious
      - The address phase is captured by flops that the synchronized reset does not hold, and the access is performed,
        with wait states, when the reset ends.
-     - To be covered by a bench test of an AHB access in the first cycle after the fabric reset ends.
+     - Bench run test=fabric_reset (an AHB write in the first cycle after hresetn rises) passes.
    * - R24
      - Software reads HITS and then MISSES, each read takes its own snapshot, and the two counts never existed
        together.
      - minor
      - Only a HITS read takes a snapshot, and a MISSES read returns the miss count of that snapshot.
-     - To be covered by a bench check of HITS and MISSES read in turn during traffic.
+     - Bench run test=counters (traffic between the HITS and MISSES reads) passes.
