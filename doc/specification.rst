@@ -237,6 +237,10 @@ Every register group with an enable is clock-gated through ``itd_clock_gate``: b
 registers, decoder stages, miss-queue entries and AHB registers. Every clock-gate enable includes its domain's reset,
 so that a synchronous reset reaches the registers behind it. Valid bits and state flops, ``laneN_rsp_valid`` among
 them, are kept out of clock-gated groups because a stopped clock could hold a valid bit high and repeat a response.
+The one exception is the core's 64-bit counter snapshot register, which has no reset and whose gate opens only when a
+snapshot is taken. A reset there could change the held pair while the fabric side samples it. The fabric side reads
+it only after a completed handshake, and both halves of the handshake are reset with either domain, so no value from
+before a reset is ever returned as a new snapshot.
 
 Full scan uses eight chains of equal length (within one flop), stitched by location after global placement. The
 ``hclk`` registers form one segment behind a lockup latch. No chain ends on the first stage of a synchronizer. In
