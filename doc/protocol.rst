@@ -41,12 +41,12 @@ Misses
    lane therefore sees ``mq_accept`` or ``mq_reject`` in cycle 8 at the
    earliest.
 5. An arriving miss is rejected without entering its FIFO when the FIFO holds
-   two misses and its lane is not picked, and also while any lookup is recorded
-   (rule 8) unless it is the reissue that the reservation names. Otherwise
-   misses that are bound to be rejected could fill the FIFO ahead of the named
-   reissue. These rejects wait in a queue of four per lane and leave in cycles
-   without a decision for that lane, so a lane never receives two answers in
-   one cycle.
+   two misses and its lane is not picked. While a reservation is held (rule 9),
+   every other miss of the named lookup's lane is also rejected on arrival, so
+   the named reissue finds room in that FIFO once the misses ahead of it have
+   been decided. These rejects wait in a queue of four per lane and leave in
+   cycles without a decision for that lane, so a lane never receives two
+   answers in one cycle.
 6. A miss merges when an entry of its ID is open in its decision cycle
    (allocated, and its write not granted in an earlier cycle). Otherwise it needs
    a free entry and a free waiter slot. Entries and waiter slots freed in a
@@ -63,18 +63,26 @@ Reservation (changed)
    ``reissue_pending`` input for this.
 9. While any lookup is recorded, a reservation names exactly one of them. It is
    chosen by a pointer that rotates over the 32 lane and slot positions, and it
-   moves on when the named lookup is admitted or hits. In the cycle after a
-   release no miss is admitted, because the next name is taken from the
-   registered record.
-10. While a reservation is held, a miss may take a waiter slot or an entry only
-    if it is the reissue (kind REISSUE) of the named lookup. Every other miss is
-    rejected. The named reissue is admitted as soon as it arrives and a waiter
-    slot (and an entry, unless it merges) is free.
-11. A rejected lookup is therefore admitted after at most
-    NUM_LANES × INFLIGHT − 1 = 31 other rejected lookups.
+   moves on when the named lookup is admitted or hits. The next name is taken
+   from the registered record one cycle after a release.
+10. While any lookup is recorded, one free entry and one free waiter slot are
+    kept for the named lookup. Any other miss merges only if it leaves a free
+    waiter slot, and allocates only if it also leaves a free entry. Otherwise it
+    is rejected. The named reissue (kind REISSUE of the named lane and slot) may
+    use the kept entry and waiter slot, and is admitted as soon as it arrives
+    and they are free.
+11. Every recorded lookup is named after at most
+    NUM_LANES × INFLIGHT − 1 = 31 other names. A named lookup waits only for
+    its own reissue once an entry and a waiter slot are free, because no other
+    miss can take the last of either, and its lane reissues it after at most
+    seven other rejected lookups of that lane, which are rejected on arrival.
+    Admission of other misses continues at one a cycle meanwhile, so the
+    entries stay in use under a heavy miss load.
 
-A reservation held per lane, and set only when a lookup is rejected while none
-is held, does not bound the wait (case 4). A younger lookup of the reserved
+Rejecting every other miss while a reservation is held also bounds the wait,
+but admission then falls to about one lookup per reissue round trip, and the
+16 entries are never filled. A reservation held per lane, and set only when a
+lookup is rejected while none is held, does not bound the wait (case 4). A younger lookup of the reserved
 lane can take the freed resource, and after the reservation is released no lane
 is reserved until the next rejection, so lookups whose reissue is in flight at
 that moment are passed over.
@@ -89,11 +97,13 @@ Fills and writes
     waiter of that entry becomes replay-pending at the same edge.
 14. ``wr_hold`` is asserted while any waiter of the write's bank and set is
     replay-pending or has its replay in flight (granted, result not yet back).
-    It is computed from the waiter table and the written ID, which is read from
-    the entry named by ``wr_entry`` and registered, so it is asserted in the
-    first two cycles of every new write (one cycle in the pipeline model). Because waiters become
-    pending only at a write grant to their own bank, which keeps that bank busy
-    for the next cycle, the registered hold is never late.
+    Writes are granted in fill order, so the next written ID is read from the
+    fill order queue and registered before ``wr_valid`` rises, and the hold is
+    computed from it and registered. It is asserted for the first two cycles
+    after every write grant, while both registers catch up. Because waiters
+    become pending only at a write grant, the registered hold is never late,
+    and a write that follows its predecessor by three cycles or more can be
+    granted in its own second cycle.
 
 Replays
 ~~~~~~~
@@ -142,14 +152,14 @@ undefined so that they do not multiply the state count.
    * - ``model/protocol.m``
      - messages, any interleaving
      - 2 lanes of 2 lookups, 1 bank of 2 sets, 2 entries, 4 waiters, FIFO of 1
-     - 2,067,750
-     - 150 s
+     - 2,144,769
+     - 166 s
    * - ``model/pipeline.m``
      - clock cycles, real latencies
-     - lane 0 with 2 in-flight slots and lane 1 with 1, 2 banks, 1 entry,
-       2 waiters, FIFO of 1
-     - 1,204,283
-     - 17 s
+     - lane 0 with 2 in-flight slots and lane 1 with 1, 2 banks, 2 entries,
+       3 waiters, FIFO of 1
+     - 1,231,137
+     - 20 s
 
 In both models IDs X and Y share one bank and set, and Z maps elsewhere (the
 other set of the same bank in the protocol model, the second bank in the
@@ -205,9 +215,11 @@ latency is free.
 
 Besides the checks above it asserts that two bank accesses never overlap, that a
 lane never gets two results or two answers in one cycle, that no write is
-granted while a replay of its set is pending or in flight, and that a rejected
-lookup is overtaken by at most two other admissions (one less than the number
-of in-flight slots at this size). Deadlock freedom is checked by a drain step
+granted while a replay of its set is pending or in flight, and that a named
+lookup is admitted or hits within 24 cycles of the first cycle in which a free
+entry and a free waiter slot are seen while it is named. An entry or waiter
+slot taken by another miss shows as a named lookup left waiting for the next
+fill, which the model may withhold. Deadlock freedom is checked by a drain step
 that can start in any state: from then on no lookups arrive and every fill is
 answered at once, and some lookup must be answered, some miss admitted or some
 fill decoded or written at least every 10 cycles until everything is idle.
@@ -224,7 +236,12 @@ It leaves out the following:
   it never meets a decision for the same lane, where the RTL would hold it in
   its queue;
 * lane 1 has a single in-flight slot, which keeps the model within its time
-  limit;
+  limit. With three lookups the named reissue always arrives before a second
+  entry frees up, so the model never admits a miss past a recorded lookup. The
+  protocol model, with two slots in each lane, reaches it;
+* ``itd_missq`` registers the three-free-slots flag and the any-recorded flag
+  that rule 10 reads. The first keeps one more waiter slot free than the rule
+  needs, and the second equals the record of the decision cycle;
 * a FIFO-full rejection, which needs one lane to receive misses from two banks
   in consecutive cycles. With one bank for each of the lanes' IDs this is not
   reached at this size.

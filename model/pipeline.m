@@ -3,10 +3,10 @@ const
   LANES: 2;
   TAGS: 2;
   BANKS: 2;
-  ENTRIES: 1;
-  WAITERS: 2;
+  ENTRIES: 2;
+  WAITERS: 3;
   FIFO_DEPTH: 1;
-  OVERTAKE_LIMIT: 2;
+  WAIT_LIMIT: 24;
   STALL_LIMIT: 10;
 
 type
@@ -20,7 +20,7 @@ type
   kind_t: enum {NEW, REISSUE, REPLAY};
   choice_t: 0..2;
   position_t: 0..LANES*TAGS-1;
-  count_t: 0..OVERTAKE_LIMIT;
+  wait_t: 0..WAIT_LIMIT;
 
   lookup_state_t: enum {T_IDLE, T_PORT, T_ISSUED, T_REJECTED, T_WAITER};
   op_t: enum {OP_READ, OP_WRITE};
@@ -31,7 +31,7 @@ type
   lookup_rec: record
     state: lookup_state_t;
     id: id_t;
-    overtaken: count_t;
+    recorded: boolean;
   end;
 
   stage_rec: record
@@ -142,6 +142,7 @@ var
   reserved_lane: lane_t;
   reserved_tag: tag_t;
   reserve_next: position_t;
+  reserved_wait: wait_t;
   replay: array [lane_t] of candidate_rec;
   hold: boolean;
   hold_checked: boolean;
@@ -268,7 +269,7 @@ end;
 -- a rejected lookup stays recorded until it is admitted or hits
 function recorded(l: lane_t; t: tag_t): boolean;
 begin
-  return !isundefined(lookup[l][t].overtaken);
+  return !isundefined(lookup[l][t].recorded);
 end;
 
 -- the reservation names one recorded lookup, by a pointer rotating over lanes and slots
@@ -283,6 +284,7 @@ begin
         reserved_lane := position / TAGS;
         reserved_tag := position % TAGS;
         reserve_next := (position + 1) % (LANES * TAGS);
+        undefine reserved_wait;
       end;
     end;
   end;
@@ -294,6 +296,7 @@ begin
     reserved := false;
     undefine reserved_lane;
     undefine reserved_tag;
+    undefine reserved_wait;
   end;
 end;
 
@@ -309,23 +312,44 @@ end;
 
 procedure reject(l: lane_t; t: tag_t);
 begin
-  if isundefined(lookup[l][t].overtaken) then
-    lookup[l][t].overtaken := 0;
-  end;
+  lookup[l][t].recorded := true;
 end;
 
--- every other rejected lookup has now been overtaken once more
-procedure admit(l: lane_t; t: tag_t);
+function free_count(table: waiter_table): 0..WAITERS;
+var n: 0..WAITERS;
 begin
-  undefine lookup[l][t].overtaken;
-  for k: lane_t do
-    for u: tag_t do
-      if !(k = l & u = t) & !isundefined(lookup[k][u].overtaken) then
-        if lookup[k][u].overtaken = OVERTAKE_LIMIT then
-          error "rejected lookup overtaken too often";
-        end;
-        lookup[k][u].overtaken := lookup[k][u].overtaken + 1;
+  n := 0;
+  for w: waiter_t do
+    if table[w].state = W_FREE then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function free_entries(table: entry_table): 0..ENTRIES;
+var n: 0..ENTRIES;
+begin
+  n := 0;
+  for e: entry_t do
+    if table[e].state = E_FREE then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- once the named lookup has a free entry and a free waiter, it must be admitted or hit within the limit
+procedure count_wait();
+begin
+  if reserved then
+    if !isundefined(reserved_wait) then
+      if reserved_wait = WAIT_LIMIT then
+        error "named lookup not admitted in time";
       end;
+      reserved_wait := reserved_wait + 1;
+    elsif free_count(waiter) > 0 & free_entries(entry) > 0 then
+      reserved_wait := 0;
     end;
   end;
 end;
@@ -673,8 +697,9 @@ begin
       merge := open_entry(old_entry, picked.id);
       admitted := (exists u: waiter_t do old_waiter[u].state = W_FREE end)
         & (merge | free_entry(old_entry) & !(exists u: waiter_t do old_waiter[u].state = W_MISSED end));
-      if old_reserved & !(old_reserved_lane = l & old_reserved_tag = picked.tag & picked.kind = REISSUE) then
-        admitted := false;
+      if blocked & !(old_reserved & old_reserved_lane = l & old_reserved_tag = picked.tag
+         & picked.kind = REISSUE) then
+        admitted := admitted & free_count(old_waiter) > 1 & (merge | free_entries(old_entry) > 1);
       end;
       if admitted then
         if merge then
@@ -701,7 +726,7 @@ begin
         if picked.kind = REISSUE & old_reserved then
           cover "reserved lookup admitted" true;
         end;
-        admit(l, picked.tag);
+        undefine lookup[l][picked.tag].recorded;
         progress := true;
         if picked.kind = REISSUE then
           release(l, picked.tag);
@@ -775,7 +800,7 @@ begin
   end;
 
   -- input fifos. a miss that finds its fifo full is rejected one cycle later, and so is
-  -- every miss but the named reissue while a lookup is recorded, or the fifo could keep it out
+  -- every other miss of the named lookup's lane, or the fifo could keep the named reissue out
   for k: lane_t do
     if head_found & head_lane = k & head_from_fifo then
       for i: 0..FIFO_DEPTH-1 do
@@ -788,8 +813,8 @@ begin
       fifo_n[k] := fifo_n[k] - 1;
     end;
     if arriving[k] then
-      if fifo_n[k] < FIFO_DEPTH & !(blocked & !(old_reserved & old_reserved_lane = k
-         & old_reserved_tag = arrival[k].tag & arrival[k].kind = REISSUE)) then
+      if fifo_n[k] < FIFO_DEPTH & !(old_reserved & old_reserved_lane = k
+         & !(old_reserved_tag = arrival[k].tag & arrival[k].kind = REISSUE)) then
         fifo[k][fifo_n[k]] := arrival[k];
         fifo_n[k] := fifo_n[k] + 1;
       else
@@ -800,6 +825,7 @@ begin
   end;
   answer := new_answer;
   reserve();
+  count_wait();
 
   -- waiters of the granted entry, including one merged this cycle, become replay-pending
   if write_grant then
@@ -963,6 +989,7 @@ begin
   undefine reserved_lane;
   undefine reserved_tag;
   reserve_next := 0;
+  undefine reserved_wait;
   hold := false;
   hold_checked := false;
   undefine request_q;

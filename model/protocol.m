@@ -200,6 +200,24 @@ begin
   error "no free waiter";
 end;
 
+-- a second free entry or waiter slot, beyond the one kept for the named lookup
+function spare_entry(): boolean;
+begin
+  return exists d: entry_t do exists e: entry_t do
+    d != e & entry[d].state = E_FREE & entry[e].state = E_FREE end end;
+end;
+
+function spare_waiter(): boolean;
+begin
+  return exists v: waiter_t do exists w: waiter_t do
+    v != w & waiter[v].state = W_FREE & waiter[w].state = W_FREE end end;
+end;
+
+function named(l: lane_t; t: tag_t; kind: kind_t): boolean;
+begin
+  return reserved & reserved_lane = l & reserved_tag = t & kind = REISSUE;
+end;
+
 function replay_missed(): boolean;
 begin
   return exists w: waiter_t do waiter[w].state = W_MISSED end;
@@ -348,7 +366,7 @@ begin
     if m.hit then
       release(l, m.tag);
       answer_lookup(l, m.tag, m.id, m.ver);
-    elsif any_recorded() & !(reserved & reserved_lane = l & reserved_tag = m.tag & m.kind = REISSUE) then
+    elsif reserved & reserved_lane = l & !named(l, m.tag, m.kind) then
       send_answer(l, false, m.tag);
     elsif fifo_n[l] < FIFO_DEPTH then
       fifo[l][fifo_n[l]].kind := m.kind;
@@ -479,8 +497,8 @@ ruleset l: lane_t do
 
     merge := open_entry(m.id);
     admit := free_waiter() & (merge | free_entry() & !replay_missed());
-    if any_recorded() & !(reserved & reserved_lane = l & reserved_tag = m.tag & m.kind = REISSUE) then
-      admit := false;
+    if any_recorded() & !named(l, m.tag, m.kind) then
+      admit := admit & spare_waiter() & (merge | spare_entry());
     end;
 
     if admit then
@@ -498,6 +516,9 @@ ruleset l: lane_t do
       waiter[w].entry := e;
       if reserved then
         cover "reserved lookup admitted" true;
+      end;
+      if any_recorded() & !named(l, m.tag, m.kind) then
+        cover "miss admitted past a recorded lookup" true;
       end;
       send_answer(l, true, m.tag);
     else

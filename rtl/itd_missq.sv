@@ -62,14 +62,31 @@ module itd_missq
     W_MISSED
   } waiter_state_t;
 
-  // lowest set bit, one-hot, through a log-depth prefix OR rather than a carry chain
-  function automatic logic [MQ_WAITERS-1:0] lowest_waiter(input logic [MQ_WAITERS-1:0] bits);
-    logic [MQ_WAITERS-1:0] below;
+  localparam int GROUP = 8;
+  localparam int GROUPS = MQ_WAITERS / GROUP;
+
+  function automatic logic [GROUP-1:0] lowest_of_group(input logic [GROUP-1:0] bits);
+    logic [GROUP-1:0] below;
     below = bits << 1;
-    for (int shift = 1; shift < MQ_WAITERS; shift = shift * 2) begin
+    for (int shift = 1; shift < GROUP; shift = shift * 2) begin
       below = below | (below << shift);
     end
     return bits & ~below;
+  endfunction
+
+  // lowest set bit, one-hot, found as the lowest group of eight and the lowest bit in every group side by side
+  function automatic logic [MQ_WAITERS-1:0] lowest_waiter(input logic [MQ_WAITERS-1:0] bits);
+    logic [GROUPS-1:0]     group_any;
+    logic [GROUPS-1:0]     group_first;
+    logic [MQ_WAITERS-1:0] first;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |bits[g*GROUP +: GROUP];
+    end
+    group_first = lowest_of_group(group_any);
+    for (int g = 0; g < GROUPS; g++) begin
+      first[g*GROUP +: GROUP] = lowest_of_group(bits[g*GROUP +: GROUP]) & {GROUP{group_first[g]}};
+    end
+    return first;
   endfunction
 
   function automatic logic [MQ_ENTRIES-1:0] lowest_entry(input logic [MQ_ENTRIES-1:0] bits);
@@ -168,6 +185,7 @@ module itd_missq
   logic [LANE_BITS-1:0]                         load_turn;
   logic [MQ_WAITERS-1:0]                        free_waiter;
   logic [POSITIONS-1:0]                         recorded;
+  logic                                         any_recorded;
   logic                                         reserved;
   logic [POSITION_BITS-1:0]                     reserved_position;
   logic [POSITION_BITS-1:0]                     reserve_next;
@@ -190,12 +208,30 @@ module itd_missq
       is_missed[w] = waiter_state[w] == W_MISSED;
       replay_busy[w] = waiter_state[w] == W_PENDING || waiter_state[w] == W_FLIGHT;
     end
-    for (int l = 0; l < NUM_LANES; l++) begin
-      for (int w = 0; w < MQ_WAITERS; w++) begin
-        pending_of_lane[l][w] = is_pending[w] && waiter_lane[w] == LANE_BITS'(l);
-      end
-    end
     any_missed = |is_missed;
+  end
+
+  // A registered flag of three free waiter slots leaves two in the next cycle after at most one allocation.
+  // It keeps the 64-slot search off the decision path and costs one slot of reach.
+  logic                  waiter_spare;
+  logic [MQ_WAITERS-1:0] free_after_one;
+  logic [MQ_WAITERS-1:0] free_after_two;
+
+  assign free_after_one = is_free & ~lowest_waiter(is_free);
+  assign free_after_two = free_after_one & ~lowest_waiter(free_after_one);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiter_spare <= 1'b0;
+    end else begin
+      waiter_spare <= |free_after_two;
+    end
+  end
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : lane_pending
+    for (genvar w = 0; w < MQ_WAITERS; w++) begin : waiter
+      assign pending_of_lane[l][w] = is_pending[w] && waiter_lane[w] == LANE_BITS'(l);
+    end
   end
 
   // a lane with a replay-pending waiter, one cycle old, so a search may find none
@@ -222,17 +258,21 @@ module itd_missq
     for (int l = 0; l < NUM_LANES; l++) begin
       arrive[l] = res_valid[l] && !res_hit[l] && res_kind[l] != KIND_REPLAY;
       head_valid[l] = fifo_count[l] != 2'd0;
-      head_reissue[l] = fifo_reissue[l][fifo_read[l]];
-      head_slot[l] = fifo_slot[l][fifo_read[l]];
-      head_tag[l] = fifo_tag[l][fifo_read[l]];
-      head_id[l] = fifo_id[l][fifo_read[l]];
-      head_bank[l] = fifo_bank[l][fifo_read[l]];
     end
+  end
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : lane_head
+    assign head_reissue[l] = fifo_read[l] ? fifo_reissue[l][1] : fifo_reissue[l][0];
+    assign head_slot[l] = fifo_read[l] ? fifo_slot[l][1] : fifo_slot[l][0];
+    assign head_tag[l] = fifo_read[l] ? fifo_tag[l][1] : fifo_tag[l][0];
+    assign head_id[l] = fifo_read[l] ? fifo_id[l][1] : fifo_id[l][0];
+    assign head_bank[l] = fifo_read[l] ? fifo_bank[l][1] : fifo_bank[l][0];
   end
 
   // pick stage: one miss a cycle into the pick register, a replay-missed waiter first
   logic                      pick_open;
   logic                      load_missed;
+  logic [NUM_LANES-1:0]      lane_first;
   logic [NUM_LANES-1:0]      lane_pick;
   logic                      head_picked;
   logic                      head_reissue_sel;
@@ -261,14 +301,18 @@ module itd_missq
   logic                      picked_fresh;
   logic                      picked_same;
   logic [MQ_ENTRIES-1:0]     allocated;
-  logic [ID_W-1:0]           pick_id;
-  logic [MQ_ENTRIES-1:0]     pick_match;
+  logic [NUM_LANES-1:0][MQ_ENTRIES-1:0] head_match;
+  logic [NUM_LANES-1:0]      head_same;
+  logic [MQ_ENTRIES-1:0]     head_match_sel;
+  logic                      head_same_sel;
+  logic [MQ_ENTRIES-1:0]     held_match;
   logic [MQ_ENTRIES-1:0]     allocate_onehot;
 
   always_comb begin
     pick_open = !picked_valid || !picked_missed;
     load_missed = load_pending && load_to_missed;
-    lane_pick = rotate_lanes(head_valid, process_turn) & {NUM_LANES{pick_open && !load_missed}};
+    lane_first = rotate_lanes(head_valid, process_turn);
+    lane_pick = lane_first & {NUM_LANES{pick_open && !load_missed}};
     head_picked = |lane_pick;
     head_reissue_sel = 1'b0;
     head_lane_sel = '0;
@@ -276,14 +320,18 @@ module itd_missq
     head_tag_sel = '0;
     head_id_sel = '0;
     head_bank_sel = '0;
+    head_match_sel = '0;
+    head_same_sel = 1'b0;
     for (int l = 0; l < NUM_LANES; l++) begin
-      if (lane_pick[l]) begin
+      if (lane_first[l]) begin
         head_reissue_sel = head_reissue_sel | head_reissue[l];
         head_lane_sel = head_lane_sel | LANE_BITS'(l);
         head_slot_sel = head_slot_sel | head_slot[l];
         head_tag_sel = head_tag_sel | head_tag[l];
         head_id_sel = head_id_sel | head_id[l];
         head_bank_sel = head_bank_sel | head_bank[l];
+        head_match_sel = head_match_sel | head_match[l];
+        head_same_sel = head_same_sel | head_same[l];
       end
     end
   end
@@ -300,11 +348,11 @@ module itd_missq
       picked_valid <= load_missed || head_picked;
       picked_missed <= load_missed;
       picked_waiter <= load_select;
-      picked_match <= pick_match;
+      picked_match <= head_match_sel;
     end else begin
       picked_valid <= !missed_go;
       picked_missed <= !missed_go;
-      picked_match <= pick_match;
+      picked_match <= held_match;
       picked_fresh <= 1'b0;
     end
   end
@@ -314,18 +362,24 @@ module itd_missq
       picked_same <= 1'b0;
       allocated <= '0;
     end else begin
-      picked_same <= picked_valid && picked_id == pick_id;
+      picked_same <= picked_valid && (!pick_open || head_same_sel);
       allocated <= allocate_onehot;
     end
   end
 
-  // the entry match is found one cycle early, and an entry that the decision stage opens in that cycle for
-  // the same ID is added in the next. a replay-missed waiter gets its match one cycle after it is loaded, so it
-  // waits that cycle.
+  // The entry match is found one cycle early for every fifo head, and an entry that the decision stage opens in
+  // that cycle for the same ID is added in the next. A replay-missed waiter gets its match from picked_id one
+  // cycle after it is loaded, so it waits that cycle.
+  for (genvar l = 0; l < NUM_LANES; l++) begin : lane_match
+    for (genvar e = 0; e < MQ_ENTRIES; e++) begin : entry
+      assign head_match[l][e] = entry_valid[e] && entry_id[e] == head_id[l];
+    end
+    assign head_same[l] = head_id[l] == picked_id;
+  end
+
   always_comb begin
-    pick_id = pick_open ? head_id_sel : picked_id;
     for (int e = 0; e < MQ_ENTRIES; e++) begin
-      pick_match[e] = entry_valid[e] && entry_id[e] == pick_id;
+      held_match[e] = entry_valid[e] && entry_id[e] == picked_id;
     end
   end
 
@@ -354,6 +408,8 @@ module itd_missq
   logic [MQ_ENTRIES-1:0]     entry_free;
   logic                      entry_available;
   logic [POSITION_BITS-1:0]  picked_position;
+  logic                      picked_named;
+  logic                      entry_spare;
   logic                      reservation_allows;
   logic                      head_admit;
   logic                      head_reject;
@@ -370,8 +426,9 @@ module itd_missq
     entry_available = |entry_free;
 
     picked_position = {picked_lane, picked_slot};
-    reservation_allows = ~|recorded
-      || (reserved && picked_reissue && picked_position == reserved_position);
+    picked_named = reserved && picked_reissue && picked_position == reserved_position;
+    entry_spare = |(~entry_valid & ~entry_free);
+    reservation_allows = !any_recorded || picked_named || waiter_spare && (merge || entry_spare);
     head_admit = picked_valid && !picked_missed && |free_waiter
       && (merge || entry_available && !any_missed) && reservation_allows;
     head_reject = picked_valid && !picked_missed && !head_admit;
@@ -392,18 +449,18 @@ module itd_missq
   logic [NUM_LANES-1:0]                                   full_reject;
   logic [NUM_LANES-1:0]                                   late_reject;
   logic [NUM_LANES-1:0][SLOT_BITS-1:0]                    late_slot;
-  logic [NUM_LANES-1:0][REJECT_DEPTH-1:0][SLOT_BITS-1:0]  reject_queue;
   logic [NUM_LANES-1:0][2:0]                              reject_count;
   logic [NUM_LANES-1:0]                                   fifo_pop;
   logic [NUM_LANES-1:0]                fifo_push;
 
-  // while a lookup is recorded only the named reissue may enter a fifo, or misses that will be rejected could keep it out
+  // Other misses of the named lookup's lane are rejected without entering its fifo, so the named reissue always
+  // finds room there once the misses ahead of it have been decided.
   logic [NUM_LANES-1:0] arrival_allowed;
 
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
-      arrival_allowed[l] = ~|recorded || reserved && res_kind[l] == KIND_REISSUE
-        && {LANE_BITS'(l), res_slot[l]} == reserved_position;
+      arrival_allowed[l] = !reserved || reserved_position[POSITION_BITS-1:SLOT_BITS] != LANE_BITS'(l)
+        || res_kind[l] == KIND_REISSUE && res_slot[l] == reserved_position[SLOT_BITS-1:0];
     end
   end
 
@@ -422,30 +479,33 @@ module itd_missq
     for (int l = 0; l < NUM_LANES; l++) begin
       decided_lane[l] = picked_valid && !picked_missed && picked_lane == LANE_BITS'(l);
       late_reject[l] = reject_count[l] != 3'd0 && !decided_lane[l];
-      late_slot[l] = reject_queue[l][0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < NUM_LANES; l++) begin
+  for (genvar l = 0; l < NUM_LANES; l++) begin : lane_reject
+    logic [REJECT_DEPTH-1:0][SLOT_BITS-1:0] queue;
+    logic [2:0]                             count;
+
+    always_ff @(posedge clk) begin
       if (rst) begin
-        reject_count[l] <= '0;
+        count <= '0;
       end else begin
-        reject_count[l] <= reject_count[l] - 3'(late_reject[l]) + 3'(full_reject[l]);
+        count <= count - 3'(late_reject[l]) + 3'(full_reject[l]);
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < NUM_LANES; l++) begin
+    always_ff @(posedge clk) begin
       for (int i = 0; i < REJECT_DEPTH; i++) begin
-        if (full_reject[l] && 3'(i) == reject_count[l] - 3'(late_reject[l])) begin
-          reject_queue[l][i] <= res_slot[l];
+        if (full_reject[l] && 3'(i) == count - 3'(late_reject[l])) begin
+          queue[i] <= res_slot[l];
         end else if (late_reject[l] && i < REJECT_DEPTH - 1) begin
-          reject_queue[l][i] <= reject_queue[l][i + 1];
+          queue[i] <= queue[i + 1];
         end
       end
     end
+
+    assign reject_count[l] = count;
+    assign late_slot[l] = queue[0];
   end
 
   always_ff @(posedge clk) begin
@@ -564,11 +624,13 @@ module itd_missq
   always_ff @(posedge clk) begin
     if (rst) begin
       recorded <= '0;
+      any_recorded <= 1'b0;
       reserved <= 1'b0;
       reserved_position <= '0;
       reserve_next <= '0;
     end else begin
       recorded <= recorded_next;
+      any_recorded <= |recorded_next;
       if (reserved) begin
         reserved <= recorded_next[reserved_position];
       end else if (|recorded) begin
@@ -626,8 +688,10 @@ module itd_missq
     end
   end
 
+  // the tail slot is unused while an entry is free, so it is written in every such cycle to keep the decision
+  // off its enable
   always_ff @(posedge clk) begin
-    if (allocate) begin
+    if (entry_available) begin
       fill_queue[queue_tail[MQ_ENTRY_BITS-1:0]] <= entry_index(entry_free);
     end
   end
@@ -750,18 +814,19 @@ module itd_missq
   logic [TAG_W-1:0][MQ_WAITERS-1:0]     tag_column;
   logic [BANK_BITS-1:0][MQ_WAITERS-1:0] bank_column;
 
-  always_comb begin
-    for (int w = 0; w < MQ_WAITERS; w++) begin
-      for (int b = 0; b < ID_W; b++) begin
-        id_column[b][w] = waiter_id[w][b];
-      end
-      for (int b = 0; b < TAG_W; b++) begin
-        tag_column[b][w] = waiter_tag[w][b];
-      end
-      for (int b = 0; b < BANK_BITS; b++) begin
-        bank_column[b][w] = waiter_bank[w][b];
-      end
+  for (genvar w = 0; w < MQ_WAITERS; w++) begin : waiter_column
+    for (genvar b = 0; b < ID_W; b++) begin : id_bit
+      assign id_column[b][w] = waiter_id[w][b];
     end
+    for (genvar b = 0; b < TAG_W; b++) begin : tag_bit
+      assign tag_column[b][w] = waiter_tag[w][b];
+    end
+    for (genvar b = 0; b < BANK_BITS; b++) begin : bank_bit
+      assign bank_column[b][w] = waiter_bank[w][b];
+    end
+  end
+
+  always_comb begin
     for (int b = 0; b < ID_W; b++) begin
       load_id[b] = |(id_column[b] & load_select);
     end
@@ -929,19 +994,28 @@ module itd_missq
     assign waiter_bank[w] = bank_q;
   end
 
-  // write hold. the written ID is read from its entry, which is freed only at the grant, and registered, and the
-  // hold is then computed from it, so a new write is held for its first two cycles.
+  // Writes come in fill order, so the next written ID is read from the fill order queue ahead of wr_valid. The
+  // hold is computed from it one cycle later and is trusted from the third cycle after a grant, when both
+  // registers have seen the new ID. Waiters turn pending only at a write grant, which is never granted in the
+  // two cycles before, so the hold is never late.
+  logic [QUEUE_BITS-1:0] queue_written;
+  logic [1:0]            grant_age;
   logic [ID_W-1:0]       write_id;
-  logic                  write_seen;
   logic [MQ_WAITERS-1:0] same_set;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      queue_written <= '0;
+      grant_age <= '0;
       write_id <= '0;
-      write_seen <= 1'b0;
     end else begin
-      write_id <= entry_id[wr_entry];
-      write_seen <= wr_valid && !wr_grant;
+      if (wr_grant) begin
+        queue_written <= queue_written + 1'b1;
+        grant_age <= '0;
+      end else if (grant_age != 2'd2) begin
+        grant_age <= grant_age + 1'b1;
+      end
+      write_id <= entry_id[fill_queue[queue_written[MQ_ENTRY_BITS-1:0]]];
     end
   end
 
@@ -955,13 +1029,12 @@ module itd_missq
   always_ff @(posedge clk) begin
     if (rst) begin
       hold <= 1'b0;
-      hold_checked <= 1'b0;
     end else begin
-      hold <= wr_valid && |same_set;
-      hold_checked <= wr_valid && !wr_grant && write_seen;
+      hold <= |same_set;
     end
   end
 
+  assign hold_checked = grant_age == 2'd2;
   assign wr_hold = hold || !hold_checked;
 
   // idle for invalidate-all
