@@ -112,10 +112,12 @@ targets:
 .PHONY: model test-units bench xcheck scan-sim targets
 
 # continuous integration, through placement
-ci: ci-signoff ci-flow ci-early ci-targets
+ci: ci-signoff ci-xcheck ci-flow ci-early ci-targets
 
 ci-signoff:
 	signoff run signoff/perthite_itd.toml --only lock,design,bench,mutants --out build/signoff/ci
+
+ci-xcheck: xcheck
 
 ci-flow: place
 
@@ -124,7 +126,7 @@ ci-early: ci-flow
 
 ci-targets: ci-flow targets
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-targets
+.PHONY: ci ci-signoff ci-xcheck ci-flow ci-early ci-targets
 
 # sign-off of the routed block, with the project's own checks
 signoff: gds

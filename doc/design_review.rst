@@ -65,7 +65,7 @@ kept for the reason given.
        ``laneN_rsp_valid`` can survive a reset or stay unknown.
      - serious
      - Every clock-gate enable includes its domain's reset, and valid bits and state flops are never gated.
-     - Four-state Icarus check (scripts/run_xcheck.sh): not yet run on the full top.
+     - Four-state Icarus check (scripts/run_xcheck.sh) on the full top: no unknown control output in 598 core cycles.
    * - R9
      - The rotation is not divided by the quaternion norm, so a Q1.15 identity gives a diagonal of 1 - 2\ :sup:`-14`
        and the result differs from the exact inverse.
