@@ -220,12 +220,12 @@ S + 15 + i      d normalised; output multipliers, carry-save, rotation words of 
 S + 16 + i      output multipliers, carry-propagate, rotation words of row i
 S + 17          rounding of row 0, which waits one cycle in its own register;
                 operands of the three translation words
-S + 18          rounding of row 1; rows 0 and 1 written to the output register;
+S + 18          rounding of row 1; rows 0 and 1 written to the output buffer;
                 output multipliers, carry-save, translation words
-S + 19          rounding of row 2, written to the output register;
+S + 19          rounding of row 2, written to the output buffer;
                 output multipliers, carry-propagate, translation words
-S + 20          rounding of the translation words, written to the output register
-S + 21          ``wr_valid`` high
+S + 20          rounding of the translation words, written to the output buffer
+S + 21          ``wr_valid`` high, unless the previous record still waits
 =============== ======================================================================
 
 A quantized record starts one cycle after its beat is taken, a full record one
@@ -257,7 +257,8 @@ kept until the translation words are formed. The operands of the output
 multipliers are loaded one cycle ahead, so that no multiplexer precedes a
 multiplier. Every register group with an enable is clocked through
 ``itd_clock_gate``, and its enable includes ``rst``. The valid flops of the
-pipeline, the input state and the output valid are not gated.
+pipeline, the input state, the output buffer state and the output valid are
+not gated.
 
 Ports and flow control
 ----------------------
@@ -293,17 +294,26 @@ high whenever the pipeline is not stalled and does not depend on
 ``mq_fill_valid``, because the miss queue may already have moved on to the
 next entry. ``fill_rsp_format`` of the second beat is ignored.
 
-The output register holds ``wr_valid``, ``wr_id``, ``wr_entry`` and
-``wr_data`` unchanged until ``wr_grant``. It is written in three consecutive
-cycles, and ``wr_valid`` rises in the cycle after the last write. Because
-``wr_grant`` arrives late in the cycle, it drives only the output valid flop
-and a stall flop. The stall flop is set when a result waits in the output
-register and the first write of the next record would happen in the following
-cycle.
-While it is set the whole pipeline holds, so no record is dropped or
-overwritten, and no beat is accepted. A grant in the cycle in which
-``wr_valid`` first rises costs no throughput; each later cycle of waiting costs
-at most one cycle.
+The output stage has two buffers, each holding the ``wr_id``, ``wr_entry`` and
+``wr_data`` of one record. The records are written into the two buffers
+alternately, each in three consecutive cycles, and the write port offers them
+in the same order, so the writes leave in the order in which the records were
+taken. ``wr_valid`` rises in the cycle after the last write of a record, or in
+the cycle after the grant of its predecessor if that comes later, and the
+outputs then hold unchanged until ``wr_grant``. They change only while
+``wr_valid`` is low or in the cycle after a grant. The scheduler relies on
+this when it registers the bank folded from ``wr_id``, because it never grants
+a write in the cycle after a grant.
+
+Because ``wr_grant`` arrives late in the cycle, it drives only the buffer
+valid flops, the flop that selects the offered buffer, the output valid flop
+and a stall flop. The stall flop is set when the buffer due to take the next
+record still waits for its grant and that record's first write would happen in
+the following cycle. While it is set the whole pipeline holds, so no record is
+dropped or overwritten, and no beat is accepted. With records four cycles
+apart, the pipeline never stalls as long as every record is granted by its
+cycle S + 25, four cycles after its ``wr_valid`` can first rise. Each further
+cycle of waiting costs at most one cycle.
 
 Reference model and test records
 --------------------------------

@@ -103,7 +103,7 @@ Fills and writes
     after every write grant, while both registers catch up. Because waiters
     become pending only at a write grant, the registered hold is never late,
     and a write that follows its predecessor by three cycles or more can be
-    granted in its own second cycle.
+    granted in the first cycle of its ``wr_valid``.
 
 Replays
 ~~~~~~~

@@ -124,8 +124,13 @@ module itd_decode
   logic            waiting;
   logic            take_first;
   logic            take_second;
+  logic            complete;
   logic            out_valid;
-  logic            out_valid_next;
+  logic            fill_buffer;
+  logic            send_buffer;
+  logic            send_buffer_next;
+  logic [1:0]      buffer_valid;
+  logic [1:0]      buffer_valid_next;
 
   assign advance = ~stall;
   assign at = {2'b00, position, start};
@@ -181,26 +186,41 @@ module itd_decode
     return 2'd0;
   endfunction
 
-  // the output register holds off the next record's first write until the
-  // grant; the stall is registered so that wr_grant reaches only this flop and
-  // the output valid
-  assign out_valid_next = (out_valid & ~wr_grant) | (advance & at[OUT_LAST]);
+  // two output buffers, filled and sent in turn
+  // A record that finds its buffer still waiting for a grant holds the
+  // pipeline before its first write. The stall is registered so that wr_grant
+  // reaches only the buffer state, the output valid and this flop.
+  assign complete = advance & at[OUT_LAST];
+  assign send_buffer_next = send_buffer ^ wr_grant;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buffer_valid_next[b] = (buffer_valid[b] & ~(wr_grant & (send_buffer == 1'(b))))
+                           | (complete & (fill_buffer == 1'(b)));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      fill_buffer <= 1'b0;
+      send_buffer <= 1'b0;
+      buffer_valid <= '0;
       out_valid <= 1'b0;
       stall <= 1'b0;
     end else begin
-      out_valid <= out_valid_next;
-      stall <= out_valid_next & (advance ? at[OUT_FIRST-1] : at[OUT_FIRST]);
+      fill_buffer <= fill_buffer ^ complete;
+      send_buffer <= send_buffer_next;
+      buffer_valid <= buffer_valid_next;
+      out_valid <= buffer_valid_next[send_buffer_next];
+      stall <= buffer_valid_next[fill_buffer] & (advance ? at[OUT_FIRST-1] : at[OUT_FIRST]);
     end
   end
 
   assign wr_valid = out_valid;
-  assign dec_idle = ~(held | waiting | (|position) | out_valid);
+  assign dec_idle = ~(held | waiting | (|position) | (|buffer_valid));
 
   // gated register groups
-  localparam int GROUPS = 20;
+  localparam int GROUPS = 17;
   localparam int G_BEAT = 0;
   localparam int G_TAIL = 1;
   localparam int G_RECORD_A = 2;
@@ -216,9 +236,6 @@ module itd_decode
   localparam int G_INPUTS = 14;
   localparam int G_WORD = 15;
   localparam int G_HOLD = 16;
-  localparam int G_OUT_FIRST = 17;
-  localparam int G_OUT_SECOND = 18;
-  localparam int G_OUT_LAST = 19;
 
   logic [GROUPS-1:0] group_load;
   logic [GROUPS-1:0] group_clk;
@@ -238,9 +255,6 @@ module itd_decode
   assign group_load[G_INPUTS] = advance & (|at[AT_INPUTS+3:AT_INPUTS]);
   assign group_load[G_WORD] = advance & (|at[AT_WORD+3:AT_WORD]);
   assign group_load[G_HOLD] = advance & at[AT_HOLD];
-  assign group_load[G_OUT_FIRST] = advance & at[OUT_FIRST];
-  assign group_load[G_OUT_SECOND] = advance & at[OUT_FIRST+1];
-  assign group_load[G_OUT_LAST] = advance & at[OUT_LAST];
 
   for (genvar g = 0; g < GROUPS; g++) begin : group_gates
     itd_clock_gate gate (
@@ -815,37 +829,61 @@ module itd_decode
     );
   end
 
-  // output register
-  // row 0 is rounded a cycle before the output register may be written, so it
-  // waits in its own register and is copied inverted
-  logic [95:0]      hold_row;
-  logic [95:0]      out_row0;
-  logic [95:0]      out_row1;
-  logic [95:0]      out_row2;
-  logic [2:0][31:0] out_translation;
-  logic [63:0]      out_attributes;
+  // output buffers
+  // row 0 is rounded a cycle before a buffer may be written, so it waits in
+  // its own register and is copied inverted
+  logic [95:0]                   hold_row;
+  logic [1:0][RSP_W-1:0]         buffer_data;
+  logic [1:0][ID_W-1:0]          buffer_id;
+  logic [1:0][MQ_ENTRY_BITS-1:0] buffer_entry;
 
   always_ff @(posedge group_clk[G_HOLD]) begin
     hold_row <= word;
   end
 
-  always_ff @(posedge group_clk[G_OUT_FIRST]) begin
-    out_row0 <= ~hold_row;
-    out_row1 <= word;
-    {out_attributes, wr_entry, wr_id} <= ~info_d;
+  for (genvar b = 0; b < 2; b++) begin : out_buffers
+    logic [2:0]               load;
+    logic [2:0]               load_clk;
+    logic [95:0]              row0;
+    logic [95:0]              row1;
+    logic [95:0]              row2;
+    logic [2:0][31:0]         translation;
+    logic [63:0]              attributes;
+    logic [ID_W-1:0]          id;
+    logic [MQ_ENTRY_BITS-1:0] entry;
+
+    assign load = {3{advance & (fill_buffer == 1'(b))}} & at[OUT_LAST:OUT_FIRST];
+
+    for (genvar step = 0; step < 3; step++) begin : gates
+      itd_clock_gate gate (
+        .clk     (clk),
+        .enable  (rst | load[step]),
+        .scan_en (scan_en),
+        .gclk    (load_clk[step])
+      );
+    end
+
+    always_ff @(posedge load_clk[0]) begin
+      row0 <= ~hold_row;
+      row1 <= word;
+      {attributes, entry, id} <= ~info_d;
+    end
+
+    always_ff @(posedge load_clk[1]) begin
+      row2 <= word;
+    end
+
+    always_ff @(posedge load_clk[2]) begin
+      translation <= word;
+    end
+
+    assign buffer_data[b] = {attributes, translation[2], row2, translation[1], row1, translation[0], ~row0};
+    assign buffer_id[b] = id;
+    assign buffer_entry[b] = entry;
   end
 
-  always_ff @(posedge group_clk[G_OUT_SECOND]) begin
-    out_row2 <= word;
-  end
-
-  always_ff @(posedge group_clk[G_OUT_LAST]) begin
-    out_translation <= word;
-  end
-
-  assign wr_data = {out_attributes,
-                    out_translation[2], out_row2,
-                    out_translation[1], out_row1,
-                    out_translation[0], ~out_row0};
+  assign wr_data = buffer_data[send_buffer];
+  assign wr_id = buffer_id[send_buffer];
+  assign wr_entry = buffer_entry[send_buffer];
 
 endmodule

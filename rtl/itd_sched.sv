@@ -64,7 +64,6 @@ module itd_sched
 
   logic [NUM_BANKS-1:0]                     bank_busy;
   logic                                     write_second_row;
-  logic                                     write_seen;
   logic [BANK_BITS-1:0]                     write_bank;
   logic                                     write_request;
   logic [NUM_BANKS-1:0]                     write_take;
@@ -114,18 +113,18 @@ module itd_sched
   end
 
   // fill write first
-  // the write bank is folded from wr_id a cycle ahead of the request, which keeps the fold off the grant path
+  // The write bank is folded from wr_id into a register to keep the fold off the grant path. This is safe
+  // because the decoder changes wr_id only while wr_valid is low or in the cycle after a grant, when
+  // write_second_row blocks the request.
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_seen <= 1'b0;
       write_bank <= '0;
     end else begin
-      write_seen <= wr_valid & ~wr_grant;
       write_bank <= bank_of(wr_id);
     end
   end
 
-  assign write_request = wr_valid & write_seen & ~wr_hold & ~write_second_row;
+  assign write_request = wr_valid & ~wr_hold & ~write_second_row;
 
   always_comb begin
     write_take = '0;
