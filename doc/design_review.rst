@@ -28,13 +28,13 @@ kept for the reason given.
      - serious
      - Entries are freed at the write grant and the waiters are kept in a separate list. The fill latency that the rate
        assumes is specified.
-     - Bench run test=workload, fill phase: 0.112 records per cycle, which fails (listed as pending).
+     - Bench run test=workload, fill phase: 0.246 records per cycle, which fails (listed as pending); records 2 to 71 start exactly four cycles apart.
    * - R3
      - A record written with four waiters holds its bank until its replays end. The next record for another set of
        that bank waits and the rate falls to about 4.75 cycles per record.
      - serious
      - Only a write to the same bank and set waits for pending replays.
-     - Bench run test=workload, fill phase with consecutive records to one bank: fails on rate with R2.
+     - Bench run test=workload, fill phase with consecutive records to one bank: fails on rate with R2; a replay pending on the same bank and set can hold a write for 7 to 12 cycles.
    * - R4
      - The decoder in a 44 x 103 um strip needs 83% local density, where its deepest logic must close at 1.1 GHz.
      - serious

@@ -20,7 +20,7 @@ routing and the full sign-off run have not been run yet. Open items are in `sign
 | Fabric clock `hclk` | 2.0 ns, 60 ps uncertainty | no failing endpoint at placement | trial 2 |
 | Hold at FF, 8 ps uncertainty | no violation | not timed (no clock tree yet) | |
 | Lookups per cycle, four lanes on distinct free banks | 4.0 | 4.000 | bench run test=workload |
-| Decoded records per cycle | at least 0.25 | 0.112, fails | bench run test=workload |
+| Decoded records per cycle | at least 0.25 | 0.246, fails: records 2 to 71 start exactly four cycles apart, and the first interval holds the responder's 31-cycle latency for record 1 | bench run test=workload |
 | Hit latency without contention | at most 7 cycles | 7 | bench run test=workload |
 | Outline | about 1.8:1, 48% starting utilization | core 322.056 x 179.01 um (1.80:1), die 326.376 x 183.33 um, 48.8% at floorplan | trial 2, scripts/check_targets.py |
 | Signal layers | M1 to M7 | MAX_ROUTING_LAYER M7; not routed yet | flow/config.mk |
