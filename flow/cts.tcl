@@ -44,9 +44,16 @@ foreach entry $::sram_clock_pins {
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set nearest ""
   set nearest_distance 1e12
+  # only registers on the SRAM's own ungated tree qualify, because a leaf behind a clock gate (the write-data
+  # registers) would stop the SRAM clock between writes; the tree builder names its nets after the root net
   foreach register [sram_input_registers $inst] {
     set leaf_net [[$register findITerm CLK] getNet]
     if { $leaf_net == "NULL" } {
+      continue
+    }
+    set tree [$leaf_net getName]
+    regexp {^clknet(?:_\d+)+_(?:_leaf_)?(.*)$} $tree -> tree
+    if { $tree != [$root getName] && $tree != "[$root getName]_regs" } {
       continue
     }
     foreach iterm [$leaf_net getITerms] {
