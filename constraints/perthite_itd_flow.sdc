@@ -8,3 +8,12 @@ set_input_delay {*}$core -max 270 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max 270 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+
+# scan_en setup at the shift period
+# scan_en fans out to every scan flop and clock gate, and it only has to settle within the 10 ns shift period,
+# which the shift mode's own SDC times; at the core period its tree alone failed by up to 1.1 ns after the clock
+# tree was built. Setup from it gets the 10 ns of one shift cycle on either clock, and its hold check stays.
+set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks hclk]
+set_multicycle_path -hold 4 -from [get_ports scan_en] -to [get_clocks hclk]

@@ -38,6 +38,20 @@ proc sram_input_registers { inst } {
 # those registers, which covers most of the 50 ps input hold that the SRAM asks at FF. A pin hung straight on
 # a tree net was clocked up to 300 ps late by the wire from a distant tree buffer.
 set dbu [$block getDbUnitsPerMicron]
+set ::sram_tree_leaves {}
+set sram_root [lindex $::sram_clock_pins 0 1]
+foreach buffer [$block getInsts] {
+  if { ![string match BUF* [[$buffer getMaster] getName]] } {
+    continue
+  }
+  set output [[$buffer findITerm Y] getNet]
+  if { $output == "NULL" || ![regexp {^clknet(?:_\d+)+_(?:_leaf_)?(.*)$} [$output getName] -> tree] } {
+    continue
+  }
+  if { $tree == [$sram_root getName] || $tree == "[$sram_root getName]_regs" } {
+    lappend ::sram_tree_leaves $buffer
+  }
+}
 foreach entry $::sram_clock_pins {
   lassign $entry inst root
   set clock_pin [$inst findITerm clk]
@@ -67,8 +81,19 @@ foreach entry $::sram_clock_pins {
       }
     }
   }
+  # input registers behind a gate of their own: the nearest leaf buffer of the ungated tree instead
   if { $nearest == "" } {
-    utl::warn FLW 141 "cts: no input register on a tree buffer found for [$inst getName], left on [$root getName]"
+    foreach buffer $::sram_tree_leaves {
+      lassign [$buffer getLocation] x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $distance < $nearest_distance } {
+        set nearest $buffer
+        set nearest_distance $distance
+      }
+    }
+  }
+  if { $nearest == "" } {
+    utl::warn FLW 141 "cts: no buffer of the ungated tree found for [$inst getName], left on [$root getName]"
     $clock_pin connect $root
     continue
   }
