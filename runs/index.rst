@@ -35,3 +35,12 @@ figures use estimated parasitics and ideal clocks.
      - not run
      - 28,610 with SRAMs
      - :doc:`trial2`
+   * - trial3
+     - detailed placement (CI rehearsal)
+     - -67.7
+     - -1.6
+     - 15.0 at SS
+     - not run
+     - not run
+     - 29,442 with SRAMs
+     - :doc:`trial3`

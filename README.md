@@ -7,7 +7,7 @@ interface, decoded from a full or quantized record, inverted and written into on
 AHB-Lite slave on its own clock holds the enable, starts invalidate-all and reads the hit and miss counters. The block
 is hardened flat in ASAP7 for 1.1 GHz.
 
-![Trial 2 placement: decoder red, lanes blue, miss queue purple, bank logic green, SRAMs grey](runs/trial2_place.png)
+![Trial 3 placement: decoder red, lanes blue, miss queue purple, bank logic green, SRAMs grey](runs/trial3_place.png)
 
 **Status: not signed off.** The full-size design is synthesized and placed on its designed floorplan; clock tree,
 routing and the full sign-off run have not been run yet. Open items are in `signoff/pending` and below.
@@ -16,19 +16,19 @@ routing and the full sign-off run have not been run yet. Open items are in `sign
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | WNS -148 ps, TNS -5.0 ns at placement, estimated parasitics, ideal clocks | trial 2 (runs/trial2.rst) |
-| Fabric clock `hclk` | 2.0 ns, 60 ps uncertainty | no failing endpoint at placement | trial 2 |
+| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | WNS -67.7 ps, TNS -1.6 ns at placement, estimated parasitics, ideal clocks | trial 3 (runs/trial3.rst) |
+| Fabric clock `hclk` | 2.0 ns, 60 ps uncertainty | no failing endpoint at placement | trial 3 |
 | Hold at FF, 8 ps uncertainty | no violation | not timed (no clock tree yet) | |
 | Lookups per cycle, four lanes on distinct free banks | 4.0 | 4.000 | bench run test=workload |
 | Decoded records per cycle | at least 0.25 | 0.246, fails: records 2 to 71 start exactly four cycles apart, and the first interval holds the responder's 31-cycle latency for record 1 | bench run test=workload |
 | Hit latency without contention | at most 7 cycles | 7 | bench run test=workload |
-| Outline | about 1.8:1, 48% starting utilization | core 322.056 x 179.01 um (1.80:1), die 326.376 x 183.33 um, 48.8% at floorplan | trial 2, scripts/check_targets.py |
+| Outline | about 1.8:1, 48% starting utilization | core 322.056 x 179.01 um (1.80:1), die 326.376 x 183.33 um, 50.3% at floorplan (sized at 48% from trial 1; not yet frozen) | trial 3, scripts/check_targets.py |
 | Signal layers | M1 to M7 | MAX_ROUTING_LAYER M7; not routed yet | flow/config.mk |
 | Static IR drop, 2 mW per SRAM | within 2% per rail | not run | |
-| SLVT share | at most 35% of cells | 17.3% (17,551 of 101,264) at placement | trial 2, scripts/check_targets.py |
-| Scan | 8 balanced chains | 8 chains of 2,519 to 2,520 flops | trial 2, scripts/check_targets.py |
-| Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | trial 2, scripts/check_targets.py |
-| Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 99,219 cells after synthesis, 101,264 placed | trial 2 |
+| SLVT share | at most 35% of cells | 17.9% (19,037 of 106,567) at placement | trial 3, scripts/check_targets.py |
+| Scan | 8 balanced chains | 8 chains of 2,586 to 2,587 flops; shift simulation passes on trial 1 | trial 3, scripts/check_targets.py; scripts/run_scan_sim.sh |
+| Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | trial 3, scripts/check_targets.py |
+| Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,611 cells after synthesis, 106,567 placed | trial 3 |
 
 The cell count is about twice the plan's estimate. The registers the plan names hold about 20,000 bits (the plan
 assumed 10,000), and the decoder's six 24x24 multipliers, reciprocal and rotation unit take about 42,000 cells at
@@ -59,7 +59,7 @@ Python module, Python 3 and the ASAP7 kit. `make model` also needs Debian's `rum
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
+| `make ci` | the test command (about 33 minutes in a fresh clone, trial 3): `signoff run --only lock,design,bench,mutants`, the four-state check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the flow by stage; `make redo-<stage>` restarts one stage from the database before it |
 | `make bench`, `make test-units`, `make xcheck`, `make scan-sim`, `make model` | the full-chip testbench, the decoder's unit testbench, the four-state check, the scan shift simulation and the protocol models |
 | `make signoff` | the whole flow to GDS, a full `signoff run` and the project's own checks |
