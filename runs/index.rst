@@ -44,3 +44,12 @@ figures use estimated parasitics and ideal clocks.
      - not run
      - 29,442 with SRAMs
      - :doc:`trial3`
+   * - trial2 clock tree
+     - clock tree, repair stopped
+     - -190 (after tree)
+     - -44
+     - not read
+     - not run
+     - not run
+     - as trial 2
+     - :doc:`trial2_cts`
