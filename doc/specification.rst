@@ -275,8 +275,12 @@ buffers, hold cells and clock tree) and eight SRAMs of 33.25 x 46.8 = 1,556 um\ 
      - core plus a 2 um power ring on each side
      - about 294 x 165 um
 
-These are first estimates. They are derived again from the cell area of the trial synthesis, and the outline is fixed
-at RTL freeze.
+These were the plan's first estimates. The trial synthesis (trial 1 in runs/) gave 13,707 um\ :sup:`2` of cells,
+15,160 um\ :sup:`2` once the flops are replaced by scan flops, and 12,448 um\ :sup:`2` of SRAM, so the core holds
+27,608 / 0.48 = 57,517 um\ :sup:`2`. At 1.8:1 that is a core of 322.056 x 179.01 um (5,964 sites by 663 rows) and a
+die of 326.376 x 183.33 um with 2.16 um on each side for the ring. The regions below keep their x positions from the
+left edge; the decoder strip widens to x 240 to 322 and the top band to y 100 to 179. The outline is fixed at RTL
+freeze, after one more derivation from the final cell area (trial 3 read 50.3%).
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +290,7 @@ at RTL freeze.
      - Place (core x, y in um)
      - Contents
    * - Top band
-     - y 106 to 161
+     - y 106 to 161 (y 100 to 179 on the derived core)
      - Lanes 0 to 3 from left to right under their pins, each with its part of the return crossbar, the scheduler at
        the centre, the miss queue between the scheduler and the fill interface, the fill interface under its pins
    * - Left bank group
@@ -299,7 +303,7 @@ at RTL freeze.
      - x 136 to 240, y 0 to 100
      - Banks 4 to 7, as the left group
    * - Right strip
-     - x 240 to 290, y 0 to 145
+     - x 240 to 290, y 0 to 145 (x 240 to 322, y 0 to 150 on the derived core)
      - Decoder, at about 50% local density
 
 A bank group is 2 x 33.25 + 33 = 99.5 um wide and two SRAMs (93.6 um) high, which leaves room for a 2 um halo around
