@@ -224,6 +224,9 @@ that can start in any state: from then on no lookups arrive and every fill is
 answered at once, and some lookup must be answered, some miss admitted or some
 fill decoded or written at least every 10 cycles until everything is idle.
 
+Two planted faults that refuse the named reissue (always, or for its first 24 cycles) are both caught by the drain
+check, which fires first. The 24-cycle limit on a named lookup has therefore not been seen to fail on its own.
+
 It leaves out the following:
 
 * invalidate-all and enable, which the protocol model covers;
