@@ -17,3 +17,9 @@ set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks hclk]
 set_multicycle_path -hold 4 -from [get_ports scan_en] -to [get_clocks hclk]
+
+# scan_en against the crossing bounds
+# The crossing bounds between clk and hclk would otherwise take the scan_en paths that start from the other
+# clock's input delay, and cut their ten shift cycles down to one core period.
+set_max_delay 9090 -from [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks hclk]

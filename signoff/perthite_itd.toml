@@ -1,10 +1,14 @@
 include = "signoff/perthite_itd.limits.toml"
 design = "design.json"
 
+# flow work folder, for example -D work=build/runA
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/perthite_itd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/perthite_itd/base/6_final.odb"
-gds = "build/flow/results/asap7/perthite_itd/base/6_final.gds"
+synth = "$work/results/asap7/perthite_itd/base/1_2_yosys.v"
+odb = "$work/results/asap7/perthite_itd/base/6_final.odb"
+gds = "$work/results/asap7/perthite_itd/base/6_final.gds"
 
 [[mode]]
 name = "func"
