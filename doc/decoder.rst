@@ -220,11 +220,12 @@ S + 15 + i      d normalised; output multipliers, carry-save, rotation words of 
 S + 16 + i      output multipliers, carry-propagate, rotation words of row i
 S + 17          rounding of row 0, which waits one cycle in its own register;
                 operands of the three translation words
-S + 18          rounding of row 1; rows 0 and 1 written to the output buffer;
+S + 18          rounding of row 1; rows 0 and 1, ID, entry and attributes written
+                to the write register or the spare buffer;
                 output multipliers, carry-save, translation words
-S + 19          rounding of row 2, written to the output buffer;
+S + 19          rounding of row 2, written to the same register;
                 output multipliers, carry-propagate, translation words
-S + 20          rounding of the translation words, written to the output buffer
+S + 20          rounding of the translation words, written to the same register
 S + 21          ``wr_valid`` high, unless the previous record still waits
 =============== ======================================================================
 
@@ -257,8 +258,7 @@ kept until the translation words are formed. The operands of the output
 multipliers are loaded one cycle ahead, so that no multiplexer precedes a
 multiplier. Every register group with an enable is clocked through
 ``itd_clock_gate``, and its enable includes ``rst``. The valid flops of the
-pipeline, the input state, the output buffer state and the output valid are
-not gated.
+pipeline, the input state, the output state and ``wr_valid`` are not gated.
 
 Ports and flow control
 ----------------------
@@ -294,26 +294,41 @@ high whenever the pipeline is not stalled and does not depend on
 ``mq_fill_valid``, because the miss queue may already have moved on to the
 next entry. ``fill_rsp_format`` of the second beat is ignored.
 
-The output stage has two buffers, each holding the ``wr_id``, ``wr_entry`` and
-``wr_data`` of one record. The records are written into the two buffers
-alternately, each in three consecutive cycles, and the write port offers them
-in the same order, so the writes leave in the order in which the records were
-taken. ``wr_valid`` rises in the cycle after the last write of a record, or in
-the cycle after the grant of its predecessor if that comes later, and the
-outputs then hold unchanged until ``wr_grant``. They change only while
-``wr_valid`` is low or in the cycle after a grant. The scheduler relies on
-this when it registers the bank folded from ``wr_id``, because it never grants
-a write in the cycle after a grant.
+The ready term is computed a cycle ahead into a flop, and only ``rst`` and the
+stall flop are combined with it at the port. It therefore sees ``mq_fill_valid``
+one cycle late. This is safe because ``mq_fill_valid`` rises when a request
+leaves, long before its response can arrive, and falls two cycles after a
+first beat is taken, while the pipeline state still holds the ready low.
 
-Because ``wr_grant`` arrives late in the cycle, it drives only the buffer
-valid flops, the flop that selects the offered buffer, the output valid flop
-and a stall flop. The stall flop is set when the buffer due to take the next
-record still waits for its grant and that record's first write would happen in
-the following cycle. While it is set the whole pipeline holds, so no record is
-dropped or overwritten, and no beat is accepted. With records four cycles
-apart, the pipeline never stalls as long as every record is granted by its
-cycle S + 25, four cycles after its ``wr_valid`` can first rise. Each further
-cycle of waiting costs at most one cycle.
+The output stage has a write register and a spare buffer, each holding the
+``wr_id``, ``wr_entry`` and ``wr_data`` of one record. The write register
+drives the ports directly from its flops, so no logic lies between the decoder
+and the long wires to the scheduler and the miss queue. A record is written
+into the write register in its three output cycles when that register is free
+at its first output cycle (or is granted in that cycle), and otherwise into the
+spare buffer. A record in the spare buffer moves to the write register after
+the grant of its predecessor: its ``wr_id`` and ``wr_entry`` at the grant, its
+data one cycle later. The writes therefore leave in the order in which the
+records were taken.
+
+``wr_valid`` rises in the cycle after the last write of a record into the write
+register. For a record that waited in the spare buffer it rises two cycles
+after the grant of its predecessor at the earliest. The outputs then hold
+unchanged until ``wr_grant``. ``wr_id`` and ``wr_entry`` take a new value only while
+``wr_valid`` is low, and at least one cycle before it rises. The scheduler
+relies on this when it registers the bank folded from ``wr_id``.
+
+Because ``wr_grant`` arrives late in the cycle, it reaches only the valid
+flop, the state flops of the output stage, the stall flop and the clock-gate
+enables of the write register's ID group and first data group and of the spare
+buffer's first group, each through a few gates. The stall flop is set
+when the spare buffer holds a record that is not copied in the following cycle
+and the next record's first output cycle would be that cycle. While it is set
+the whole pipeline holds, so no record is dropped or overwritten, and no beat
+is accepted. With records four cycles apart, the pipeline never stalls as long
+as every record is granted by its cycle S + 25, four cycles after its
+``wr_valid`` can first rise. Each further cycle of waiting costs at most one
+cycle.
 
 Reference model and test records
 --------------------------------

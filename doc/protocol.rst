@@ -96,7 +96,9 @@ Fills and writes
 13. ``wr_grant`` frees the entry at the end of the grant cycle, and every
     waiter of that entry becomes replay-pending at the same edge.
 14. ``wr_hold`` is asserted while any waiter of the write's bank and set is
-    replay-pending or has its replay in flight (granted, result not yet back).
+    replay-pending. A replay that has been granted no longer holds the write,
+    because a bank serves its accesses in grant order and the replay reads both
+    rows of the set before a later write reaches them.
     Writes are granted in fill order, so the next written ID is read from the
     fill order queue and registered before ``wr_valid`` rises, and the hold is
     computed from it and registered. It is asserted for the first two cycles
@@ -158,8 +160,8 @@ undefined so that they do not multiply the state count.
      - clock cycles, real latencies
      - lane 0 with 2 in-flight slots and lane 1 with 1, 2 banks, 2 entries,
        3 waiters, FIFO of 1
-     - 1,231,137
-     - 20 s
+     - 1,230,429
+     - 21 s
 
 In both models IDs X and Y share one bank and set, and Z maps elsewhere (the
 other set of the same bank in the protocol model, the second bank in the
@@ -215,7 +217,7 @@ latency is free.
 
 Besides the checks above it asserts that two bank accesses never overlap, that a
 lane never gets two results or two answers in one cycle, that no write is
-granted while a replay of its set is pending or in flight, and that a named
+granted while a replay of its set is pending, and that a named
 lookup is admitted or hits within 24 cycles of the first cycle in which a free
 entry and a free waiter slot are seen while it is named. An entry or waiter
 slot taken by another miss shows as a named lookup left waiting for the next

@@ -145,7 +145,7 @@ The miss path follows these rules:
    arrives and resources are free. The reservation clears when that lookup is admitted or hits.
 5. Fill requests leave in allocation order, and each fill response belongs to the oldest entry with a request
    outstanding. After decoding, the decoder requests a write of its bank and set. The write is held (``wr_hold``) while
-   any replay of the same bank and set is pending or in flight, and writes to other sets go ahead. When the write is
+   any replay of the same bank and set is pending, and writes to other sets go ahead. When the write is
    granted, its entry is freed, its ID can no longer merge, and its waiters become replay-pending.
 6. Each replay-pending waiter is offered to the scheduler in its lane's slot, one candidate per lane, driven from
    flops. A replay reads and compares the ID like any lookup. A replay that hits frees its waiter and is answered
@@ -235,7 +235,8 @@ Clock gating and scan
 
 Every register group with an enable is clock-gated through ``itd_clock_gate``: bank beat registers, lane output
 registers, decoder stages, miss-queue entries and AHB registers. Every clock-gate enable includes its domain's reset,
-so that a synchronous reset reaches the registers behind it. Valid bits and state flops, ``laneN_rsp_valid`` among
+so that a synchronous reset reaches the registers behind it. The lanes take it from a local register one cycle behind
+the reset tree, which keeps the tree off the gates' enable timing; the registers behind those gates have no reset. Valid bits and state flops, ``laneN_rsp_valid`` among
 them, are kept out of clock-gated groups because a stopped clock could hold a valid bit high and repeat a response.
 The one exception is the core's 64-bit counter snapshot register, which has no reset and whose gate opens only when a
 snapshot is taken. A reset there could change the held pair while the fabric side samples it. The fabric side reads

@@ -1,4 +1,15 @@
 set block [ord::get_db_block]
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
+# SRAM clock pins that the pre-tree step detached, when this step runs alone on the saved tree
+if { ![info exists ::sram_clock_pins] } {
+  set ::sram_clock_pins {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == $::env(SRAM_MASTER) && [[$inst findITerm clk] getNet] == "NULL" } {
+      lappend ::sram_clock_pins [list $inst [$block findNet clk]]
+    }
+  }
+}
 
 proc sram_input_registers { inst } {
   set registers {}
@@ -33,89 +44,159 @@ proc sram_input_registers { inst } {
 }
 
 # SRAM clocks ahead of their registers
-# Each SRAM gets a buffer of its own, fed from the net ahead of the tree buffer one level above the leaf
-# buffer that clocks its nearest input register. Skipping a level is meant to clock the SRAM about 20 ps before
-# those registers, which covers most of the 50 ps input hold that the SRAM asks at FF. A pin hung straight on
-# a tree net was clocked up to 300 ps late by the wire from a distant tree buffer.
+# Each SRAM gets a buffer of its own, fed from a net of the ungated register tree, so that its clock arrives
+# about 20 ps before the earliest of its input registers. That covers part of the 50 ps input hold that the
+# SRAM asks at every corner. The feed is chosen by the arrivals after the tree, and each choice is timed again,
+# because the wire from the feed to the clock pin can add more than the buffer.
 set dbu [$block getDbUnitsPerMicron]
-set ::sram_tree_leaves {}
-set sram_root [lindex $::sram_clock_pins 0 1]
-foreach buffer [$block getInsts] {
-  if { ![string match BUF* [[$buffer getMaster] getName]] } {
-    continue
+set sram_lead 20.0
+set clock_port_net [$block findNet clk]
+
+# buffers of the ungated tree, found from the clock port through buffers only
+set ungated {}
+set nets [list $clock_port_net]
+while { $nets != {} } {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+        continue
+      }
+      # the tree builder's dummy loads drive nothing
+      set output [[$inst findITerm Y] getNet]
+      if { $output == "NULL" } {
+        continue
+      }
+      lappend ungated $inst
+      lappend next $output
+    }
   }
-  set output [[$buffer findITerm Y] getNet]
-  if { $output == "NULL" || ![regexp {^clknet(?:_\d+)+_(?:_leaf_)?(.*)$} [$output getName] -> tree] } {
-    continue
-  }
-  if { $tree == [$sram_root getName] || $tree == "[$sram_root getName]_regs" } {
-    lappend ::sram_tree_leaves $buffer
-  }
+  set nets $next
 }
+puts "cts: [llength $ungated] buffers on the ungated clk tree"
+
+proc pin_arrival { inst pin } {
+  set sta_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name==$pin"]
+  return [get_property $sta_pin arrival_max_rise]
+}
+
+estimate_parasitics -placement
+set sram_plans {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst root
-  set clock_pin [$inst findITerm clk]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set nearest ""
-  set nearest_distance 1e12
-  # only registers on the SRAM's own ungated tree qualify, because a leaf behind a clock gate (the write-data
-  # registers) would stop the SRAM clock between writes; the tree builder names its nets after the root net
-  foreach register [sram_input_registers $inst] {
-    set leaf_net [[$register findITerm CLK] getNet]
-    if { $leaf_net == "NULL" } {
+  set registers [sram_input_registers $inst]
+  if { $registers == {} } {
+    utl::error FLW 142 "cts: no input registers found for [$inst getName]"
+  }
+  set earliest 1e12
+  foreach register $registers {
+    set arrival [pin_arrival $register CLK]
+    if { $arrival < $earliest } {
+      set earliest $arrival
+    }
+  }
+  set target [expr { $earliest - $sram_lead }]
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+
+  # candidates by predicted arrival: feed arrival, one buffer and the wire to the pin
+  set candidates {}
+  foreach buffer $ungated {
+    lassign [$buffer getLocation] x y
+    set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) }]
+    if { $distance > 120 } {
       continue
     }
-    set tree [$leaf_net getName]
-    regexp {^clknet(?:_\d+)+_(?:_leaf_)?(.*)$} $tree -> tree
-    if { $tree != [$root getName] && $tree != "[$root getName]_regs" } {
-      continue
-    }
-    foreach iterm [$leaf_net getITerms] {
-      if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-        lassign [[$iterm getInst] getLocation] x y
-        set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-        if { $distance < $nearest_distance } {
-          set nearest [$iterm getInst]
-          set nearest_distance $distance
-        }
-      }
-    }
+    set feed_arrival [pin_arrival $buffer Y]
+    lappend candidates [list $buffer $feed_arrival $distance]
   }
-  # input registers behind a gate of their own: the nearest leaf buffer of the ungated tree instead
-  if { $nearest == "" } {
-    foreach buffer $::sram_tree_leaves {
-      lassign [$buffer getLocation] x y
-      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-      if { $distance < $nearest_distance } {
-        set nearest $buffer
-        set nearest_distance $distance
-      }
-    }
+  if { $candidates == {} } {
+    utl::error FLW 143 "cts: no ungated tree buffer within 120 um of [$inst getName]"
   }
-  if { $nearest == "" } {
-    utl::warn FLW 141 "cts: no buffer of the ungated tree found for [$inst getName], left on [$root getName]"
-    $clock_pin connect $root
-    continue
-  }
-  set anchor $nearest
-  set upper [[[$nearest findITerm A] getNet] getFirstOutput]
-  if { $upper != "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]] } {
-    set anchor [$upper getInst]
-  }
-  set feed [[$anchor findITerm A] getNet]
   regexp {(\d+)} [$inst getName] -> bank
-  set buffer [odb::dbInst_create $block [$anchor getMaster] sram_clock_buffer_$bank]
+  set buffer [odb::dbInst_create $block [[lindex $candidates 0 0] getMaster] sram_clock_buffer_$bank]
   set net [odb::dbNet_create $block sram_clock_$bank]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
-
+  [$inst findITerm clk] connect $net
   # the buffer stands in the channel by the clock pin, which loads it far more than its input wire does
   set side [expr { [$inst getOrient] == "MY" ? 1 : -1 }]
-  $buffer setLocation [expr { $pin_x + $side * 4 * $dbu }] $pin_y
+  $buffer setLocation [expr { int($pin_x + $side * 4 * $dbu) }] $pin_y
   $buffer setPlacementStatus PLACED
-  puts "cts: [$inst getName] clocked from [$feed getName], in parallel with [$anchor getName]"
+  dict set sram_plans [$inst getName] [dict create inst $inst buffer $buffer target $target \
+    candidates $candidates bias 0.0 tried {} best {} best_error 1e12]
+}
+
+proc predicted_arrival { candidate bias } {
+  lassign $candidate feed arrival distance
+  return [expr { $arrival + 25.0 + 0.3 * $distance + $bias }]
+}
+
+for { set round 0 } { $round < 6 } { incr round } {
+  set open 0
+  dict for {name plan} $sram_plans {
+    if { [dict get $plan best_error] <= 8.0 } {
+      continue
+    }
+    incr open
+    set choice ""
+    set choice_error 1e12
+    foreach candidate [dict get $plan candidates] {
+      if { [lsearch -exact [dict get $plan tried] [lindex $candidate 0]] >= 0 } {
+        continue
+      }
+      set error [expr { abs([predicted_arrival $candidate [dict get $plan bias]] - [dict get $plan target]) }]
+      if { $error < $choice_error } {
+        set choice $candidate
+        set choice_error $error
+      }
+    }
+    if { $choice == "" } {
+      continue
+    }
+    set buffer [dict get $plan buffer]
+    set input [$buffer findITerm A]
+    if { [$input getNet] != "NULL" } {
+      $input disconnect
+    }
+    $input connect [[[lindex $choice 0] findITerm Y] getNet]
+    dict set plan tried [concat [dict get $plan tried] [list [lindex $choice 0]]]
+    dict set plan current $choice
+    dict set sram_plans $name $plan
+  }
+  if { $open == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  dict for {name plan} $sram_plans {
+    if { ![dict exists $plan current] } {
+      continue
+    }
+    set choice [dict get $plan current]
+    set actual [pin_arrival [dict get $plan inst] clk]
+    set error [expr { abs($actual - [dict get $plan target]) }]
+    dict set plan bias [expr { $actual - [predicted_arrival $choice 0.0] }]
+    if { $error < [dict get $plan best_error] } {
+      dict set plan best $choice
+      dict set plan best_error $error
+    }
+    dict unset plan current
+    dict set sram_plans $name $plan
+  }
+}
+
+# best feed of each SRAM
+dict for {name plan} $sram_plans {
+  set buffer [dict get $plan buffer]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [[[lindex [dict get $plan best] 0] findITerm Y] getNet]
+}
+estimate_parasitics -placement
+dict for {name plan} $sram_plans {
+  set actual [pin_arrival [dict get $plan inst] clk]
+  puts [format "cts: %s clocked at %.1f ps, target %.1f ps, fed from %s" $name $actual [dict get $plan target] \
+    [[lindex [dict get $plan best] 0] getName]]
 }
 
 # timing repair against the built tree
@@ -123,6 +204,10 @@ global_connect
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -449,9 +449,11 @@ begin
     if !stage1[b].valid then
       if decoder = D_WRITE & bank_of(decoder_id) = b & hold_checked & !hold then
         if exists v: waiter_t do
-          (waiter[v].state = W_PENDING | waiter[v].state = W_FLIGHT) & bank_of(waiter[v].id) = b end then
+          waiter[v].state = W_PENDING & bank_of(waiter[v].id) = b end then
           error "write granted while a replay of its set is pending";
         end;
+        cover "write granted while a replay of its set is in flight"
+          exists v: waiter_t do waiter[v].state = W_FLIGHT & bank_of(waiter[v].id) = b end;
         write_grant := true;
         grant_entry := decoder_entry;
         new_stage1[b].valid := true;
@@ -864,7 +866,7 @@ begin
   if old_decoder = D_WRITE & !write_grant then
     hold_checked := true;
     hold := exists v: waiter_t do
-      (old_waiter[v].state = W_PENDING | old_waiter[v].state = W_FLIGHT)
+      old_waiter[v].state = W_PENDING
       & bank_of(old_waiter[v].id) = bank_of(decoder_id) end;
   end;
 

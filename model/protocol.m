@@ -235,7 +235,7 @@ begin
     return false;
   end;
   return exists w: waiter_t do
-    (waiter[w].state = W_PENDING | waiter[w].state = W_FLIGHT)
+    waiter[w].state = W_PENDING
     & set_of(waiter[w].id) = set_of(decoder_fill.id)
   end;
 end;

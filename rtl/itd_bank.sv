@@ -37,6 +37,15 @@ module itd_bank
   output logic                      bank_idle
 );
 
+  // clock-gate reset
+  // The gates take the reset from a local register one cycle behind, which keeps the core reset tree off their
+  // enable timing. The registers behind them have no reset of their own.
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= rst;
+  end
+
   logic                      row0_access;
   logic                      row1_access;
   logic                      row1_data;
@@ -101,7 +110,7 @@ module itd_bank
     end
   end
 
-  assign request_enable = grant_valid | rst;
+  assign request_enable = grant_valid | gate_reset;
 
   itd_clock_gate request_gate (
     .clk     (clk),
@@ -123,7 +132,7 @@ module itd_bank
   assign request_set = set_of(request_id);
 
   // write data, row 0 then row 1 off the broadcast
-  assign write_enable = (grant_valid & grant_write) | (row0_access & request_write) | rst;
+  assign write_enable = (grant_valid & grant_write) | (row0_access & request_write) | gate_reset;
 
   itd_clock_gate write_gate (
     .clk     (clk),
@@ -169,7 +178,7 @@ module itd_bank
   assign hit = valid_bits[request_set] & id_match;
 
   // beat register
-  assign beat_enable = read_row0 | row1_data | rst;
+  assign beat_enable = read_row0 | row1_data | gate_reset;
 
   itd_clock_gate beat_gate (
     .clk     (clk),
@@ -182,7 +191,7 @@ module itd_bank
     beat_data <= sram_rdata[BEAT_W-1:0];
   end
 
-  assign result_enable = read_row0 | rst;
+  assign result_enable = read_row0 | gate_reset;
 
   itd_clock_gate result_gate (
     .clk     (clk),

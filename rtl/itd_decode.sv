@@ -20,6 +20,15 @@ module itd_decode
   output logic                     dec_idle
 );
 
+  // clock-gate reset
+  // The gates take the reset from a local register one cycle behind, which keeps the core reset tree off their
+  // enable timing. The registers behind them have no reset of their own.
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= rst;
+  end
+
   localparam logic [1:0] ZERO = 2'd0;
   localparam logic [1:0] NORMAL = 2'd1;
   localparam logic [1:0] INFINITE = 2'd2;
@@ -122,34 +131,39 @@ module itd_decode
   logic [LAST+2:0] at;
   logic            held;
   logic            waiting;
+  logic            stall_next;
+  logic            held_next;
+  logic            waiting_next;
+  logic [LAST:1]   position_next;
+  logic            ready;
+  logic            no_take;
+  logic            busy;
   logic            take_first;
   logic            take_second;
   logic            complete;
-  logic            out_valid;
-  logic            fill_buffer;
-  logic            send_buffer;
-  logic            send_buffer_next;
-  logic [1:0]      buffer_valid;
-  logic [1:0]      buffer_valid_next;
+  logic            first_step;
+  logic            to_out;
+  logic            go_direct;
+  logic            out_free;
+  logic            out_empty;
+  logic            spare_busy;
+  logic            spare_full;
+  logic            id_moved;
+  logic            move_id;
+  logic            copy;
+  logic            spare_busy_next;
+  logic            spare_full_next;
+  logic            id_moved_next;
 
   assign advance = ~stall;
   assign at = {2'b00, position, start};
 
-  assign fill_rsp_ready = ~rst & advance & (held | (mq_fill_valid & ~waiting & ~position[1]));
   assign take_first = fill_rsp_valid & fill_rsp_ready & ~held;
   assign take_second = fill_rsp_valid & fill_rsp_ready & held;
-
-  // the miss queue moves to its next entry one cycle after a first beat is taken, so fill_rsp_valid from the
-  // port does not reach its entry select in the same cycle; the next first beat comes three cycles later at the
-  // earliest
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      dec_fill_take <= 1'b0;
-    end else begin
-      dec_fill_take <= take_first;
-    end
-  end
   assign start = advance & waiting & ~(position[1] | position[2] | position[3]);
+  assign held_next = take_first ? ~fill_rsp_format : held & ~take_second;
+  assign waiting_next = take_first ? fill_rsp_format : take_second | (waiting & ~start);
+  assign position_next = advance ? {position[LAST-1:1], start} : position;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -157,20 +171,39 @@ module itd_decode
       waiting <= 1'b0;
       position <= '0;
     end else begin
-      if (take_first) begin
-        held <= ~fill_rsp_format;
-        waiting <= fill_rsp_format;
-      end else if (take_second) begin
-        held <= 1'b0;
-        waiting <= 1'b1;
-      end else if (start) begin
-        waiting <= 1'b0;
-      end
-      if (advance) begin
-        position <= {position[LAST-1:1], start};
-      end
+      held <= held_next;
+      waiting <= waiting_next;
+      position <= position_next;
     end
   end
+
+  // fill response ready, from a flop
+  // mq_fill_valid is used a cycle late. It rises long before the response to a request can arrive, and after a
+  // first beat is taken it falls while waiting or position[1] still holds the ready low.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= held_next | (mq_fill_valid & ~waiting_next & ~position_next[1]);
+    end
+  end
+
+  assign fill_rsp_ready = ready & advance & ~rst;
+
+  // the miss queue moves to its next entry one cycle after a first beat is taken, so fill_rsp_valid from the
+  // port does not reach its entry select in the same cycle; the next first beat comes three cycles later at the
+  // earliest
+  // The flags toward the core are stored inverted because the flops have only an inverted output, which then
+  // drives the long wire without an inverter.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      no_take <= 1'b1;
+    end else begin
+      no_take <= ~take_first;
+    end
+  end
+
+  assign dec_fill_take = ~no_take;
 
   function automatic logic row_here(input logic [LAST+2:0] positions, input int stage);
     return positions[stage] | positions[stage+1] | positions[stage+2];
@@ -186,38 +219,51 @@ module itd_decode
     return 2'd0;
   endfunction
 
-  // two output buffers, filled and sent in turn
-  // A record that finds its buffer still waiting for a grant holds the
-  // pipeline before its first write. The stall is registered so that wr_grant
-  // reaches only the buffer state, the output valid and this flop.
+  // write register and spare buffer
+  // The write register drives the scheduler and the miss queue with no logic after its flops. A record goes
+  // straight into it when it is free at the record's first output step, and otherwise into the spare buffer,
+  // which is copied over after the grant. wr_id and wr_entry move a cycle ahead of that copy because the
+  // scheduler folds the write bank from wr_id a cycle before it can grant; at the grant itself they may move,
+  // since the scheduler takes no write in the next cycle.
   assign complete = advance & at[OUT_LAST];
-  assign send_buffer_next = send_buffer ^ wr_grant;
+  assign first_step = advance & at[OUT_FIRST];
+  assign go_direct = ~spare_busy & (out_free | wr_grant);
+  assign move_id = spare_busy & ~id_moved & (out_free | wr_grant);
+  assign copy = spare_full & id_moved;
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      buffer_valid_next[b] = (buffer_valid[b] & ~(wr_grant & (send_buffer == 1'(b))))
-                           | (complete & (fill_buffer == 1'(b)));
-    end
-  end
+  assign spare_busy_next = (spare_busy & ~copy) | (first_step & ~go_direct);
+  assign spare_full_next = (spare_full & ~copy) | (complete & ~to_out);
+  assign id_moved_next = (id_moved & ~copy) | move_id;
+
+  assign stall_next = spare_busy_next & ~(spare_full_next & id_moved_next)
+                    & (advance ? at[OUT_FIRST-1] : at[OUT_FIRST]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill_buffer <= 1'b0;
-      send_buffer <= 1'b0;
-      buffer_valid <= '0;
-      out_valid <= 1'b0;
+      to_out <= 1'b0;
+      out_free <= 1'b1;
+      out_empty <= 1'b1;
+      spare_busy <= 1'b0;
+      spare_full <= 1'b0;
+      id_moved <= 1'b0;
       stall <= 1'b0;
+      busy <= 1'b1;
     end else begin
-      fill_buffer <= fill_buffer ^ complete;
-      send_buffer <= send_buffer_next;
-      buffer_valid <= buffer_valid_next;
-      out_valid <= buffer_valid_next[send_buffer_next];
-      stall <= buffer_valid_next[fill_buffer] & (advance ? at[OUT_FIRST-1] : at[OUT_FIRST]);
+      if (first_step) begin
+        to_out <= go_direct;
+      end
+      out_free <= (out_free | wr_grant) & ~(first_step & go_direct) & ~move_id;
+      out_empty <= (out_empty | wr_grant) & ~(complete & to_out) & ~copy;
+      spare_busy <= spare_busy_next;
+      spare_full <= spare_full_next;
+      id_moved <= id_moved_next;
+      stall <= stall_next;
+      busy <= held | waiting | (|position) | spare_busy | ~out_free;
     end
   end
 
-  assign wr_valid = out_valid;
-  assign dec_idle = ~(held | waiting | (|position) | (|buffer_valid));
+  assign wr_valid = ~out_empty;
+  assign dec_idle = ~busy;
 
   // gated register groups
   localparam int GROUPS = 17;
@@ -259,7 +305,7 @@ module itd_decode
   for (genvar g = 0; g < GROUPS; g++) begin : group_gates
     itd_clock_gate gate (
       .clk     (clk),
-      .enable  (rst | group_load[g]),
+      .enable  (gate_reset | group_load[g]),
       .scan_en (scan_en),
       .gclk    (group_clk[g])
     );
@@ -430,7 +476,7 @@ module itd_decode
     assign row_load[s] = advance & row_here(at, row_at(s));
     itd_clock_gate gate (
       .clk     (clk),
-      .enable  (rst | row_load[s]),
+      .enable  (gate_reset | row_load[s]),
       .scan_en (scan_en),
       .gclk    (row_clk[s])
     );
@@ -829,61 +875,105 @@ module itd_decode
     );
   end
 
-  // output buffers
-  // row 0 is rounded a cycle before a buffer may be written, so it waits in
-  // its own register and is copied inverted
-  logic [95:0]                   hold_row;
-  logic [1:0][RSP_W-1:0]         buffer_data;
-  logic [1:0][ID_W-1:0]          buffer_id;
-  logic [1:0][MQ_ENTRY_BITS-1:0] buffer_entry;
+  // output steps
+  // row 0 is rounded a cycle before it may be written, so it waits in its own register
+  logic [95:0]              hold_row;
+  logic [63:0]              new_attributes;
+  logic [ID_W-1:0]          new_id;
+  logic [MQ_ENTRY_BITS-1:0] new_entry;
+  logic [2:0]               step_load;
+  logic [2:0]               spare_load;
+  logic [2:0]               spare_clk;
+  logic [95:0]              spare_row0;
+  logic [95:0]              spare_row1;
+  logic [95:0]              spare_row2;
+  logic [2:0][31:0]         spare_translation;
+  logic [63:0]              spare_attributes;
+  logic [ID_W-1:0]          spare_id;
+  logic [MQ_ENTRY_BITS-1:0] spare_entry;
 
   always_ff @(posedge group_clk[G_HOLD]) begin
     hold_row <= word;
   end
 
-  for (genvar b = 0; b < 2; b++) begin : out_buffers
-    logic [2:0]               load;
-    logic [2:0]               load_clk;
-    logic [95:0]              row0;
-    logic [95:0]              row1;
-    logic [95:0]              row2;
-    logic [2:0][31:0]         translation;
-    logic [63:0]              attributes;
-    logic [ID_W-1:0]          id;
-    logic [MQ_ENTRY_BITS-1:0] entry;
+  assign {new_attributes, new_entry, new_id} = ~info_d;
+  assign step_load = {3{advance}} & at[OUT_LAST:OUT_FIRST];
+  assign spare_load[0] = first_step & ~go_direct;
+  assign spare_load[2:1] = step_load[2:1] & {2{~to_out}};
 
-    assign load = {3{advance & (fill_buffer == 1'(b))}} & at[OUT_LAST:OUT_FIRST];
-
-    for (genvar step = 0; step < 3; step++) begin : gates
-      itd_clock_gate gate (
-        .clk     (clk),
-        .enable  (rst | load[step]),
-        .scan_en (scan_en),
-        .gclk    (load_clk[step])
-      );
-    end
-
-    always_ff @(posedge load_clk[0]) begin
-      row0 <= ~hold_row;
-      row1 <= word;
-      {attributes, entry, id} <= ~info_d;
-    end
-
-    always_ff @(posedge load_clk[1]) begin
-      row2 <= word;
-    end
-
-    always_ff @(posedge load_clk[2]) begin
-      translation <= word;
-    end
-
-    assign buffer_data[b] = {attributes, translation[2], row2, translation[1], row1, translation[0], ~row0};
-    assign buffer_id[b] = id;
-    assign buffer_entry[b] = entry;
+  for (genvar step = 0; step < 3; step++) begin : spare_gates
+    itd_clock_gate gate (
+      .clk     (clk),
+      .enable  (gate_reset | spare_load[step]),
+      .scan_en (scan_en),
+      .gclk    (spare_clk[step])
+    );
   end
 
-  assign wr_data = buffer_data[send_buffer];
-  assign wr_id = buffer_id[send_buffer];
-  assign wr_entry = buffer_entry[send_buffer];
+  always_ff @(posedge spare_clk[0]) begin
+    spare_row0 <= hold_row;
+    spare_row1 <= word;
+    spare_attributes <= new_attributes;
+    spare_id <= new_id;
+    spare_entry <= new_entry;
+  end
+
+  always_ff @(posedge spare_clk[1]) begin
+    spare_row2 <= word;
+  end
+
+  always_ff @(posedge spare_clk[2]) begin
+    spare_translation <= word;
+  end
+
+  // write register, loaded from the pipeline or the spare buffer and stored inverted so that the flop
+  // outputs drive the ports
+  logic [3:0]               out_load;
+  logic [3:0]               out_clk;
+  logic [95:0]              out_row0;
+  logic [95:0]              out_row1;
+  logic [95:0]              out_row2;
+  logic [2:0][31:0]         out_translation;
+  logic [63:0]              out_attributes;
+  logic [ID_W-1:0]          out_id;
+  logic [MQ_ENTRY_BITS-1:0] out_entry;
+
+  assign out_load[0] = (first_step & go_direct) | move_id;
+  assign out_load[1] = (first_step & go_direct) | copy;
+  assign out_load[2] = (step_load[1] & to_out) | copy;
+  assign out_load[3] = (step_load[2] & to_out) | copy;
+
+  for (genvar group = 0; group < 4; group++) begin : out_gates
+    itd_clock_gate gate (
+      .clk     (clk),
+      .enable  (gate_reset | out_load[group]),
+      .scan_en (scan_en),
+      .gclk    (out_clk[group])
+    );
+  end
+
+  always_ff @(posedge out_clk[0]) begin
+    out_id <= ~(spare_busy ? spare_id : new_id);
+    out_entry <= ~(spare_busy ? spare_entry : new_entry);
+  end
+
+  always_ff @(posedge out_clk[1]) begin
+    out_row0 <= ~(spare_busy ? spare_row0 : hold_row);
+    out_row1 <= ~(spare_busy ? spare_row1 : word);
+    out_attributes <= ~(spare_busy ? spare_attributes : new_attributes);
+  end
+
+  always_ff @(posedge out_clk[2]) begin
+    out_row2 <= ~(spare_busy ? spare_row2 : word);
+  end
+
+  always_ff @(posedge out_clk[3]) begin
+    out_translation <= ~(spare_busy ? spare_translation : word);
+  end
+
+  assign wr_id = ~out_id;
+  assign wr_entry = ~out_entry;
+  assign wr_data = ~{out_attributes, out_translation[2], out_row2, out_translation[1], out_row1, out_translation[0],
+                     out_row0};
 
 endmodule

@@ -83,6 +83,13 @@ module itd_lane
   logic                                 hold_clk;
   logic                                 output_enable;
   logic                                 output_clk;
+  logic                                 gate_reset;
+
+  // The clock-gate enables take a local copy of the reset, one cycle late, because the core reset reaches the
+  // lanes late and an enable has a longer setup than a flop. No register behind these gates has a reset.
+  always_ff @(posedge clk) begin
+    gate_reset <= rst;
+  end
 
   // input skid
   assign req_ready = ready_flop & ~rst & enable;
@@ -116,7 +123,7 @@ module itd_lane
     logic [TAG_W-1:0]     stored_tag;
     logic [BANK_BITS-1:0] stored_bank;
 
-    assign skid_enable[entry] = (accept & (skid_write_pointer == entry)) | rst;
+    assign skid_enable[entry] = (accept & (skid_write_pointer == entry)) | gate_reset;
 
     itd_clock_gate gate (
       .clk     (clk),
@@ -186,7 +193,7 @@ module itd_lane
     logic [ID_W-1:0]  stored_id;
     logic [TAG_W-1:0] stored_tag;
 
-    assign slot_enable[slot] = (head_valid & free_any & (free_slot == slot)) | rst;
+    assign slot_enable[slot] = (head_valid & free_any & (free_slot == slot)) | gate_reset;
 
     itd_clock_gate gate (
       .clk     (clk),
@@ -243,7 +250,7 @@ module itd_lane
   end
 
   // beat 0 hold
-  assign hold_enable = beat0_valid | rst;
+  assign hold_enable = beat0_valid | gate_reset;
 
   itd_clock_gate hold_gate (
     .clk     (clk),
@@ -257,7 +264,7 @@ module itd_lane
   end
 
   // response register
-  assign output_enable = beat1_valid | rst;
+  assign output_enable = beat1_valid | gate_reset;
 
   itd_clock_gate output_gate (
     .clk     (clk),

@@ -49,6 +49,15 @@ module itd_missq
   output logic                                     mq_idle
 );
 
+  // clock-gate reset
+  // The gates take the reset from a local register one cycle behind, which keeps the core reset tree off their
+  // enable timing. The registers behind them have no reset of their own.
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= rst;
+  end
+
   localparam int FIFO_DEPTH = 2;
   localparam int POSITIONS = NUM_LANES * INFLIGHT;
   localparam int POSITION_BITS = LANE_BITS + SLOT_BITS;
@@ -191,12 +200,13 @@ module itd_missq
   logic [POSITION_BITS-1:0]                     reserve_next;
   logic                                         hold;
   logic                                         hold_checked;
+  logic [MQ_ENTRY_BITS-1:0]                     write_entry;
+  logic [MQ_ENTRIES-1:0]                        write_onehot;
 
   // waiter state decode
   logic [MQ_WAITERS-1:0] is_free;
   logic [MQ_WAITERS-1:0] is_pending;
   logic [MQ_WAITERS-1:0] is_missed;
-  logic [MQ_WAITERS-1:0] replay_busy;
   logic [NUM_LANES-1:0][MQ_WAITERS-1:0] pending_of_lane;
   logic [NUM_LANES-1:0] has_pending;
   logic any_missed;
@@ -206,7 +216,6 @@ module itd_missq
       is_free[w] = waiter_state[w] == W_FREE;
       is_pending[w] = waiter_state[w] == W_PENDING;
       is_missed[w] = waiter_state[w] == W_MISSED;
-      replay_busy[w] = waiter_state[w] == W_PENDING || waiter_state[w] == W_FLIGHT;
     end
     any_missed = |is_missed;
   end
@@ -387,7 +396,7 @@ module itd_missq
 
   itd_clock_gate pick_gate (
     .clk     (clk),
-    .enable  (load_missed || head_picked || rst),
+    .enable  (load_missed || head_picked || gate_reset),
     .scan_en (scan_en),
     .gclk    (pick_gclk)
   );
@@ -415,7 +424,8 @@ module itd_missq
   logic                      head_reject;
   logic                      allocate;
   logic [MQ_ENTRY_BITS-1:0]  target_entry;
-  logic                      granted_target;
+  logic                      merge_due;
+  logic                      target_due;
   logic [MQ_WAITERS-1:0]     waiter_allocate;
 
   always_comb begin
@@ -441,7 +451,8 @@ module itd_missq
   end
 
   // a waiter merged in its entry's write-grant cycle starts replay-pending, or it would never be replayed
-  assign granted_target = merge && entry_match[wr_entry] && wr_grant;
+  assign merge_due = merge && |(entry_match & write_onehot);
+  assign target_due = |((merge ? entry_match : entry_free) & write_onehot);
 
   // misses rejected on arrival wait in a short queue per lane and leave in cycles without a decision for that lane
   localparam int REJECT_DEPTH = 4;
@@ -547,7 +558,7 @@ module itd_missq
 
       itd_clock_gate gate (
         .clk     (clk),
-        .enable  (load || rst),
+        .enable  (load || gate_reset),
         .scan_en (scan_en),
         .gclk    (gclk)
       );
@@ -648,7 +659,7 @@ module itd_missq
         entry_valid[e] <= 1'b0;
       end else if (allocate_onehot[e]) begin
         entry_valid[e] <= 1'b1;
-      end else if (wr_grant && wr_entry == MQ_ENTRY_BITS'(e)) begin
+      end else if (wr_grant && write_onehot[e]) begin
         entry_valid[e] <= 1'b0;
       end
     end
@@ -659,7 +670,7 @@ module itd_missq
 
     itd_clock_gate gate (
       .clk     (clk),
-      .enable  (allocate_onehot[e] || rst),
+      .enable  (allocate_onehot[e] || gate_reset),
       .scan_en (scan_en),
       .gclk    (gclk)
     );
@@ -740,7 +751,7 @@ module itd_missq
 
   itd_clock_gate request_gate (
     .clk     (clk),
-    .enable  (request_load || rst),
+    .enable  (request_load || gate_reset),
     .scan_en (scan_en),
     .gclk    (request_gclk)
   );
@@ -875,7 +886,7 @@ module itd_missq
 
     itd_clock_gate gate (
       .clk     (clk),
-      .enable  (load_pending && load_to_lane[l] || rst),
+      .enable  (load_pending && load_to_lane[l] || gate_reset),
       .scan_en (scan_en),
       .gclk    (gclk)
     );
@@ -896,19 +907,29 @@ module itd_missq
   end
 
   // waiter states
-  logic [MQ_WAITERS-1:0] granted_replay;
-  logic [MQ_WAITERS-1:0] replay_hit;
-  logic [MQ_WAITERS-1:0] replay_miss;
+  // The conditions of each waiter are formed without the scheduler's grants, so wr_grant and rp_grant, which
+  // arrive late, only select the next state at the end.
+  logic [MQ_WAITERS-1:0][NUM_LANES-1:0] offered;
+  logic [MQ_WAITERS-1:0]                 granted_replay;
+  logic [MQ_WAITERS-1:0]                 replay_hit;
+  logic [MQ_WAITERS-1:0]                 replay_miss;
+  logic [MQ_WAITERS-1:0]                 waiter_load;
+  logic [MQ_WAITERS-1:0]                 waiter_due;
+  logic [MQ_WAITERS-1:0]                 promote;
+  waiter_state_t [MQ_WAITERS-1:0]        state_quiet;
+
+  for (genvar w = 0; w < MQ_WAITERS; w++) begin : waiter_offer
+    for (genvar l = 0; l < NUM_LANES; l++) begin : lane
+      assign offered[w][l] = rp_valid[l] && rp_waiter[l] == MQ_WAITER_BITS'(w);
+    end
+    assign granted_replay[w] = |(offered[w] & rp_grant);
+  end
 
   always_comb begin
-    granted_replay = '0;
     replay_hit = '0;
     replay_miss = '0;
     for (int l = 0; l < NUM_LANES; l++) begin
       for (int w = 0; w < MQ_WAITERS; w++) begin
-        if (rp_valid[l] && rp_grant[l] && rp_waiter[l] == MQ_WAITER_BITS'(w)) begin
-          granted_replay[w] = 1'b1;
-        end
         if (res_valid[l] && res_kind[l] == KIND_REPLAY && res_waiter[l] == MQ_WAITER_BITS'(w)) begin
           replay_hit[w] = replay_hit[w] | res_hit[l];
           replay_miss[w] = replay_miss[w] | !res_hit[l];
@@ -917,43 +938,57 @@ module itd_missq
     end
   end
 
+  always_comb begin
+    for (int w = 0; w < MQ_WAITERS; w++) begin
+      waiter_load[w] = is_free[w] && waiter_allocate[w] || is_missed[w] && missed_go && picked_waiter[w];
+      promote[w] = waiter_load[w] && merge_due || waiter_state[w] == W_WAIT && waiter_due[w];
+      case (waiter_state[w])
+        W_FREE: begin
+          state_quiet[w] = waiter_load[w] ? W_WAIT : W_FREE;
+        end
+        W_WAIT: begin
+          state_quiet[w] = W_WAIT;
+        end
+        W_PENDING: begin
+          state_quiet[w] = W_PENDING;
+        end
+        W_FLIGHT: begin
+          state_quiet[w] = replay_hit[w] ? W_FREE : replay_miss[w] ? W_MISSED : W_FLIGHT;
+        end
+        W_MISSED: begin
+          state_quiet[w] = waiter_load[w] ? W_WAIT : W_MISSED;
+        end
+        default: begin
+          state_quiet[w] = W_FREE;
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int w = 0; w < MQ_WAITERS; w++) begin
       if (rst) begin
         waiter_state[w] <= W_FREE;
+      end else if (wr_grant && promote[w]) begin
+        waiter_state[w] <= W_PENDING;
+      end else if (is_pending[w] && granted_replay[w]) begin
+        waiter_state[w] <= W_FLIGHT;
       end else begin
-        case (waiter_state[w])
-          W_FREE: begin
-            if (waiter_allocate[w]) begin
-              waiter_state[w] <= granted_target ? W_PENDING : W_WAIT;
-            end
-          end
-          W_WAIT: begin
-            if (wr_grant && waiter_entry[w] == wr_entry) begin
-              waiter_state[w] <= W_PENDING;
-            end
-          end
-          W_PENDING: begin
-            if (granted_replay[w]) begin
-              waiter_state[w] <= W_FLIGHT;
-            end
-          end
-          W_FLIGHT: begin
-            if (replay_hit[w]) begin
-              waiter_state[w] <= W_FREE;
-            end else if (replay_miss[w]) begin
-              waiter_state[w] <= W_MISSED;
-            end
-          end
-          W_MISSED: begin
-            if (missed_go && picked_waiter[w]) begin
-              waiter_state[w] <= granted_target ? W_PENDING : W_WAIT;
-            end
-          end
-          default: begin
-            waiter_state[w] <= W_FREE;
-          end
-        endcase
+        waiter_state[w] <= state_quiet[w];
+      end
+    end
+  end
+
+  // waiters of the next write
+  // A waiter loaded in this cycle is compared through its target entry, which its entry register does not hold yet.
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < MQ_WAITERS; w++) begin
+      if (rst) begin
+        waiter_due[w] <= 1'b0;
+      end else if (waiter_load[w]) begin
+        waiter_due[w] <= target_due;
+      end else begin
+        waiter_due[w] <= waiter_entry[w] == write_entry;
       end
     end
   end
@@ -971,7 +1006,7 @@ module itd_missq
 
     itd_clock_gate gate (
       .clk     (clk),
-      .enable  (waiter_allocate[w] || rst),
+      .enable  (waiter_allocate[w] || gate_reset),
       .scan_en (scan_en),
       .gclk    (gclk)
     );
@@ -994,10 +1029,13 @@ module itd_missq
     assign waiter_bank[w] = bank_q;
   end
 
-  // Writes come in fill order, so the next written ID is read from the fill order queue ahead of wr_valid. The
-  // hold is computed from it one cycle later and is trusted from the third cycle after a grant, when both
-  // registers have seen the new ID. Waiters turn pending only at a write grant, which is never granted in the
-  // two cycles before, so the hold is never late.
+  // Writes come in fill order, so the next written ID and entry are read from the fill order queue ahead of
+  // wr_valid. The hold and the due flags of the waiters are formed from them one cycle later and are trusted from
+  // the third cycle after a grant, when both registers have seen the new write. Waiters turn pending only at a
+  // write grant, which is never granted in the two cycles before, so the hold is never late. For the same reason
+  // write_entry equals wr_entry at every grant, and wr_entry, which arrives late, is not used.
+  // A replay stops holding the write once it is granted. A bank serves its accesses in grant order, so the
+  // replay reads both rows of the set before a later write reaches them.
   logic [QUEUE_BITS-1:0] queue_written;
   logic [1:0]            grant_age;
   logic [ID_W-1:0]       write_id;
@@ -1008,6 +1046,7 @@ module itd_missq
       queue_written <= '0;
       grant_age <= '0;
       write_id <= '0;
+      write_entry <= '0;
     end else begin
       if (wr_grant) begin
         queue_written <= queue_written + 1'b1;
@@ -1016,12 +1055,19 @@ module itd_missq
         grant_age <= grant_age + 1'b1;
       end
       write_id <= entry_id[fill_queue[queue_written[MQ_ENTRY_BITS-1:0]]];
+      write_entry <= fill_queue[queue_written[MQ_ENTRY_BITS-1:0]];
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < MQ_ENTRIES; e++) begin
+      write_onehot[e] = write_entry == MQ_ENTRY_BITS'(e);
     end
   end
 
   always_comb begin
     for (int w = 0; w < MQ_WAITERS; w++) begin
-      same_set[w] = replay_busy[w] && waiter_bank[w] == bank_of(write_id)
+      same_set[w] = is_pending[w] && waiter_bank[w] == bank_of(write_id)
         && set_of(waiter_id[w]) == set_of(write_id);
     end
   end

@@ -14,11 +14,20 @@ module itd_mul24 #(
   output logic            sticky
 );
 
+  // clock-gate reset
+  // The gates take the reset from a local register one cycle behind, which keeps the core reset tree off their
+  // enable timing. The registers behind them have no reset of their own.
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= rst;
+  end
+
   logic partial_clk;
 
   itd_clock_gate partial_gate (
     .clk     (clk),
-    .enable  (rst | load),
+    .enable  (gate_reset | load),
     .scan_en (scan_en),
     .gclk    (partial_clk)
   );

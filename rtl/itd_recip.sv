@@ -14,6 +14,15 @@ module itd_recip (
   output logic [23:0]      significand
 );
 
+  // clock-gate reset
+  // The gates take the reset from a local register one cycle behind, which keeps the core reset tree off their
+  // enable timing. The registers behind them have no reset of their own.
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= rst;
+  end
+
   localparam logic [1:0] ZERO = 2'd0;
   localparam logic [1:0] NORMAL = 2'd1;
   localparam logic [1:0] INFINITE = 2'd2;
@@ -84,7 +93,7 @@ module itd_recip (
   for (genvar s = 0; s < STAGES; s++) begin : gates
     itd_clock_gate gate (
       .clk     (clk),
-      .enable  (rst | load[s]),
+      .enable  (gate_reset | load[s]),
       .scan_en (scan_en),
       .gclk    (stage_clk[s])
     );

@@ -13,6 +13,15 @@ module itd_rotation (
   output logic signed [34:0]    combine_diagonal
 );
 
+  // clock-gate reset
+  // The gates take the reset from a local register one cycle behind, which keeps the core reset tree off their
+  // enable timing. The registers behind them have no reset of their own.
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= rst;
+  end
+
   // own copy of the record position, to keep the operand selection local
   logic [5:0] slot;
 
@@ -28,7 +37,7 @@ module itd_rotation (
 
   itd_clock_gate operand_gate (
     .clk     (clk),
-    .enable  (rst | (advance & (|slot[3:0]))),
+    .enable  (gate_reset | (advance & (|slot[3:0]))),
     .scan_en (scan_en),
     .gclk    (operand_clk)
   );

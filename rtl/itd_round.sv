@@ -14,6 +14,15 @@ module itd_round (
   output logic [31:0] word
 );
 
+  // clock-gate reset
+  // The gates take the reset from a local register one cycle behind, which keeps the core reset tree off their
+  // enable timing. The registers behind them have no reset of their own.
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= rst;
+  end
+
   localparam logic [1:0] ZERO = 2'd0;
   localparam logic [1:0] NORMAL = 2'd1;
   localparam logic [1:0] INFINITE = 2'd2;
@@ -22,7 +31,7 @@ module itd_round (
 
   itd_clock_gate load_gate (
     .clk     (clk),
-    .enable  (rst | load),
+    .enable  (gate_reset | load),
     .scan_en (scan_en),
     .gclk    (load_clk)
   );

@@ -56,6 +56,15 @@ module itd_sched
   input  logic                                      dec_idle
 );
 
+  // clock-gate reset
+  // The gates take the reset from a local register one cycle behind, which keeps the core reset tree off their
+  // enable timing. The registers behind them have no reset of their own.
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= rst;
+  end
+
   typedef enum logic [1:0] {
     INV_IDLE,
     INV_DRAIN,
@@ -213,7 +222,7 @@ module itd_sched
     logic [SLOT_BITS-1:0]      stored_slot;
     logic [MQ_WAITER_BITS-1:0] stored_waiter;
 
-    assign issue_enable[lane] = candidate_valid[lane] | rst;
+    assign issue_enable[lane] = candidate_valid[lane] | gate_reset;
 
     itd_clock_gate gate (
       .clk     (clk),
@@ -246,8 +255,8 @@ module itd_sched
     end
   end
 
-  assign row_enable = wr_grant | write_second_row | rst;
-  assign second_enable = wr_grant | rst;
+  assign row_enable = wr_grant | write_second_row | gate_reset;
+  assign second_enable = wr_grant | gate_reset;
 
   itd_clock_gate row_gate (
     .clk     (clk),

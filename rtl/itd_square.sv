@@ -9,19 +9,28 @@ module itd_square (
   output logic [32:0] square
 );
 
+  // clock-gate reset
+  // The gates take the reset from a local register one cycle behind, which keeps the core reset tree off their
+  // enable timing. The registers behind them have no reset of their own.
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= rst;
+  end
+
   logic partial_clk;
   logic square_clk;
 
   itd_clock_gate partial_gate (
     .clk     (clk),
-    .enable  (rst | load_partial),
+    .enable  (gate_reset | load_partial),
     .scan_en (scan_en),
     .gclk    (partial_clk)
   );
 
   itd_clock_gate square_gate (
     .clk     (clk),
-    .enable  (rst | load_square),
+    .enable  (gate_reset | load_square),
     .scan_en (scan_en),
     .gclk    (square_clk)
   );

@@ -72,6 +72,7 @@ module perthite_itd
 
   logic                                     core_rst;
   logic                                     fab_rst;
+  logic                                     result_gate_reset;
   logic                                     rst_n_sync;
   logic                                     hresetn_sync;
   logic                                     core_enable;
@@ -179,6 +180,13 @@ module perthite_itd
   );
 
   assign fab_rst = ~hresetn_sync;
+
+  // result gate reset
+  // The result gates take the reset from a register one cycle behind, which keeps the core reset tree off their
+  // enable timing. The registers behind them have no reset of their own.
+  always_ff @(posedge clk) begin
+    result_gate_reset <= core_rst;
+  end
 
   // lane ports
   assign port_req_valid = {lane3_req_valid, lane2_req_valid, lane1_req_valid, lane0_req_valid};
@@ -377,7 +385,7 @@ module perthite_itd
       end
     end
 
-    assign result_enable = any_select | core_rst;
+    assign result_enable = any_select | result_gate_reset;
 
     itd_clock_gate result_gate (
       .clk     (clk),
