@@ -53,3 +53,12 @@ figures use estimated parasitics and ideal clocks.
      - not run
      - as trial 2
      - :doc:`trial2_cts`
+   * - trial4 (run A)
+     - clock tree, repair stopped
+     - -221.8 placed, -323.8 after tree
+     - -11.4 placed, -34.5 after tree
+     - -110 at SS after tree
+     - not run
+     - not run
+     - 30,271 with SRAMs after tree
+     - :doc:`trial4`
