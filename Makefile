@@ -64,6 +64,17 @@ redo-route:
 redo-final:
 	$(ORFS) do-finish
 
+# scripted ECO on the routed database, then the final stage and GDS again
+eco:
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
+	$(ORFS) gds
+
+.PHONY: eco
+
 clean-flow:
 	rm -rf $(WORK_HOME)
 
@@ -109,7 +120,17 @@ scan-sim:
 targets:
 	openroad -python -exit scripts/check_targets.py $(RESULTS) flow/config.mk
 
-.PHONY: model test-units bench xcheck scan-sim targets
+# clock arrival at the port registers, one session per corner, on the tree by default (DATABASE=, BOUND_PS=)
+PORT_CLOCKS = FLOW_HOME=$(FLOW_HOME) PORT_CLOCKS_DB=$(or $(DATABASE),$(RESULTS)/4_cts.odb) PORT_CLOCKS_BOUND_PS=$(BOUND_PS) \
+	openroad -no_init -no_splash -threads 2 -exit scripts/check_port_clocks.tcl
+
+port-clocks:
+	PORT_CLOCKS_CORNER=ss LIB_FILES="$(SLOW_LIBS)" $(PORT_CLOCKS); \
+	slow=$$?; \
+	PORT_CLOCKS_CORNER=ff LIB_FILES="$(FAST_LIBS)" $(PORT_CLOCKS); \
+	exit $$(( slow | $$? ))
+
+.PHONY: model test-units bench xcheck scan-sim targets port-clocks
 
 # continuous integration, through placement
 ci: ci-signoff ci-xcheck ci-flow ci-early ci-targets

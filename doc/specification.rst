@@ -277,11 +277,12 @@ buffers, hold cells and clock tree) and eight SRAMs of 33.25 x 46.8 = 1,556 um\ 
      - about 294 x 165 um
 
 These were the plan's first estimates. The trial synthesis (trial 1 in runs/) gave 13,707 um\ :sup:`2` of cells,
-15,160 um\ :sup:`2` once the flops are replaced by scan flops, and 12,448 um\ :sup:`2` of SRAM, so the core holds
-27,608 / 0.48 = 57,517 um\ :sup:`2`. At 1.8:1 that is a core of 322.056 x 179.01 um (5,964 sites by 663 rows) and a
-die of 326.376 x 183.33 um with 2.16 um on each side for the ring. The regions below keep their x positions from the
-left edge; the decoder strip widens to x 240 to 322 and the top band to y 100 to 179. The outline is fixed at RTL
-freeze, after one more derivation from the final cell area (trial 3 read 50.3%).
+15,160 um\ :sup:`2` once the flops are replaced by scan flops, and 12,448 um\ :sup:`2` of SRAM, which sized a first core
+of 322.056 x 179.01 um. The RTL of the second round grew to 16,541 um\ :sup:`2` of cells with scan flops (run B,
+28,989 um\ :sup:`2` with the SRAMs after scan replacement), so the core holds 28,989 / 0.48 = 60,394 um\ :sup:`2`. At
+1.8:1 that is a core of 329.616 x 183.06 um (6,104 sites by 678 rows) and a die of 333.936 x 187.38 um with 2.16 um on
+each side for the ring. The regions below keep their x positions from the left edge; the decoder strip widens to
+x 240 to 330 and the top band to y 100 to 183.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +292,7 @@ freeze, after one more derivation from the final cell area (trial 3 read 50.3%).
      - Place (core x, y in um)
      - Contents
    * - Top band
-     - y 106 to 161 (y 100 to 179 on the derived core)
+     - y 106 to 161 (y 100 to 183 on the derived core)
      - Lanes 0 to 3 from left to right under their pins, each with its part of the return crossbar, the scheduler at
        the centre, the miss queue between the scheduler and the fill interface, the fill interface under its pins
    * - Left bank group
@@ -304,7 +305,7 @@ freeze, after one more derivation from the final cell area (trial 3 read 50.3%).
      - x 136 to 240, y 0 to 100
      - Banks 4 to 7, as the left group
    * - Right strip
-     - x 240 to 290, y 0 to 145 (x 240 to 322, y 0 to 150 on the derived core)
+     - x 240 to 290, y 0 to 145 (x 242 to 330, y 0 to 150 on the derived core)
      - Decoder, at about 50% local density
 
 A bank group is 2 x 33.25 + 33 = 99.5 um wide and two SRAMs (93.6 um) high, which leaves room for a 2 um halo around

@@ -31,11 +31,11 @@ export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 
 # floorplan
-# Core of 322.056 x 179.01 um (5964 sites by 663 rows), with 2.16 um on every side for the M8 and M9 ring.
-# Trial synthesis gave 13,707 um2 of cells, 15,160 with scan flops, and the SRAMs add 12,448, so the core
-# holds them at 48% with an aspect of 1.80.
-export DIE_AREA = 0 0 326.376 183.33
-export CORE_AREA = 2.16 2.16 324.216 181.17
+# Core of 329.616 x 183.06 um (6104 sites by 678 rows), with 2.16 um on every side for the M8 and M9 ring.
+# The scan netlist of the round-two RTL takes 28,989 um2 with the SRAMs (12,448 of it), so the core holds it
+# at 48.0% with an aspect of 1.80.
+export DIE_AREA = 0 0 333.936 187.38
+export CORE_AREA = 2.16 2.16 331.776 185.22
 export FOOTPRINT_TCL = flow/pins.tcl
 export POST_FLOORPLAN_TCL = flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl

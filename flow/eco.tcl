@@ -1,0 +1,80 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+puts "eco: before"
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+
+# instances as routed
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+# repair on the extracted parasitics
+# Unchanged cells are locked around legalization, so that only new and resized cells move.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+foreach inst $locked {
+  if { [dict exists $before [$inst getName]] \
+         && [lindex [dict get $before [$inst getName]] 1] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $locked {
+  if { [$inst getPlacementStatus] == "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# nets whose pins were added, resized or moved lose their wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  if { [dict exists $before [$inst getName]] && [dict get $before [$inst getName]] == $now } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
