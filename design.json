@@ -53,7 +53,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/records.hex"
+      "tests/cases/records.hex",
+      "tests/cases/records_edge.hex"
     ],
     "seconds": 40,
     "plusargs": [

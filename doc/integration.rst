@@ -179,32 +179,115 @@ be filled from that run.
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on M9. The M9 straps run vertically across the die, 1.6 um wide, in pairs every 20 um,
-with ``VSS`` at x = 6.16 + 20k um and ``VDD`` at x = 8.16 + 20k um. The grid below them comes down through M8, M6 and M5
-straps to the M1 and M2 rails, and reaches the SRAM supply pins on M4 from M5.
-
-Sign-off analyses the grid with the supply fed at these points, a 4 x 2 array for each rail with the rails alternating by
-column. Coordinates are in um from the lower left corner of the die, and each point lies on a strap of its own net.
+``VDD`` and ``VSS`` are pins on M9. The M9 straps run vertically over the whole die, 2.0 um wide with 1.0 um between
+them, ``VDD`` centred at x = 6.16 + 6k um and ``VSS`` at x = 9.16 + 6k um. The grid below comes down through M8, M6 and
+M5 straps to the rails on M1 and M2, and M5 reaches the SRAM supply pins on M4. M7 carries only the via stacks from M5
+to M8, and no M5 or M6 strap crosses the top-edge pins. A ring of M8 and M9 joins the strap ends in the 2.16 um
+margin around the core.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 24 16 16 28
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a pair (um)
+     - Extent
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - every row
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - core, SRAMs included
+   * - M5
+     - vertical
+     - 0.216
+     - 5.4
+     - over the decoder fence, midway between the 0.12 um pairs
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - core
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - die
+   * - M9
+     - vertical
+     - 2.0
+     - 6.0
+     - die
+
+The supply must enter through bump pads of 16 um on a 36 um checkerboard, 9 columns by 5 rows centred on the die,
+with ``VDD`` in the lower left corner. Each pad is centred on the nearest M9 strap of its own net, which puts the
+``VDD`` pads at x = 24.16 + 36i um and the ``VSS`` pads at x = 21.16 + 36i um, within 2 um of the checkerboard.
+Coordinates are in um from the lower left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
 
    * - Rail
-     - x (um)
-     - y (um)
+     - Rows (y)
+     - Pad centres (x)
    * - ``VDD``
-     - 68.16, 128.16, 188.16, 248.16
-     - 41.25 and 123.75
+     - 21.7, 93.7 and 165.7
+     - 24.16, 96.16, 168.16, 240.16, 312.16
+   * - ``VDD``
+     - 57.7 and 129.7
+     - 60.16, 132.16, 204.16, 276.16
    * - ``VSS``
-     - 46.16, 106.16, 166.16, 226.16
-     - 41.25 and 123.75
+     - 21.7, 93.7 and 165.7
+     - 57.16, 129.16, 201.16, 273.16
+   * - ``VSS``
+     - 57.7 and 129.7
+     - 21.16, 93.16, 165.16, 237.16, 309.16
 
-Static IR drop must stay within 2% on each rail. The block is judged with ideal sources at these points and 2 mW for
-each SRAM, an estimate because the SRAM model has a typical view only. The worst drop of each rail and the power of the
-block are to be filled from the signed-off run. Bumps placed elsewhere need a new analysis of the block.
+Sign-off feeds each pad at 12 points, 2 um squares on the three straps of its net under the pad (at the pad centre
+and 6 um to either side) at 2 and 6 um above and below the pad centre. It judges the static drop at SS, 0.63 V, with
+the workload's activity and 2 mW added to each SRAM, and each rail must stay within 2%. Because the SRAM model has a
+typical view only, the figure is an estimate.
 
-In a hierarchy the drops of the levels add. The drop from the supply down to the feed points, through the package and
-the grid of the level above, comes on top of the block's own drop, and the sum must stay within 2% on each rail. The
+The pitch follows from the drop. The SRAMs and the decoder's multipliers draw most of the current, and M9 has about
+0.4 ohm a square in the sign-off view, so a single feed point on one strap leaves most of the drop in the spread
+from that point. The figures below were computed in the same way as sign-off's, on a placed database of this
+outline, with the toggle rates of the workload simulated on its netlist and the power taken at SS with placement
+parasitics (71 mW with the SRAM allowance). They are estimates. With the pads above, the worst drop lies at the SRAMs
+(bank 6 for ``VDD``, bank 0 for ``VSS``), and the block takes about a third of the 2%, which leaves the rest to the
+package and the grid above. A 45 um checkerboard would take more than half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Grid and feed
+     - ``VDD``
+     - ``VSS``
+   * - This grid, with the pads above
+     - 3.2 mV (0.51%)
+     - 4.5 mV (0.72%)
+   * - This grid, 16 um pads on a 45 um checkerboard of 7 by 4
+     - 5.0 mV (0.79%)
+     - 7.2 mV (1.14%)
+   * - This grid, one point for each of 8 bumps a rail on a 60 x 82.5 um array
+     - 16.9 mV (2.69%)
+     - 14.1 mV (2.23%)
+   * - The earlier grid (1.6 um M8 and M9 straps every 20 to 22 um), the same 8 points a rail
+     - 86 mV (13.7%)
+     - 81 mV (12.9%)
+
+The worst drop of each rail and the power of the block on the final layout are to be filled from the signed-off run.
+Bumps placed elsewhere need a new analysis of the block.
+
+In a hierarchy the drops of the levels add. The drop from the supply down to the pads, through the package and the
+grid of the level above, comes on top of the block's own drop, and the sum must stay within 2% on each rail. The
 level above must therefore keep its own share within 2% less the block's measured drop.
 
 Port timing

@@ -248,23 +248,51 @@ foreach chain $chains {
       lappend members [lindex $candidate 1]
     }
   }
-  set xs [lsort -real [lmap unit $members {lindex [scan_center [lindex $unit 0]] 0}]]
+  # Flops behind one clock gate stay together, so that consecutive flops mostly share a branch of the tree.
+  # Across branches the tree leaves up to 150 ps of skew, which scan hops turn into hold misses. The groups
+  # follow each other up the chain's left half and down its right half, by their centres.
+  set groups [dict create]
+  foreach unit $members {
+    dict lappend groups [[[[lindex $unit 0] findITerm CLK] getNet] getName] $unit
+  }
+  set centres {}
+  dict for {key group} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach unit $group {
+      lassign [scan_center [lindex $unit 0]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $group]
+  }
+  set xs [lsort -real [lmap centre $centres {lindex $centre 0}]]
   set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set group_band [expr {20 * $micron}]
   set up {}
   set down {}
-  foreach unit $members {
-    lassign [scan_center [lindex $unit 0]] x y
-    set row [expr {int($y / $band)}]
-    if {$x < $middle} {
-      lappend up [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+  foreach centre $centres {
+    lassign $centre x y group
+    set row [expr {int($y / $group_band)}]
+    if {$x < $middle || [llength $centres] == 1} {
+      lappend up [list $row [expr {$row % 2 ? -$x : $x}] $group 1]
     } else {
-      lappend down [list [expr {-$row}] [expr {$row % 2 ? $x : -$x}] $unit]
+      lappend down [list [expr {-$row}] [expr {$row % 2 ? $x : -$x}] $group -1]
     }
   }
   set sequence {}
   foreach list [list $up $down] {
     foreach item [lsort -real -index 0 [lsort -real -index 1 $list]] {
-      lappend sequence {*}[lindex $item 2]
+      lassign $item row key group direction
+      set inner {}
+      foreach unit $group {
+        lassign [scan_center [lindex $unit 0]] x y
+        set band_row [expr {$direction * int($y / $band)}]
+        lappend inner [list $band_row [expr {$band_row % 2 ? -$direction * $x : $direction * $x}] $unit]
+      }
+      foreach entry [lsort -real -index 0 [lsort -real -index 1 $inner]] {
+        lappend sequence {*}[lindex $entry 2]
+      }
     }
   }
   set fabric_sequence {}

@@ -20,6 +20,7 @@ module perthite_itd_tb;
 
   localparam int ENABLE_DELAY = 5;
   localparam int HIT_LATENCY = 7;
+  localparam int RATED_FILL_LATENCY = 32;
   localparam int SNAPSHOT_WAITS = 8;
   localparam int AHB_BOUND = 200;
 
@@ -571,6 +572,9 @@ module perthite_itd_tb;
     end
 
     // fill requests
+    if (checks_on && rst_n && fill_rsp_ready === 1'b1 && fill_queue.size() == 0) begin
+      fail("fill_rsp_ready high with no fill request outstanding");
+    end
     if (checks_on && fill_req_pending && !core_in_reset) begin
       if (fill_req_valid !== 1'b1 || fill_req_id !== fill_req_pending_id) begin
         fail("fill request withdrawn or changed before its transfer");
@@ -1116,43 +1120,14 @@ module perthite_itd_tb;
     phase_last_accept = -1;
   endfunction
 
-  // sustained workload
-  task automatic run_workload();
-    int hit_cycles;
+  // both formats, four waiters on some records, runs on one bank
+  task automatic fill_phase(input int latency_min, input int latency_max, output real records_per_cycle);
     int records;
-    real lookups_per_cycle;
-    real records_per_cycle;
-    init();
-
-    begin_phase(PHASE_WARM);
-    warm_up();
-
-    // hit phase: lanes on banks 0 to 3 in even cycles and 4 to 7 in odd cycles
-    hit_cycles = 400;
-    begin_phase(PHASE_HIT);
-    for (int step = 0; step < hit_cycles; step++) begin
-      for (int k = 0; k < LANES; k++) begin
-        push(k, warm_ids[(step % 2) * 4 + k][(step / 2 + k) % 4], CLASS_HIT);
-      end
-    end
-    wait_idle("hit phase");
-    lookups_per_cycle = real'(phase_accepts) / real'(phase_last_accept - phase_first_accept + 1);
-    $display("FIGURE lookups_per_cycle %0.3f", lookups_per_cycle);
-    $display("FIGURE hit_latency_max %0d", hit_latency_max);
-    if (phase_accepts != LANES * hit_cycles || lookups_per_cycle < 4.0) begin
-      fail($sformatf("hit phase took %0d lookups at %0.3f per cycle, 4.0 required", phase_accepts,
-                     lookups_per_cycle));
-    end
-    if (hit_latency_count != LANES * hit_cycles) begin
-      fail($sformatf("hit phase answered %0d of %0d lookups", hit_latency_count, LANES * hit_cycles));
-    end
-
-    // fill phase: both formats, four waiters on some records, runs on one bank
     begin_phase(PHASE_FILL);
     record_starts.delete();
     formats_seen[0] = 0;
     formats_seen[1] = 0;
-    set_responder(8, 32, 0, 0);
+    set_responder(latency_min, latency_max, 0, 0);
     for (int group = 0; group < 24 + unroll_guard; group++) begin
       int bank;
       bank = group % 8;
@@ -1184,13 +1159,51 @@ module perthite_itd_tb;
     end else begin
       records_per_cycle = real'(records - 1) / real'(record_starts[records - 1] - record_starts[0]);
     end
+    if (formats_seen[0] == 0 || formats_seen[1] == 0) begin
+      fail($sformatf("fill phase delivered %0d full and %0d quantized records", formats_seen[0], formats_seen[1]));
+    end
+  endtask
+
+  // sustained workload
+  task automatic run_workload();
+    int hit_cycles;
+    real lookups_per_cycle;
+    real records_per_cycle;
+    init();
+
+    begin_phase(PHASE_WARM);
+    warm_up();
+
+    // hit phase: lanes on banks 0 to 3 in even cycles and 4 to 7 in odd cycles
+    hit_cycles = 400;
+    begin_phase(PHASE_HIT);
+    for (int step = 0; step < hit_cycles; step++) begin
+      for (int k = 0; k < LANES; k++) begin
+        push(k, warm_ids[(step % 2) * 4 + k][(step / 2 + k) % 4], CLASS_HIT);
+      end
+    end
+    wait_idle("hit phase");
+    lookups_per_cycle = real'(phase_accepts) / real'(phase_last_accept - phase_first_accept + 1);
+    $display("FIGURE lookups_per_cycle %0.3f", lookups_per_cycle);
+    $display("FIGURE hit_latency_max %0d", hit_latency_max);
+    if (phase_accepts != LANES * hit_cycles || lookups_per_cycle < 4.0) begin
+      fail($sformatf("hit phase took %0d lookups at %0.3f per cycle, 4.0 required", phase_accepts,
+                     lookups_per_cycle));
+    end
+    if (hit_latency_count != LANES * hit_cycles) begin
+      fail($sformatf("hit phase answered %0d of %0d lookups", hit_latency_count, LANES * hit_cycles));
+    end
+
+    // fill phase
+    fill_phase(RATED_FILL_LATENCY, RATED_FILL_LATENCY, records_per_cycle);
     $display("FIGURE records_per_cycle %0.3f", records_per_cycle);
     if (records_per_cycle < 0.25) begin
       fail($sformatf("fill phase decoded %0.3f records per cycle, 0.25 required", records_per_cycle));
     end
-    if (formats_seen[0] == 0 || formats_seen[1] == 0) begin
-      fail($sformatf("fill phase delivered %0d full and %0d quantized records", formats_seen[0], formats_seen[1]));
-    end
+
+    // not judged: drawn latencies leave gaps between records, and the rate is defined on back-to-back responses
+    fill_phase(8, RATED_FILL_LATENCY, records_per_cycle);
+    $display("NOTE records_per_cycle_random_latency %0.3f", records_per_cycle);
 
     // mixed phase for activity
     begin_phase(PHASE_MIXED);
@@ -1365,6 +1378,33 @@ module perthite_itd_tb;
     push_known_traffic(100, 6);
     wait_idle("traffic after the core reset");
     check_counters_exact("after the core reset");
+
+    // a HITS read whose address phase completes just after rst_n falls
+    pending_done = 1'b0;
+    hits_high = count_hits;
+    fork
+      begin
+        ahb_access(1'b0, ADDR_HITS, 32'h0, pending_value, pending_error);
+        pending_done = 1'b1;
+      end
+    join_none
+    while (hsel !== 1'b1) begin
+      @(negedge hclk);
+    end
+    #0.5;
+    rst_n = 1'b0;
+    while (!pending_done) begin
+      @(posedge hclk);
+    end
+    if (!pending_error && pending_value != 32'(hits_high)) begin
+      fail($sformatf("HITS read started as the core entered reset returned %0d OKAY, %0d hits before it",
+                     pending_value, hits_high));
+    end
+    repeat (8) @(posedge hclk);
+    @(negedge hclk);
+    rst_n = 1'b1;
+    wait_link("after the second core reset");
+    check_counters_exact("after the second core reset");
   endtask
 
   // fabric reset alone in mid-traffic
@@ -1501,6 +1541,28 @@ module perthite_itd_tb;
       end
     end
     wait_idle("eight merged misses");
+
+    // every waiter slot in use: sixteen IDs with four lookups each while the responder is held, so each lookup
+    // joins its ID's entry and each ID is requested once
+    fill_hold = 1'b1;
+    ids.delete();
+    for (int index = 0; index < 16 + unroll_guard; index++) begin
+      ids.push_back(fresh_id(index % 8, 24 + index / 8, index % 2));
+    end
+    for (int step = 0; step < 16 + unroll_guard; step++) begin
+      for (int k = 0; k < LANES; k++) begin
+        push(k, ids[(step + 4 * k) % 16], CLASS_MISS);
+      end
+    end
+    wait_cycles(300);
+    fill_hold = 1'b0;
+    wait_idle("every waiter slot in use");
+    foreach (ids[index]) begin
+      if (fill_count[int'(ids[index])] != 1) begin
+        fail($sformatf("id %06h was requested %0d times with all its lookups waiting", ids[index],
+                       fill_count[int'(ids[index])]));
+      end
+    end
     check_counters_exact("after merged misses");
   endtask
 
@@ -1817,10 +1879,20 @@ module perthite_itd_tb;
     check_counters_exact("after lanes missing every cycle");
   endtask
 
+  function automatic void count_records();
+    while (record_count < RECORD_MAX && records[record_count][963:960] != 4'hf) begin
+      if (records[record_count][963:960] > 4'd1) begin
+        fail($sformatf("record %0d has format %0d", record_count, records[record_count][963:960]));
+      end
+      record_count++;
+    end
+  endfunction
+
   // run selection
   initial begin
     string test;
     string path;
+    int edge_start;
     for (int index = 0; index < RECORD_MAX; index++) begin
       records[index] = {4'hf, 960'h0};
     end
@@ -1828,14 +1900,19 @@ module perthite_itd_tb;
       path = "tests/cases/records.hex";
     end
     $readmemh(path, records);
-    while (record_count < RECORD_MAX && records[record_count][963:960] != 4'hf) begin
-      if (records[record_count][963:960] > 4'd1) begin
-        fail($sformatf("record %0d has format %0d", record_count, records[record_count][963:960]));
-      end
-      record_count++;
-    end
+    count_records();
     if (record_count < 2) begin
       fail($sformatf("record table %s holds %0d records", path, record_count));
+      report_end();
+    end
+    if (!$value$plusargs("edge_records=%s", path)) begin
+      path = "tests/cases/records_edge.hex";
+    end
+    edge_start = record_count;
+    $readmemh(path, records, edge_start);
+    count_records();
+    if (record_count == edge_start) begin
+      fail($sformatf("record table %s holds no records", path));
       report_end();
     end
     if (!$value$plusargs("test=%s", test)) begin
