@@ -62,3 +62,12 @@ figures use estimated parasitics and ideal clocks.
      - not run
      - 30,271 with SRAMs after tree
      - :doc:`trial4`
+   * - trial5 (run B)
+     - global route, stopped
+     - -53.6 placed, -95.0 after tree repair
+     - -0.12
+     - -72.5 at SS after 15,247 hold buffers
+     - not converged
+     - not run
+     - 29,185 with SRAMs at floorplan
+     - :doc:`trial5`
