@@ -2,7 +2,7 @@ Integration
 ===========
 
 Perthite-ITD is delivered as a hard block. Each ray-tracing core has one, placed beside its traversal unit with the
-lane and fill pins of its top edge facing that unit. The die is 294.30 x 165.51 um, with the core inset by 2.16 um on
+lane and fill pins of its top edge facing that unit. The die is 333.936 x 187.38 um, with the core inset by 2.16 um on
 every side for the power ring. The block has one supply, two asynchronous clocks and a reset for each of them. Its
 behaviour at the ports is specified in :doc:`interface`.
 

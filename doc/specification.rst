@@ -342,8 +342,8 @@ Power grid and IR drop
 ----------------------
 
 The rails are on M1 and M2. Straps on M5 and M6 run across the core and over each SRAM to its M4 supply pins, and a
-coarse mesh on M8 and M9 carries the block's supply pins. M7 is left to signals apart from via stacks, and the straps
-stop short of the top-edge pins.
+dense mesh on M8 and M9, which carry no signals, holds the block's supply pins. M7 is left to signals apart from via
+stacks, and the straps stop short of the top-edge pins. Widths and pitches are given in :doc:`integration` (Power).
 
 Static drop must stay within 2% on each rail. It is judged with 2 mW for each SRAM (an estimate, because the SRAM model
 has a typical corner only), fed at the bump sites that the integration notes give. The block is flat, and the
