@@ -62,6 +62,7 @@ export SETUP_SLACK_MARGIN = 0
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = flow/final.tcl

@@ -1,0 +1,21 @@
+# layer reserve
+# The platform keeps a quarter of every layer in reserve. M6 and M7 lose another 7% to the grid's via stacks and carry
+# few signals, so they keep a tenth, M4 and M5 keep 15%, and M2 keeps 30% for pin access beside the rails.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+
+# clock nets at default spacing
+# Global routing charged every gcell edge crossed by a net with the tree's double-spacing rule about 200 tracks,
+# against a capacity of about 24, and never converged. The rule is taken off every net before routing.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "grt: non-default rule taken off $cleared nets"
