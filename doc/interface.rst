@@ -501,9 +501,11 @@ is answered exactly once with the record of its own ID.
        lookup and reissues it ahead of new requests, oldest first. This is seen at the ports only as latency, and as
        ``laneN_req_ready`` low once the lane's eight in-flight slots are in use.
    * - A rejected lookup competing with new misses
-     - After a rejection the miss queue reserves the next free resources for one lane with rejected lookups, in
-       round-robin order, and rejects other lanes' misses that need them until the reserved lane's lookup is admitted or
-       hits. Every rejected lookup is therefore answered, once enough fills have been written.
+     - The lane reissues the lookup until it is admitted. The miss queue names one rejected lookup at a time, in turn
+       over the lanes' in-flight slots, so at most 31 others are named first. The named lookup's reissue waits inside
+       the block, no other miss can take the last free entry or waiting slot meanwhile, and it is admitted within three
+       cycles of the next entry that is freed. Other misses use every entry at all other times. Every rejected lookup is
+       therefore answered, once enough fills have been written.
    * - Invalidate-all during traffic
      - ``laneN_req_ready`` falls on every lane. Every lookup accepted before that is answered, from the cache as it was
        or after its fill. When nothing is in flight, all 256 entries are cleared in one cycle, INVAL bit 0 clears, and

@@ -65,23 +65,33 @@ Reservation (changed)
    chosen by a pointer that rotates over the 32 lane and slot positions, and it
    moves on when the named lookup is admitted or hits. The next name is taken
    from the registered record one cycle after a release.
-10. While any lookup is recorded, one free entry and one free waiter slot are
-    kept for the named lookup. Any other miss merges only if it leaves a free
-    waiter slot, and allocates only if it also leaves a free entry. Otherwise it
-    is rejected. The named reissue (kind REISSUE of the named lane and slot) may
-    use the kept entry and waiter slot, and is admitted as soon as it arrives
-    and they are free.
+10. The named reissue (kind REISSUE of the named lane and slot) is not
+    rejected for want of an entry or waiter slot. It waits at the head of its
+    lane FIFO. A registered flag (``named_waiting``) is set in the cycle after
+    it is seen there, and while that flag is set any other miss merges only if
+    it leaves a free waiter slot, and allocates only if it also leaves a free
+    entry. A second registered flag (``named_go``) is set in the cycle after a
+    free entry and a free waiter slot are seen with ``named_waiting`` set and no
+    replay-missed waiter. The named reissue is then picked ahead of the other
+    FIFO heads and decided in the next cycle, when the guard has kept both
+    free.
 11. Every recorded lookup is named after at most
-    NUM_LANES × INFLIGHT − 1 = 31 other names. A named lookup waits only for
-    its own reissue once an entry and a waiter slot are free, because no other
-    miss can take the last of either, and its lane reissues it after at most
-    seven other rejected lookups of that lane, which are rejected on arrival.
-    Admission of other misses continues at one a cycle meanwhile, so the
-    entries stay in use under a heavy miss load.
+    NUM_LANES × INFLIGHT − 1 = 31 other names. Its lane reissues it after at
+    most seven other rejected lookups of that lane, which are rejected on
+    arrival. It is rejected at most twice while named: once if it was picked
+    before it was named, and once if its reissue finds its FIFO full. Once it
+    waits at its FIFO head, it is admitted within three cycles of the first
+    entry that is freed, unless a replay-missed waiter takes that entry first.
 
 Rejecting every other miss while a reservation is held also bounds the wait,
 but admission then falls to about one lookup per reissue round trip, and the
-16 entries are never filled. A reservation held per lane, and set only when a
+16 entries are never filled. Keeping an entry free for the named lookup from
+its rejection onwards also bounds the wait, but with every entry in use the kept
+entry stays idle for the whole reissue round trip of 8 to 10 cycles. Each entry
+has only about 6 cycles of slack at the rated fill latency (allocation, 34
+cycles to the decoder's take and 22 to the write grant, against 64), so the
+fill phase lost records (0.248 records a cycle). Under rule 10 the kept entry
+is idle for at most two cycles. A reservation held per lane, and set only when a
 lookup is rejected while none is held, does not bound the wait (case 4). A younger lookup of the reserved
 lane can take the freed resource, and after the reservation is released no lane
 is reserved until the next rejection, so lookups whose reissue is in flight at
@@ -154,13 +164,13 @@ undefined so that they do not multiply the state count.
    * - ``model/protocol.m``
      - messages, any interleaving
      - 2 lanes of 2 lookups, 1 bank of 2 sets, 2 entries, 4 waiters, FIFO of 1
-     - 2,144,769
-     - 166 s
+     - 1,647,393
+     - 107 s
    * - ``model/pipeline.m``
      - clock cycles, real latencies
      - lane 0 with 2 in-flight slots and lane 1 with 1, 2 banks, 2 entries,
        3 waiters, FIFO of 1
-     - 1,230,429
+     - 1,284,426
      - 21 s
 
 In both models IDs X and Y share one bank and set, and Z maps elsewhere (the
@@ -217,17 +227,22 @@ latency is free.
 
 Besides the checks above it asserts that two bank accesses never overlap, that a
 lane never gets two results or two answers in one cycle, that no write is
-granted while a replay of its set is pending, and that a named
-lookup is admitted or hits within 24 cycles of the first cycle in which a free
-entry and a free waiter slot are seen while it is named. An entry or waiter
-slot taken by another miss shows as a named lookup left waiting for the next
-fill, which the model may withhold. Deadlock freedom is checked by a drain step
+granted while a replay of its set is pending, that a named reissue picked
+under ``named_go`` is admitted, and that a named lookup is rejected at most
+twice while it is named. Together these bound the wait of a named lookup by
+its reissue trips and the next freed entry, which the model may withhold.
+Deadlock freedom is checked by a drain step
 that can start in any state: from then on no lookups arrive and every fill is
 answered at once, and some lookup must be answered, some miss admitted or some
 fill decoded or written at least every 10 cycles until everything is idle.
 
-Two planted faults that refuse the named reissue (always, or for its first 24 cycles) are both caught by the drain
-check, which fires first. The 24-cycle limit on a named lookup has therefore not been seen to fail on its own.
+Planted faults are run with ``scripts/run_models.sh`` on a copy of the model directory. With the named reissue
+picked like any other FIFO head, the pipeline model reports a named lookup rejected too often. With the write hold
+removed, it reports a write granted while a replay of its set is pending. With only the guard of rule 10 removed, both
+models pass, so the guard is not covered by the models. At the pipeline model's size no other miss needs a new entry
+in the cycles between ``named_go`` and the named reissue's decision, because the other lane's IDs merge into the open
+entries. The protocol model picks and decides a miss in one step, so there the named reissue leaves its FIFO head only
+when it can be admitted.
 
 It leaves out the following:
 
@@ -241,12 +256,10 @@ It leaves out the following:
   it never meets a decision for the same lane, where the RTL would hold it in
   its queue;
 * lane 1 has a single in-flight slot, which keeps the model within its time
-  limit. With three lookups the named reissue always arrives before a second
-  entry frees up, so the model never admits a miss past a recorded lookup. The
-  protocol model, with two slots in each lane, reaches it;
-* ``itd_missq`` registers the three-free-slots flag and the any-recorded flag
-  that rule 10 reads. The first keeps one more waiter slot free than the rule
-  needs, and the second equals the record of the decision cycle;
+  limit;
+* ``itd_missq`` registers the three-free-slots flag that rule 10 reads, which
+  keeps one more waiter slot free than the rule needs. The model counts the
+  free slots of the decision cycle;
 * a FIFO-full rejection, which needs one lane to receive misses from two banks
   in consecutive cycles. With one bank for each of the lanes' IDs this is not
   reached at this size.
@@ -283,10 +296,11 @@ The models reached the following cases. Each is a directed testbench test.
    bound.
    At full size the test fills all 16 entries with a fill responder that returns
    one record per four cycles, keeps three lanes issuing new IDs every cycle,
-   and sends one new ID on the fourth lane. At most 31 fill requests for other
-   IDs may leave between that lookup's first rejection and its own fill request.
-   Because at most two entries free up between its acceptance and its
-   rejection, the testbench can count from its acceptance and allow 33.
+   and sends one new ID on the fourth lane. The testbench allows at most 33
+   fill requests for other IDs between that lookup's acceptance and its own
+   fill request. Under rule 10 other misses take the entries that are freed
+   while a named reissue travels back from its lane, so this count is no longer
+   bounded by the number of names alone. The run stays within 33.
 5. Replay miss kept. A replay that misses must keep its waiter and be answered
    after a later fill. No port stimulus reaches this with the write hold of
    rule 14. The pipeline model never reached it, and the path is kept as a

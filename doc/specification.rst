@@ -139,10 +139,20 @@ The miss path follows these rules:
    queue processes one miss per cycle. A miss that finds its lane FIFO full is rejected at once. A miss of an ID whose
    entry is open (its write not yet granted) merges and takes only a waiter slot. Any other miss needs an entry and a
    waiter slot, and without them it is rejected.
-4. When a lookup is rejected and no reservation is held, the miss queue reserves for the next lane in round-robin order
-   among lanes that hold a rejected lookup (``reissue_pending``). While the reservation is held, misses of other lanes
-   that need a new entry or waiter slot are rejected, and the reserved lane's reissued lookup is admitted as soon as it
-   arrives and resources are free. The reservation clears when that lookup is admitted or hits.
+4. The miss queue records every lookup that it rejects, by lane and in-flight slot, until it is admitted or hits on a
+   reissue. A reservation names one recorded lookup at a time, chosen by a pointer that rotates over the 32 lane and
+   slot positions, and moves on when that lookup is admitted or hits. While a lookup is named, the other misses of its
+   lane are rejected on arrival. The named lookup's reissue is not rejected for want of an entry or waiter slot. It
+   waits at the head of its lane FIFO, and while it waits no other miss may take the last free entry or leave fewer
+   than two free waiter slots. It is picked in the cycle after a free entry and a free waiter slot are seen under that
+   guard. At all other times misses may use every entry, so the reservation keeps no entry idle while the named
+   reissue is on its way back from the lane.
+
+   A rejected lookup is named after at most 31 other names. Once named, it is rejected at most twice more (once if it
+   was already past its FIFO when it was named, once if its reissue finds the FIFO full). Its reissue is then admitted
+   within three cycles of the first entry that is freed while it waits, unless a replay-missed waiter takes that entry
+   first. The guard starts one cycle after the reissue reaches its FIFO head, so an entry freed in that first cycle may
+   still go to another miss.
 5. Fill requests leave in allocation order, and each fill response belongs to the oldest entry with a request
    outstanding. After decoding, the decoder requests a write of its bank and set. The write is held (``wr_hold``) while
    any replay of the same bank and set is pending, and writes to other sets go ahead. When the write is

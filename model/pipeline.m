@@ -6,7 +6,7 @@ const
   ENTRIES: 2;
   WAITERS: 3;
   FIFO_DEPTH: 1;
-  WAIT_LIMIT: 24;
+  REJECT_LIMIT: 2;
   STALL_LIMIT: 10;
 
 type
@@ -20,7 +20,7 @@ type
   kind_t: enum {NEW, REISSUE, REPLAY};
   choice_t: 0..2;
   position_t: 0..LANES*TAGS-1;
-  wait_t: 0..WAIT_LIMIT;
+  reject_count_t: 0..REJECT_LIMIT;
 
   lookup_state_t: enum {T_IDLE, T_PORT, T_ISSUED, T_REJECTED, T_WAITER};
   op_t: enum {OP_READ, OP_WRITE};
@@ -97,6 +97,7 @@ type
   picked_rec: record
     valid: boolean;
     missed: boolean;
+    named: boolean;
     waiter: waiter_t;
     lane: lane_t;
     kind: kind_t;
@@ -142,7 +143,9 @@ var
   reserved_lane: lane_t;
   reserved_tag: tag_t;
   reserve_next: position_t;
-  reserved_wait: wait_t;
+  named_rejects: reject_count_t;
+  named_waiting: boolean;
+  named_go: boolean;
   replay: array [lane_t] of candidate_rec;
   hold: boolean;
   hold_checked: boolean;
@@ -284,7 +287,7 @@ begin
         reserved_lane := position / TAGS;
         reserved_tag := position % TAGS;
         reserve_next := (position + 1) % (LANES * TAGS);
-        undefine reserved_wait;
+        named_rejects := 0;
       end;
     end;
   end;
@@ -296,7 +299,7 @@ begin
     reserved := false;
     undefine reserved_lane;
     undefine reserved_tag;
-    undefine reserved_wait;
+    undefine named_rejects;
   end;
 end;
 
@@ -310,9 +313,16 @@ begin
   request_n := request_n + 1;
 end;
 
+-- a named lookup may be rejected once as it is named and once at a full fifo, never for want of an entry
 procedure reject(l: lane_t; t: tag_t);
 begin
   lookup[l][t].recorded := true;
+  if reserved & reserved_lane = l & reserved_tag = t then
+    if named_rejects = REJECT_LIMIT then
+      error "named lookup rejected too often";
+    end;
+    named_rejects := named_rejects + 1;
+  end;
 end;
 
 function free_count(table: waiter_table): 0..WAITERS;
@@ -339,19 +349,11 @@ begin
   return n;
 end;
 
--- once the named lookup has a free entry and a free waiter, it must be admitted or hit within the limit
-procedure count_wait();
+-- the named reissue waiting at the head of its fifo
+function named_head(l: lane_t; is_reserved: boolean; named_lane: lane_t; named_tag: tag_t): boolean;
 begin
-  if reserved then
-    if !isundefined(reserved_wait) then
-      if reserved_wait = WAIT_LIMIT then
-        error "named lookup not admitted in time";
-      end;
-      reserved_wait := reserved_wait + 1;
-    elsif free_count(waiter) > 0 & free_entries(entry) > 0 then
-      reserved_wait := 0;
-    end;
-  end;
+  return is_reserved & fifo_n[l] > 0 & named_lane = l
+    & fifo[l][0].kind = REISSUE & fifo[l][0].tag = named_tag;
 end;
 
 ruleset choice0: choice_t; choice1: choice_t; respond: boolean do
@@ -401,7 +403,8 @@ var
   choice: choice_t;
   id: id_t;
   progress: boolean;
-  blocked: boolean;
+  waiting: boolean;
+  go: boolean;
 begin
   old_lookup := lookup;
   old_waiter := waiter;
@@ -418,7 +421,6 @@ begin
   end;
   old_decoder := decoder;
   progress := false;
-  blocked := exists k: lane_t do exists t: tag_t do recorded(k, t) end end;
 
   -- lane requests, a replay takes the lane slot
   for k: lane_t do
@@ -699,9 +701,12 @@ begin
       merge := open_entry(old_entry, picked.id);
       admitted := (exists u: waiter_t do old_waiter[u].state = W_FREE end)
         & (merge | free_entry(old_entry) & !(exists u: waiter_t do old_waiter[u].state = W_MISSED end));
-      if blocked & !(old_reserved & old_reserved_lane = l & old_reserved_tag = picked.tag
+      if named_waiting & !(old_reserved & old_reserved_lane = l & old_reserved_tag = picked.tag
          & picked.kind = REISSUE) then
         admitted := admitted & free_count(old_waiter) > 1 & (merge | free_entries(old_entry) > 1);
+      end;
+      if picked.named & !admitted then
+        error "named reissue taken with a free entry and waiter slot but rejected";
       end;
       if admitted then
         if merge then
@@ -757,10 +762,13 @@ begin
     late_reject[k].valid := false;
   end;
 
-  -- pick stage: a replay-missed waiter holds the register until it finds an entry
+  -- pick stage: a replay-missed waiter holds the register until it finds an entry, and the named reissue
+  -- leaves its fifo head only once a free entry and waiter slot were seen under the guard
   head_found := false;
   undefine head_lane;
   head_from_fifo := false;
+  waiting := exists k: lane_t do named_head(k, old_reserved, old_reserved_lane, old_reserved_tag) end;
+  go := named_go & waiting;
   if picked.valid & picked.missed then
     if waiter[picked.waiter].state != W_MISSED then
       undefine picked;
@@ -782,7 +790,8 @@ begin
     if !missed then
       for step: 0..LANES-1 do
         l := (process_turn + step) % LANES;
-        if !head_found & fifo_n[l] > 0 then
+        if !head_found & fifo_n[l] > 0
+           & go = named_head(l, old_reserved, old_reserved_lane, old_reserved_tag) then
           head_found := true;
           head_lane := l;
           head := fifo[l][0];
@@ -794,6 +803,7 @@ begin
       process_turn := (head_lane + 1) % LANES;
       picked.valid := true;
       picked.missed := false;
+      picked.named := go;
       picked.lane := head_lane;
       picked.kind := head.kind;
       picked.tag := head.tag;
@@ -827,7 +837,12 @@ begin
   end;
   answer := new_answer;
   reserve();
-  count_wait();
+
+  -- guard registers
+  named_go := waiting & named_waiting & free_entry(old_entry)
+    & (exists u: waiter_t do old_waiter[u].state = W_FREE end)
+    & !(exists u: waiter_t do old_waiter[u].state = W_MISSED end);
+  named_waiting := waiting;
 
   -- waiters of the granted entry, including one merged this cycle, become replay-pending
   if write_grant then
@@ -991,7 +1006,9 @@ begin
   undefine reserved_lane;
   undefine reserved_tag;
   reserve_next := 0;
-  undefine reserved_wait;
+  undefine named_rejects;
+  named_waiting := false;
+  named_go := false;
   hold := false;
   hold_checked := false;
   undefine request_q;

@@ -218,6 +218,17 @@ begin
   return reserved & reserved_lane = l & reserved_tag = t & kind = REISSUE;
 end;
 
+-- the named reissue waits at the head of its fifo
+function named_head(l: lane_t): boolean;
+begin
+  return fifo_n[l] > 0 & named(l, fifo[l][0].tag, fifo[l][0].kind);
+end;
+
+function named_waiting(): boolean;
+begin
+  return exists l: lane_t do named_head(l) end;
+end;
+
 function replay_missed(): boolean;
 begin
   return exists w: waiter_t do waiter[w].state = W_MISSED end;
@@ -478,6 +489,7 @@ ruleset l: lane_t do
   rule "miss"
     fifo_n[l] > 0
     & !(exists w: waiter_t do missed_ready(w) end)
+    & (!named_head(l) | free_waiter() & free_entry() & !replay_missed())
   ==>
   var m: miss_msg;
   var merge: boolean;
@@ -497,7 +509,7 @@ ruleset l: lane_t do
 
     merge := open_entry(m.id);
     admit := free_waiter() & (merge | free_entry() & !replay_missed());
-    if any_recorded() & !named(l, m.tag, m.kind) then
+    if named_waiting() & !named(l, m.tag, m.kind) then
       admit := admit & spare_waiter() & (merge | spare_entry());
     end;
 
@@ -519,6 +531,9 @@ ruleset l: lane_t do
       end;
       if any_recorded() & !named(l, m.tag, m.kind) then
         cover "miss admitted past a recorded lookup" true;
+      end;
+      if named_waiting() & !named(l, m.tag, m.kind) then
+        cover "miss admitted past the waiting named reissue" true;
       end;
       send_answer(l, true, m.tag);
     else

@@ -194,10 +194,11 @@ module itd_missq
   logic [LANE_BITS-1:0]                         load_turn;
   logic [MQ_WAITERS-1:0]                        free_waiter;
   logic [POSITIONS-1:0]                         recorded;
-  logic                                         any_recorded;
   logic                                         reserved;
   logic [POSITION_BITS-1:0]                     reserved_position;
   logic [POSITION_BITS-1:0]                     reserve_next;
+  logic                                         named_waiting;
+  logic                                         named_go;
   logic                                         hold;
   logic                                         hold_checked;
   logic [MQ_ENTRY_BITS-1:0]                     write_entry;
@@ -278,7 +279,23 @@ module itd_missq
     assign head_bank[l] = fifo_read[l] ? fifo_bank[l][1] : fifo_bank[l][0];
   end
 
+  // named reissue at a fifo head
+  logic [NUM_LANES-1:0][FIFO_DEPTH-1:0] named_slot;
+  logic [NUM_LANES-1:0]                 named_head;
+  logic                                 named_take;
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : lane_named
+    for (genvar s = 0; s < FIFO_DEPTH; s++) begin : slot
+      assign named_slot[l][s] = reserved && reserved_position[POSITION_BITS-1:SLOT_BITS] == LANE_BITS'(l)
+        && fifo_reissue[l][s] && fifo_slot[l][s] == reserved_position[SLOT_BITS-1:0];
+    end
+    assign named_head[l] = head_valid[l] && (fifo_read[l] ? named_slot[l][1] : named_slot[l][0]);
+  end
+
+  assign named_take = named_go && |named_head;
+
   // pick stage: one miss a cycle into the pick register, a replay-missed waiter first
+  logic [NUM_LANES-1:0]      lane_open;
   logic                      pick_open;
   logic                      load_missed;
   logic [NUM_LANES-1:0]      lane_first;
@@ -320,7 +337,8 @@ module itd_missq
   always_comb begin
     pick_open = !picked_valid || !picked_missed;
     load_missed = load_pending && load_to_missed;
-    lane_first = rotate_lanes(head_valid, process_turn);
+    lane_open = named_take ? named_head : head_valid & ~named_head;
+    lane_first = rotate_lanes(lane_open, process_turn);
     lane_pick = lane_first & {NUM_LANES{pick_open && !load_missed}};
     head_picked = |lane_pick;
     head_reissue_sel = 1'b0;
@@ -438,7 +456,7 @@ module itd_missq
     picked_position = {picked_lane, picked_slot};
     picked_named = reserved && picked_reissue && picked_position == reserved_position;
     entry_spare = |(~entry_valid & ~entry_free);
-    reservation_allows = !any_recorded || picked_named || waiter_spare && (merge || entry_spare);
+    reservation_allows = !named_waiting || picked_named || waiter_spare && (merge || entry_spare);
     head_admit = picked_valid && !picked_missed && |free_waiter
       && (merge || entry_available && !any_missed) && reservation_allows;
     head_reject = picked_valid && !picked_missed && !head_admit;
@@ -635,13 +653,11 @@ module itd_missq
   always_ff @(posedge clk) begin
     if (rst) begin
       recorded <= '0;
-      any_recorded <= 1'b0;
       reserved <= 1'b0;
       reserved_position <= '0;
       reserve_next <= '0;
     end else begin
       recorded <= recorded_next;
-      any_recorded <= |recorded_next;
       if (reserved) begin
         reserved <= recorded_next[reserved_position];
       end else if (|recorded) begin
@@ -649,6 +665,19 @@ module itd_missq
         reserved_position <= reserve_pick_position;
         reserve_next <= reserve_pick_position + 1'b1;
       end
+    end
+  end
+
+  // The named reissue is not rejected for want of an entry or waiter slot. It waits at its fifo head, and while it
+  // waits no other miss may take the last free entry or the last spare waiter slot. It is picked one cycle after
+  // both are seen free under that guard, so the decision in the next cycle finds them still free.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      named_waiting <= 1'b0;
+      named_go <= 1'b0;
+    end else begin
+      named_waiting <= |named_head;
+      named_go <= |named_head && named_waiting && entry_available && |free_waiter && !any_missed;
     end
   end
 
