@@ -161,9 +161,13 @@ A second reading of the corrected plan found four more faults. Their fixes are p
      - A lane's rejected lookup is reissued, but each entry freed in the meantime goes to a new miss from another lane,
        so the lookup can wait without bound.
      - serious
-     - On a rejection the miss queue reserves the next free resources for one lane with rejected lookups, in
-       round-robin order, until that lane's lookup is admitted or hits.
-     - Pipeline model's bounded-wait check; bench run test=starvation passes.
+     - The miss queue names one rejected lookup at a time, in turn over the lanes' in-flight slots. The named
+       lookup's reissue waits at its FIFO head, and while it waits no other miss may take the last free entry or the
+       last spare waiter slots (rule 4 of the miss path). This replaced a first fix that kept an entry free for the
+       whole reissue round trip, which cost the fill phase its margin (0.248 records per cycle).
+     - Pipeline model's checks that a named reissue is admitted when picked and is rejected at most twice while named
+       (both fail with the naming rule removed); bench run test=starvation passes. Removing the guard alone is caught by
+       neither model.
    * - R23
      - An AHB access whose address phase falls in the first cycle after ``hresetn`` rises meets a slave still held by
        its synchronized reset and is lost without an error.
@@ -177,3 +181,55 @@ A second reading of the corrected plan found four more faults. Their fixes are p
      - minor
      - Only a HITS read takes a snapshot, and a MISSES read returns the miss count of that snapshot.
      - Bench run test=counters (traffic between the HITS and MISSES reads) passes.
+
+Third reading
+-------------
+
+The new rule 4 of the miss path was read against the requirements and the plan in the same way. The reading found
+no deadlock, no lookup answered twice or with another ID's record and no hazard at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R25
+     - Only lane 0 misses, one new ID a cycle. Once one of its lookups is named, every other lane 0 miss is rejected on
+       arrival, so only the named reissue can be admitted, and each admission waits for the next named lookup's round
+       trip while freed entries idle. The rate falls to between 0.10 and 0.24 records per cycle and stays there while
+       lane 0 keeps missing. The first fix of R22 had the same fault.
+     - serious
+     - Open. The proposed fix rejects a miss of the named lane on arrival only when it would fill the lane FIFO, and
+       lets the others be decided under the guard.
+     - Not covered: the workload's fill phase spreads its misses over four lanes.
+   * - R26
+     - Every waiter slot is taken when the named reissue starts to wait. The first freed entry comes with the write
+       grant, but the first waiter slot frees only when that record's first replay hits, so the stated bound of three
+       cycles from the freed entry does not hold.
+     - minor
+     - Rule 4 now counts the bound from the first cycle in which an entry and a waiter slot are both free, and gives
+       the waiter-slot delay.
+     - Documentation only.
+   * - R27
+     - A named reissue whose ID has an open entry waits for a free entry, although it would only merge. If the open
+       entry's write is granted meanwhile, the reissue opens a second entry and a second fill of that ID.
+     - minor
+     - Kept and stated in rule 4. The answer is correct, at the cost of one fill and its latency.
+     - Documentation only.
+   * - R28
+     - The interface row on rejected lookups gave another waiter-slot limit than rule 4 and left out its two
+       exceptions, so a testbench written from it would check another rule.
+     - minor
+     - The row now gives the same limit and both exceptions.
+     - Documentation only.
+   * - R29
+     - The rule did not say when the named reissue's merge check is made. Made in the cycle that sees the free
+       resources, another lane's miss of the same ID decided in that cycle could open a second entry of that ID.
+     - minor
+     - Rule 4 now states that the pick stage decides the reissue like any other miss, merging if an entry of its ID is
+       open in that cycle.
+     - Documentation only.

@@ -502,10 +502,12 @@ is answered exactly once with the record of its own ID.
        ``laneN_req_ready`` low once the lane's eight in-flight slots are in use.
    * - A rejected lookup competing with new misses
      - The lane reissues the lookup until it is admitted. The miss queue names one rejected lookup at a time, in turn
-       over the lanes' in-flight slots, so at most 31 others are named first. The named lookup's reissue waits inside
-       the block, no other miss can take the last free entry or waiting slot meanwhile, and it is admitted within three
-       cycles of the next entry that is freed. Other misses use every entry at all other times. Every rejected lookup is
-       therefore answered, once enough fills have been written.
+       over the lanes' in-flight slots, so at most 31 others are named first, and rejects the other misses of the named
+       lookup's lane on arrival. The named lookup's reissue waits inside the block. Meanwhile no other miss can take the
+       last free entry or leave fewer than two free waiter slots, except a replay-missed waiter and a miss decided in
+       the first cycle of the wait. The reissue is admitted within three cycles of the first cycle in which an entry
+       and a waiter slot are both free. Every rejected lookup is therefore answered, once enough fills have been
+       written.
    * - Invalidate-all during traffic
      - ``laneN_req_ready`` falls on every lane. Every lookup accepted before that is answered, from the cache as it was
        or after its fill. When nothing is in flight, all 256 entries are cleared in one cycle, INVAL bit 0 clears, and

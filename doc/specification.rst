@@ -145,14 +145,17 @@ The miss path follows these rules:
    lane are rejected on arrival. The named lookup's reissue is not rejected for want of an entry or waiter slot. It
    waits at the head of its lane FIFO, and while it waits no other miss may take the last free entry or leave fewer
    than two free waiter slots. It is picked in the cycle after a free entry and a free waiter slot are seen under that
-   guard. At all other times misses may use every entry, so the reservation keeps no entry idle while the named
-   reissue is on its way back from the lane.
+   guard, and the pick stage then decides it like any other miss, merging if an entry of its ID is open in that cycle.
+   It waits for a free entry even when it would merge. At all other times misses may use every entry, so while other
+   lanes miss, the reservation keeps no entry idle while the named reissue is on its way back from the lane.
 
    A rejected lookup is named after at most 31 other names. Once named, it is rejected at most twice more (once if it
    was already past its FIFO when it was named, once if its reissue finds the FIFO full). Its reissue is then admitted
-   within three cycles of the first entry that is freed while it waits, unless a replay-missed waiter takes that entry
-   first. The guard starts one cycle after the reissue reaches its FIFO head, so an entry freed in that first cycle may
-   still go to another miss.
+   within three cycles of the first cycle in which a free entry and a free waiter slot are both seen under the guard,
+   unless a replay-missed waiter takes that entry first. When the waiter slots are all taken, the first slot frees only
+   after the first replay of the next written record hits, about six cycles after its write is granted. The guard
+   starts one cycle after the reissue reaches its FIFO head, so an entry freed in that first cycle may still go to
+   another miss.
 5. Fill requests leave in allocation order, and each fill response belongs to the oldest entry with a request
    outstanding. After decoding, the decoder requests a write of its bank and set. The write is held (``wr_hold``) while
    any replay of the same bank and set is pending, and writes to other sets go ahead. When the write is
