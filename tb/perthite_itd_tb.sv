@@ -218,6 +218,7 @@ module perthite_itd_tb;
   // records and instance mapping
   logic [963:0] records [RECORD_MAX];
   int record_count = 0;
+  int edge_start = 0;
 
   function automatic logic [2:0] bank_of(input logic [23:0] id);
     logic [2:0] folded;
@@ -268,6 +269,21 @@ module perthite_itd_tb;
       end
     end
     fail($sformatf("no record of format %0d in the record table", format));
+    return id;
+  endfunction
+
+  // fresh ID on a given bank and set whose record is the given one
+  int record_search_limit = 16384;
+
+  function automatic logic [23:0] record_id(input int index, input int bank, input int set);
+    logic [23:0] id;
+    for (int tries = 0; tries < record_search_limit; tries++) begin
+      id = fresh_id(bank, set, -1);
+      if (record_of(id) == index) begin
+        return id;
+      end
+    end
+    fail($sformatf("no fresh id maps to record %0d", index));
     return id;
   endfunction
 
@@ -1543,26 +1559,45 @@ module perthite_itd_tb;
     wait_idle("eight merged misses");
 
     // every waiter slot in use: sixteen IDs with four lookups each while the responder is held, so each lookup
-    // joins its ID's entry and each ID is requested once
-    fill_hold = 1'b1;
+    // joins its ID's entry and each ID is requested once. The second pass releases the records one at a time, so
+    // that each entry stays the next one to be written for a while.
+    for (int pass = 0; pass < 2 + unroll_guard; pass++) begin
+      fill_hold = 1'b1;
+      ids.delete();
+      for (int index = 0; index < 16 + unroll_guard; index++) begin
+        ids.push_back(fresh_id(index % 8, 24 + index / 8, index % 2));
+      end
+      for (int step = 0; step < 16 + unroll_guard; step++) begin
+        for (int k = 0; k < LANES; k++) begin
+          push(k, ids[(step + 4 * k) % 16], CLASS_MISS);
+        end
+      end
+      wait_cycles(300);
+      while (pass > 0 && fill_queue.size() > 0) begin
+        fill_hold = 1'b0;
+        while (!fill_active) begin
+          wait_cycles(1);
+        end
+        fill_hold = 1'b1;
+        wait_cycles(40);
+      end
+      fill_hold = 1'b0;
+      wait_idle("every waiter slot in use");
+      foreach (ids[index]) begin
+        if (fill_count[int'(ids[index])] != 1) begin
+          fail($sformatf("id %06h was requested %0d times with all its lookups waiting", ids[index],
+                         fill_count[int'(ids[index])]));
+        end
+      end
+    end
+
+    // every record of the edge table once, in sets that the rounds above left alone
     ids.delete();
-    for (int index = 0; index < 16 + unroll_guard; index++) begin
-      ids.push_back(fresh_id(index % 8, 24 + index / 8, index % 2));
+    set_responder(8, 16, 0, 0);
+    for (int index = edge_start; index < record_count; index++) begin
+      ids.push_back(record_id(index, index % 8, 26 + (index / 8) % 6));
     end
-    for (int step = 0; step < 16 + unroll_guard; step++) begin
-      for (int k = 0; k < LANES; k++) begin
-        push(k, ids[(step + 4 * k) % 16], CLASS_MISS);
-      end
-    end
-    wait_cycles(300);
-    fill_hold = 1'b0;
-    wait_idle("every waiter slot in use");
-    foreach (ids[index]) begin
-      if (fill_count[int'(ids[index])] != 1) begin
-        fail($sformatf("id %06h was requested %0d times with all its lookups waiting", ids[index],
-                       fill_count[int'(ids[index])]));
-      end
-    end
+    expect_misses(ids, "edge records");
     check_counters_exact("after merged misses");
   endtask
 
@@ -1838,6 +1873,48 @@ module perthite_itd_tb;
     int waited;
     init();
     set_responder(1, 1, 0, 0);
+
+    // Misses of two lanes that reach the miss queue in one cycle are taken round robin, from the lane after the last
+    // one taken. After a miss of lane 1, lane 3's miss must therefore be requested before lane 0's.
+    for (int round = 0; round < 4 + unroll_guard; round++) begin
+      logic [23:0] earlier;
+      logic [23:0] low;
+      logic [23:0] high;
+      int low_accepts;
+      int high_accepts;
+      int low_cycle;
+      int high_cycle;
+      earlier = fresh_id(round, 2, -1);
+      push(1, earlier, CLASS_MISS);
+      wait_idle("a miss of lane 1");
+
+      low = fresh_id(round, 3, -1);
+      high = fresh_id((round + 4) % 8, 3, -1);
+      low_accepts = lane_accepts[0];
+      high_accepts = lane_accepts[3];
+      low_cycle = -1;
+      high_cycle = -1;
+      push(0, low, CLASS_MISS);
+      push(3, high, CLASS_MISS);
+      while (low_cycle < 0 || high_cycle < 0) begin
+        wait_cycles(1);
+        if (low_cycle < 0 && lane_accepts[0] != low_accepts) begin
+          low_cycle = cycle;
+        end
+        if (high_cycle < 0 && lane_accepts[3] != high_accepts) begin
+          high_cycle = cycle;
+        end
+      end
+      wait_idle("misses of lanes 0 and 3 in one cycle");
+      if (low_cycle != high_cycle) begin
+        fail($sformatf("lanes 0 and 3 took their lookups in cycles %0d and %0d, not together", low_cycle,
+                       high_cycle));
+      end else if (fill_serial[int'(high)] > fill_serial[int'(low)]) begin
+        fail($sformatf("after a miss of lane 1, lane 0's id %06h was requested before lane 3's id %06h", low,
+                       high));
+      end
+    end
+
     fill_hold = 1'b1;
     for (int step = 0; step < 120 + unroll_guard; step++) begin
       for (int k = 1; k < LANES; k++) begin
@@ -1892,7 +1969,6 @@ module perthite_itd_tb;
   initial begin
     string test;
     string path;
-    int edge_start;
     for (int index = 0; index < RECORD_MAX; index++) begin
       records[index] = {4'hf, 960'h0};
     end
