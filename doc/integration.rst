@@ -66,7 +66,7 @@ Pins
 Signal pins sit on the top and bottom edges only, alternately on M5 and M7. The pin order file gives the exact
 position of each pin.
 
-The top edge carries 2,249 pins spread evenly over the core width (x = 2.16 to 292.14 um), about 0.129 um apart. From
+The top edge carries 2,249 pins spread evenly over the core width (x = 2.22 to 331.69 um), about 0.147 um apart. From
 left to right they follow the order of the traversal unit. Each bus runs from bit 0 upward.
 
 .. list-table::
@@ -87,10 +87,10 @@ left to right they follow the order of the traversal unit. Each bus runs from bi
      - ``fill_rsp_valid``, ``fill_rsp_format``, ``fill_rsp_data``, ``fill_rsp_ready``
      - 259
 
-A lane takes about 63 um of the edge and the fill interfaces about 37 um. The traversal unit must present its pins in
+A lane takes about 72 um of the edge and the fill interfaces about 42 um. The traversal unit must present its pins in
 the same order to keep the nets between the two blocks straight.
 
-The bottom edge carries 107 pins under the centre of the die (x = 106.16 to 138.16 um), about 0.3 um apart, in this
+The bottom edge carries 107 pins under the centre of the die (x = 106.33 to 138.01 um), about 0.3 um apart, in this
 order from left to right: ``scan_en``, ``scan_in``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
 ``hwdata``, ``hready``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``hreadyout``, ``hresp``, ``hrdata`` and
 ``scan_out``. The clock and reset pins sit in the middle, where the clock trees start.

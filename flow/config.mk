@@ -63,6 +63,9 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
+# Repair after global routing inserts hold buffers a few at a time, each routed again incrementally. Timing is
+# repaired after the tree and by the ECO stage on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # final
 export PRE_FINAL_REPORT_TCL = flow/final.tcl
