@@ -66,6 +66,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 # Repair after global routing inserts hold buffers a few at a time, each routed again incrementally. Timing is
 # repaired after the tree and by the ECO stage on the routed database instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Run F ended its 30 overflow iterations with three gcell edges one track over, all in one column over the right
+# bank group. The detailed router clears such local overflow, so global routing hands it on instead of stopping.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # final
 export PRE_FINAL_REPORT_TCL = flow/final.tcl
