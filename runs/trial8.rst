@@ -1,0 +1,59 @@
+Trial 8: run F, the frozen RTL through global routing
+=====================================================
+
+Run F took the RTL of commit a2e992a, which the freeze names, through synthesis, floorplan, placement, the clock
+tree and global routing (``make gds WORK_HOME=build/runF``, six threads to the tree and twelve after it), with the
+flow of commits eeb9d82 and 11dafb6 (layer reserve, no spacing rule on clock nets, no repair after global
+routing). Timing is at SS with estimated parasitics.
+
+.. image:: trial8_place.png
+   :width: 100%
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 104,970 cells and 27,205 um\ :sup:`2` with the SRAMs. ``scripts/check_targets.py`` passed 13 of 13
+items on the placed database: 48.0% at floorplan, 1.80:1, eight chains of 2,592 to 2,593 flops, SLVT 17.8% of
+106,444 cells. One endpoint failed at placement, by 20.1 ps (TNS -0.02 ns), against run E's 17 endpoints and
+-31.8 ps on the RTL before the miss queue's change.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+   * - After the tree, before repair
+     - -295.9
+     - -6.71
+     - -69.9
+   * - After repair
+     - -9.7
+     - not read
+     - +9.4
+
+Repair inserted 9,544 hold buffers. ``make port-clocks`` on the tree failed at both corners: the registers of lane
+0's response, behind its output clock gate, arrive 59.5 ps before the mean at SS (bound 45.4 ps, spread 105.7 ps,
+349 registers outside) and the spread at FF is 93.7 ps (78 registers outside). Run E's tree on the earlier RTL had
+passed with a spread of 65.7 ps, so the balance of the gated trees against the free one is not held by the flow.
+
+Global routing
+--------------
+
+Global routing used the reserve and the clock-net setting of trial 7. After 30 overflow iterations (48 minutes) three
+gcell edges were still one track over, all in the column at x = 143.6 um above the right bank group, where the
+horizontal capacity drops to 16 to 19 tracks:
+
+.. code-block:: text
+
+   143.6400 152.1900   comment: capacity:24 usage:25 overflow:1
+   143.6400 176.7000   comment: capacity:16 usage:17 overflow:1
+   143.6400 170.4300   comment: capacity:19 usage:20 overflow:1
+
+Global routing stopped with an error, and the detailed router refuses the database that it writes on failure
+(``grt::have_routes`` reads 0). The flow now passes ``-allow_congestion``, and global routing was run again from the
+tree's database to hand these three edges to the detailed router.

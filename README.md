@@ -7,32 +7,53 @@ interface, decoded from a full or quantized record, inverted and written into on
 AHB-Lite slave on its own clock holds the enable, starts invalidate-all and reads the hit and miss counters. The block
 is hardened flat in ASAP7 for 1.1 GHz.
 
-![Trial 3 placement: decoder red, lanes blue, miss queue purple, bank logic green, SRAMs grey](runs/trial3_place.png)
+![Run F placement: decoder red, lanes blue, miss queue purple, bank logic green, SRAMs grey](runs/trial8_place.png)
 
-**Status: not signed off.** The full-size design is synthesized and placed on its designed floorplan; clock tree,
-routing and the full sign-off run have not been run yet. Open items are in `signoff/pending` and below.
+**Status: not signed off.** RTL freeze is declared at commit a2e992a (see below). The frozen RTL has been taken
+through placement, the clock tree and global routing on the frozen outline (run F, runs/trial8.rst). Global routing
+left three gcell edges one track over, which the detailed router is to clear. No routed database, full sign-off run
+or ECO exists yet. Open items are in `signoff/pending` and below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | WNS -67.7 ps, TNS -1.6 ns at placement, estimated parasitics, ideal clocks | trial 3 (runs/trial3.rst) |
-| Fabric clock `hclk` | 2.0 ns, 60 ps uncertainty | no failing endpoint at placement | trial 3 |
-| Hold at FF, 8 ps uncertainty | no violation | not timed (no clock tree yet) | |
+| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | placement WNS -20.1 ps, TNS -0.02 ns; after the tree's repair WNS -9.7 ps (estimated parasitics); global-route estimate not read, since repair there is left to the ECO stage | run F (runs/trial8.rst) |
+| Fabric clock `hclk` | 2.0 ns, 60 ps uncertainty | no failing endpoint at placement or after the tree | run F |
+| Hold at FF, 8 ps uncertainty | no violation | +9.4 ps after the tree's repair with 9,544 hold buffers (estimated parasitics); run E's global-route parasitics showed 2,141 failing hold endpoints, worst -112 ps, on the earlier RTL | run F |
 | Lookups per cycle, four lanes on distinct free banks | 4.0 | 4.000 | bench run test=workload |
-| Decoded records per cycle | at least 0.25 | 0.246, fails: records 2 to 71 start exactly four cycles apart, and the first interval holds the responder's 31-cycle latency for record 1 | bench run test=workload |
+| Decoded records per cycle, fill phase, 32-cycle fill latency | at least 0.25 | 0.250 | bench run test=workload |
 | Hit latency without contention | at most 7 cycles | 7 | bench run test=workload |
-| Outline | about 1.8:1, 48% starting utilization | core 322.056 x 179.01 um (1.80:1), die 326.376 x 183.33 um, 50.3% at floorplan (sized at 48% from trial 1; not yet frozen) | trial 3, scripts/check_targets.py |
-| Signal layers | M1 to M7 | MAX_ROUTING_LAYER M7; not routed yet | flow/config.mk |
-| Static IR drop, 2 mW per SRAM | within 2% per rail | not run | |
-| SLVT share | at most 35% of cells | 17.9% (19,037 of 106,567) at placement | trial 3, scripts/check_targets.py |
-| Scan | 8 balanced chains | 8 chains of 2,586 to 2,587 flops; shift simulation passes on trial 1 | trial 3, scripts/check_targets.py; scripts/run_scan_sim.sh |
-| Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | trial 3, scripts/check_targets.py |
-| Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,611 cells after synthesis, 106,567 placed | trial 3 |
+| Outline | about 1.8:1, 48% starting utilization | core 329.616 x 183.06 um (1.80:1), die 333.936 x 187.38 um, 48.0% at floorplan | run F, scripts/check_targets.py |
+| Signal layers | M1 to M7 | MAX_ROUTING_LAYER M7; global routing on M2 to M7 | flow/config.mk |
+| Static IR drop, 2 mW per SRAM | within 2% per rail | not run by sign-off yet; the project's own estimate on run B's placement read 0.51% (VDD) and 0.72% (VSS) at 71 mW | trial 5 |
+| SLVT share | at most 35% of cells | 17.8% (18,973 of 106,444) at placement | run F, scripts/check_targets.py |
+| Scan | 8 balanced chains | 8 chains of 2,592 to 2,593 flops | run F, scripts/check_targets.py |
+| Port-register clock skew | within 5% of the period (45.4 ps) of the mean | fails: lane 0's response registers 59.5 ps early at SS (spread 105.7 ps) | run F, `make port-clocks` |
+| Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
+| Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,970 cells after synthesis (27,205 um2 with the SRAMs), 106,444 placed | run F |
+| Coverage | 90% of lines and branches | 100% of 1,430 lines and 403 branches, with three written exclusions | `signoff run --only coverage` on commit a2e992a |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 25 of 30 (fails), 19 of 20 | `signoff run --only mutants` on commit 88957c2 |
 
 The cell count is about twice the plan's estimate. The registers the plan names hold about 20,000 bits (the plan
 assumed 10,000), and the decoder's six 24x24 multipliers, reciprocal and rotation unit take about 42,000 cells at
 909 ps. NUM_BANKS is 8, because the four lookups a cycle that the specification requires need eight banks.
+
+## RTL freeze
+
+The RTL is frozen at commit a2e992a, with the outline below. Later RTL changes need a reason from a report, a
+review or a failing test, and coverage is part of the test command.
+
+| Item | Frozen value |
+|---|---|
+| Cells after synthesis | 104,970 (27,205 um2 with the SRAMs), run F |
+| Core | 329.616 x 183.06 um at (2.16, 2.16), 6104 sites by 678 rows, 1.80:1 |
+| Die | 333.936 x 187.38 um |
+| Starting utilization | 48.0% at floorplan, with the scan flops and SRAMs |
+
+A review of the miss queue's new admission rule found that a single lane missing alone loses rate while one of its
+lookups is named (R25 in doc/design_review.rst). A candidate fix with its failing test is kept on the branch
+`missq-r25-candidate`. It is not yet reviewed or timed, and it is the first RTL change due after the freeze.
 
 ## Layout of the repository
 
@@ -41,11 +62,11 @@ assumed 10,000), and the decoder's six 24x24 multipliers, reciprocal and rotatio
 | rtl/ | SystemVerilog, one module per file (`perthite_itd` and the `itd_*` units) |
 | tb/ | top-level testbench, decoder unit testbench, four-state and scan shift simulations, SRAM model |
 | model/ | decoder reference model (Python) and the protocol's two Murphi models |
-| tests/cases/ | decoder records generated by the reference model |
+| tests/cases/ | decoder records generated by the reference model and its edge-case generator |
 | constraints/ | SDC by mode (`func`, `shift`) and the flow's SDC |
-| flow/ | ORFS settings and the block's floorplan, pin, power-grid, scan, clock and hand-off scripts |
+| flow/ | ORFS settings and the block's floorplan, pin, power-grid, scan, clock, global-route, ECO and hand-off scripts |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| scripts/ | run scripts of the checks above and the target check |
+| scripts/ | run scripts of the checks above, the target check, the port-register clock check and the layout picture |
 | doc/ | specification, interface, decoder, protocol, integration notes and design review |
 | runs/ | run table and records |
 
@@ -55,18 +76,25 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 It also needs OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout's
 Python module, Python 3 and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 
+`make port-clocks` (scripts/check_port_clocks.tcl) is the project's own check of clock arrival at the port
+registers, one OpenROAD session per corner. `scripts/check_targets.py` checks utilization, outline, SRAM placement,
+pins, chains, routing layers and the SLVT share.
+
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 33 minutes in a fresh clone, trial 3): `signoff run --only lock,design,bench,mutants`, the four-state check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
+| `make ci` | the test command (1,305 s in the last CI run): `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the flow by stage; `make redo-<stage>` restarts one stage from the database before it |
+| `make eco` | the scripted ECO on the routed database (repair on extracted parasitics, incremental routing), then the final stage and GDS again |
 | `make bench`, `make test-units`, `make xcheck`, `make scan-sim`, `make model` | the full-chip testbench, the decoder's unit testbench, the four-state check, the scan shift simulation and the protocol models |
+| `make port-clocks` | clock arrival at the port registers at SS and FF, on the clock-tree database by default |
 | `make signoff` | the whole flow to GDS, a full `signoff run` and the project's own checks |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF, SS and FF timing models, SDC by mode and the pin list, in build/handoff |
 
 ## Open items
 
-See `signoff/pending` for each miss with its figure. In short: the fill-phase rate of the sustained workload, the
-remaining placement slack in the miss queue and lanes, and everything from the clock tree on (routing, parasitic
-timing in both modes and corners, power, IR drop, DRC, LVS, equivalence, gate simulation, coverage).
+See `signoff/pending` for each miss with its figure. In short: detailed routing, the ECO, and everything that needs
+the routed database (parasitic timing in both modes and corners, power, IR drop, DRC, LVS, equivalence, gate
+simulation); port-register clock skew of lane 0's response registers; five surviving mutants, four of them argued
+unreachable; and review finding R25 (a single lane missing alone loses rate), whose fix is on a branch.
