@@ -71,3 +71,30 @@ figures use estimated parasitics and ideal clocks.
      - not run
      - 29,185 with SRAMs at floorplan
      - :doc:`trial5`
+   * - trial6 (run D)
+     - global route, lost with the machine
+     - -31.8 placed, -33.0 after tree repair
+     - -0.03 after tree repair
+     - +9.3 after 9,894 hold buffers
+     - not converged when lost
+     - not run
+     - 30,250 with SRAMs after tree
+     - :doc:`trial6`
+   * - trial7 (run E)
+     - global route, repair stopped
+     - -31.8 placed, -33.0 after tree repair, -16.1 at global route
+     - -0.26 placed
+     - -58.0 at global route after 35 minutes of repair
+     - 0 with the spacing rule off
+     - not run
+     - as trial 6
+     - :doc:`trial7`
+   * - trial8 (run F, frozen RTL)
+     - global route, three edges one track over
+     - -20.1 placed, -9.7 after tree repair
+     - -0.02 placed
+     - +9.4 after 9,544 hold buffers
+     - 3 (one track each)
+     - not run
+     - 27,205 with SRAMs at synthesis
+     - :doc:`trial8`
