@@ -28,13 +28,15 @@ kept for the reason given.
      - serious
      - Entries are freed at the write grant and the waiters are kept in a separate list. The fill latency that the rate
        assumes is specified.
-     - Bench run test=workload, fill phase: 0.246 records per cycle, which fails (listed as pending); records 2 to 71 start exactly four cycles apart.
+     - Bench run test=workload, fill phase with four waiters a record: 0.250 records per cycle at a 32-cycle fill
+       latency, since the miss queue's rule 4 stopped keeping an entry idle (R22).
    * - R3
      - A record written with four waiters holds its bank until its replays end. The next record for another set of
        that bank waits and the rate falls to about 4.75 cycles per record.
      - serious
      - Only a write to the same bank and set waits for pending replays.
-     - Bench run test=workload, fill phase with consecutive records to one bank: fails on rate with R2; a replay pending on the same bank and set can hold a write for 7 to 12 cycles.
+     - Bench run test=workload, fill phase with consecutive records to one bank: 0.250 records per cycle. A replay
+       pending on the same bank and set can still hold a write for 7 to 12 cycles.
    * - R4
      - The decoder in a 44 x 103 um strip needs 83% local density, where its deepest logic must close at 1.1 GHz.
      - serious
@@ -45,7 +47,9 @@ kept for the reason given.
      - A crossbar trunk in the centre column needs 1,792 vertical wires where about 1,300 tracks exist.
      - serious
      - No trunk. Each bank group's beats rise over its own macros, and the AND-OR sits beside the lanes.
-     - Trial 1: global route of the placement ended with an overflow of 2 on M2 at 31.5% use.
+     - Trial 1: global route of the placement ended with an overflow of 2 on M2 at 31.5% use. Trials 7 and 8: global
+       route of the full design at 29% use, with three one-track overflows left in trial 8, none in the centre
+       column.
    * - R6
      - The planned cells add to 55,500, and with about 12,000 cells added by the flow the 280 x 156 um outline is too
        small for 48% utilization.
@@ -123,7 +127,8 @@ kept for the reason given.
      - The SRAM's 50 ps input hold at FF exceeds what a flop beside it provides.
      - minor
      - The SRAM clocks run about 20 ps ahead of their input registers, and the channels keep room for hold buffers.
-     - Not yet covered: no clock tree has been built.
+     - flow/cts.tcl hangs each SRAM clock pin on the register tree at about 20 ps ahead of its earliest input
+       register (trial 8: each within 7 ps of its target). Hold at FF after routing is not measured yet.
    * - R19
      - Two SRAMs and a 33 um channel fill a 100 um group with no room for halos, and the die was given as the core.
      - minor
@@ -133,7 +138,8 @@ kept for the reason given.
      - The registers named in the plan add to about 10,000 flops, not 9,000.
      - minor
      - About 10,000 flops in eight chains of about 1,250.
-     - Trial 2: 20,180 flops in 8 chains of 2,519 to 2,520; scan shift simulation on trial 1.
+     - Trial 8: 20,742 flops in 8 chains of 2,592 to 2,593 (scripts/check_targets.py); scan shift simulation on
+       trial 1.
 
 Second reading
 --------------
