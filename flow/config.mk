@@ -67,7 +67,8 @@ export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 # repaired after the tree and by the ECO stage on the routed database instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Run F ended its 30 overflow iterations with three gcell edges one track over, all in one column over the right
-# bank group. The detailed router clears such local overflow, so global routing hands it on instead of stopping.
+# bank group. The main route hands such local overflow on to the detailed router, but the flow's incremental route
+# that follows it still stops on any overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # final

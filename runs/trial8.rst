@@ -55,5 +55,17 @@ horizontal capacity drops to 16 to 19 tracks:
    143.6400 170.4300   comment: capacity:19 usage:20 overflow:1
 
 Global routing stopped with an error, and the detailed router refuses the database that it writes on failure
-(``grt::have_routes`` reads 0). The flow now passes ``-allow_congestion``, and global routing was run again from the
-tree's database to hand these three edges to the detailed router.
+(``grt::have_routes`` reads 0). A second global route from the tree's database with ``-allow_congestion`` (55
+minutes) ended the same way in two dimensions, but its layer assignment reported far more:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M5             1540486        445536           28.92%             1 /  0 /  9
+   M6             1367799        346145           25.31%             7 /  0 / 562
+   Total          8737342       2622314           30.01%             8 /  0 / 571
+
+The flow's incremental route after it, which does not take ``-allow_congestion``, then stopped on GRT-0116. With
+clock nets limited to M5 to M7, M6 is their only horizontal layer, which points to the clock nets.
+Run F3 repeats global routing from the same tree with clock nets allowed on M4 as well, and with the reserve on M4
+and M6 lowered to 0.10 and 0.05 for the column at x = 143.6 um.
