@@ -69,3 +69,19 @@ The flow's incremental route after it, which does not take ``-allow_congestion``
 clock nets limited to M5 to M7, M6 is their only horizontal layer, which points to the clock nets.
 Run F3 repeats global routing from the same tree with clock nets allowed on M4 as well, and with the reserve on M4
 and M6 lowered to 0.10 and 0.05 for the column at x = 143.6 um.
+
+Run F3 global route
+-------------------
+
+With clock nets allowed on M4, the same tree routed with no overflow after 14 iterations (10.5 minutes of routing,
+17 minutes for the stage):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4             1487115        511436           34.39%             0 /  0 /  0
+   M6             1368383        335510           24.52%             0 /  0 /  0
+   Total          8754406       2555390           29.19%             0 /  0 /  0
+
+The congested places fell from 67 to 18 at iteration 10 against run F. The lower reserve on M4 and M6 changed the
+derated resources by less than 1%, so the clock layers made the difference.
