@@ -85,3 +85,11 @@ With clock nets allowed on M4, the same tree routed with no overflow after 14 it
 
 The congested places fell from 67 to 18 at iteration 10 against run F. The lower reserve on M4 and M6 changed the
 derated resources by less than 1%, so the clock layers made the difference.
+
+Detailed routing
+----------------
+
+Detailed routing of run F3 with twelve threads reached 70% of its first iteration in ten minutes with 26,181
+violations and grew to 49 GB, when the kernel stopped it for want of memory (the machine has 47 GB). It was started
+again with six threads. What went unchecked: nothing after global routing has been measured on the frozen RTL, so
+parasitic timing, power, IR drop, DRC and LVS are still open.

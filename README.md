@@ -10,9 +10,9 @@ is hardened flat in ASAP7 for 1.1 GHz.
 ![Run F placement: decoder red, lanes blue, miss queue purple, bank logic green, SRAMs grey](runs/trial8_place.png)
 
 **Status: not signed off.** RTL freeze is declared at commit a2e992a (see below). The frozen RTL has been taken
-through placement, the clock tree and global routing on the frozen outline (run F, runs/trial8.rst). Global routing
-left three gcell edges one track over, which the detailed router is to clear. No routed database, full sign-off run
-or ECO exists yet. Open items are in `signoff/pending` and below.
+through placement, the clock tree and global routing on the frozen outline (runs F and F3, runs/trial8.rst). Global
+routing ends with no overflow once clock nets may use M4. Detailed routing with twelve threads ran out of the
+machine's 47 GB, so no routed database, full sign-off run or ECO exists yet. Open items are in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ or ECO exists yet. Open items are in `signoff/pending` and below.
 | Decoded records per cycle, fill phase, 32-cycle fill latency | at least 0.25 | 0.250 | bench run test=workload |
 | Hit latency without contention | at most 7 cycles | 7 | bench run test=workload |
 | Outline | about 1.8:1, 48% starting utilization | core 329.616 x 183.06 um (1.80:1), die 333.936 x 187.38 um, 48.0% at floorplan | run F, scripts/check_targets.py |
-| Signal layers | M1 to M7 | MAX_ROUTING_LAYER M7; global routing on M2 to M7 | flow/config.mk |
+| Signal layers | M1 to M7 | MAX_ROUTING_LAYER M7; global routing on M2 to M7 with no overflow (run F3) | flow/config.mk |
 | Static IR drop, 2 mW per SRAM | within 2% per rail | not run by sign-off yet; the project's own estimate on run B's placement read 0.51% (VDD) and 0.72% (VSS) at 71 mW | trial 5 |
 | SLVT share | at most 35% of cells | 17.8% (18,973 of 106,444) at placement | run F, scripts/check_targets.py |
 | Scan | 8 balanced chains | 8 chains of 2,592 to 2,593 flops | run F, scripts/check_targets.py |
