@@ -136,7 +136,7 @@ port-clocks:
 ci: ci-signoff ci-xcheck ci-flow ci-early ci-targets
 
 ci-signoff:
-	signoff run signoff/perthite_itd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/perthite_itd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 ci-xcheck: xcheck
 

@@ -84,7 +84,7 @@ pins, chains, routing layers and the SLVT share.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (1,305 s in the last CI run): `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
+| `make ci` | the test command (1,305 s in the last CI run, before mutants and coverage were drawn in it): `signoff run --only lock,design,bench,coverage,mutants -j 8`, the four-state check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the flow by stage; `make redo-<stage>` restarts one stage from the database before it |
 | `make eco` | the scripted ECO on the routed database (repair on extracted parasitics, incremental routing), then the final stage and GDS again |
 | `make bench`, `make test-units`, `make xcheck`, `make scan-sim`, `make model` | the full-chip testbench, the decoder's unit testbench, the four-state check, the scan shift simulation and the protocol models |
