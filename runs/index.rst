@@ -89,12 +89,12 @@ figures use estimated parasitics and ideal clocks.
      - not run
      - as trial 6
      - :doc:`trial7`
-   * - trial8 (run F, frozen RTL)
-     - global route, three edges one track over
+   * - trial8 (runs F and F3, frozen RTL)
+     - global route; detailed route out of memory at twelve threads
      - -20.1 placed, -9.7 after tree repair
      - -0.02 placed
      - +9.4 after 9,544 hold buffers
-     - 3 (one track each)
+     - 571 after layer assignment (run F), 0 (run F3)
      - not run
      - 27,205 with SRAMs at synthesis
      - :doc:`trial8`
