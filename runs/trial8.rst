@@ -93,3 +93,9 @@ Detailed routing of run F3 with twelve threads reached 70% of its first iteratio
 violations and grew to 49 GB, when the kernel stopped it for want of memory (the machine has 47 GB). It was started
 again with six threads. What went unchecked: nothing after global routing has been measured on the frozen RTL, so
 parasitic timing, power, IR drop, DRC and LVS are still open.
+
+With six threads the first iteration also rose to 47 GB, and it finished only after a 40 GB swap file was added to
+the machine (not part of the flow). It ended with 57,550 violations, and the second iteration began at the time of
+this record. So many violations after the first iteration, together with memory at the machine's limit, suggest that
+the design as placed does not route well in one flat pass. Pin access near the SRAM channels and the dense upper
+grid's via stacks are the first things to read in the router's violation report.
