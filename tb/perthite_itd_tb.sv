@@ -1559,8 +1559,9 @@ module perthite_itd_tb;
     wait_idle("eight merged misses");
 
     // every waiter slot in use: sixteen IDs with four lookups each while the responder is held, so each lookup
-    // joins its ID's entry and each ID is requested once. The second pass releases the records one at a time, so
-    // that each entry stays the next one to be written for a while.
+    // joins its ID's entry and each ID is requested once. One lookup is sent every two cycles, slower than the miss
+    // queue decides them, so that none is rejected and all 64 wait together. The second pass releases the records
+    // one at a time, so that each entry stays the next one to be written for a while.
     for (int pass = 0; pass < 2 + unroll_guard; pass++) begin
       fill_hold = 1'b1;
       ids.delete();
@@ -1570,6 +1571,7 @@ module perthite_itd_tb;
       for (int step = 0; step < 16 + unroll_guard; step++) begin
         for (int k = 0; k < LANES; k++) begin
           push(k, ids[(step + 4 * k) % 16], CLASS_MISS);
+          wait_cycles(2);
         end
       end
       wait_cycles(300);

@@ -33,7 +33,7 @@ machine's 47 GB, so no routed database, full sign-off run or ECO exists yet. Ope
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
 | Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,970 cells after synthesis (27,205 um2 with the SRAMs), 106,444 placed | run F |
 | Coverage | 90% of lines and branches | 100% of 1,430 lines and 403 branches, with three written exclusions | `signoff run --only coverage` on commit a2e992a |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 25 of 30 (fails), 19 of 20 | `signoff run --only mutants` on commit 88957c2 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff run --only mutants` on the current RTL and bench |
 
 The cell count is about twice the plan's estimate. The registers the plan names hold about 20,000 bits (the plan
 assumed 10,000), and the decoder's six 24x24 multipliers, reciprocal and rotation unit take about 42,000 cells at
@@ -96,5 +96,8 @@ pins, chains, routing layers and the SLVT share.
 
 See `signoff/pending` for each miss with its figure. In short: detailed routing, the ECO, and everything that needs
 the routed database (parasitic timing in both modes and corners, power, IR drop, DRC, LVS, equivalence, gate
-simulation); port-register clock skew of lane 0's response registers; five surviving mutants, four of them argued
-unreachable; and review finding R25 (a single lane missing alone loses rate), whose fix is on a branch.
+simulation); port-register clock skew of lane 0's response registers; and review finding R25 (a single lane missing
+alone loses rate), whose fix is on a branch. Four mutants survive with no legal stimulus found: itd_cdc.sv:106 (the
+link round trip ends before the 8 hclk cycles that a core reset lasts), itd_round.sv:100 (two 24-bit significands
+never reach the second overflow step), and itd_missq.sv:972 and :985 (a write is held while a replay of its set is
+pending, so no replay misses).
