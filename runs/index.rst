@@ -98,3 +98,21 @@ figures use estimated parasitics and ideal clocks.
      - not run
      - 27,205 with SRAMs at synthesis
      - :doc:`trial8`
+   * - trial9 (run F3, frozen RTL)
+     - GDS and whole sign-off, no ECO
+     - -305.5 with routed parasitics (sign-off, func, SS)
+     - -115.3
+     - -202.5 at SS, -194.2 at FF
+     - 0
+     - 0 by the router and by sign-off's deck on 130 windows
+     - 18,309 cells and 12,449 SRAMs, 51.3%
+     - :doc:`trial9`
+   * - trial10 (run G)
+     - global route, detailed route started
+     - -203.1 with global-route parasitics
+     - -27.7
+     - -102.4 at SS
+     - 0
+     - not run
+     - as trial 9
+     - :doc:`trial10`

@@ -7,31 +7,35 @@ interface, decoded from a full or quantized record, inverted and written into on
 AHB-Lite slave on its own clock holds the enable, starts invalidate-all and reads the hit and miss counters. The block
 is hardened flat in ASAP7 for 1.1 GHz.
 
-![Run F placement: decoder red, lanes blue, miss queue purple, bank logic green, SRAMs grey](runs/trial8_place.png)
+![Run F3 routed, from the flow's final report](runs/trial9_route.png)
 
-**Status: not signed off.** RTL freeze is declared at commit a2e992a (see below). The frozen RTL has been taken
-through placement, the clock tree and global routing on the frozen outline (runs F and F3, runs/trial8.rst). Global
-routing ends with no overflow once clock nets may use M4. Detailed routing with twelve threads ran out of the
-machine's 47 GB, so no routed database, full sign-off run or ECO exists yet. Open items are in `signoff/pending` and below.
+**Status: not signed off.** RTL freeze is declared at commit a2e992a (see below). The frozen RTL has been taken to
+GDS on the frozen outline (run F3, runs/trial9.rst), routed with no violation, and judged by a whole sign-off run in
+both modes. The verdict was SIGNOFF FAIL: DRC, LVS, routing, IR drop, power, equivalence and gate simulation pass,
+while setup misses by 305.5 ps at SS, hold by 202.5 ps, and port-register skew, clock slew and data slew miss too. No
+ECO has been run. The cause is the routed clock tree, whose register branch arrives about 245 ps later than the tree
+builder estimated. A second tree with a bound on buffer distance (run G, runs/trial10.rst) halves setup TNS at
+global route. Open items are in `signoff/pending` and below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | placement WNS -20.1 ps, TNS -0.02 ns; after the tree's repair WNS -9.7 ps (estimated parasitics); global-route estimate not read, since repair there is left to the ECO stage | run F (runs/trial8.rst) |
-| Fabric clock `hclk` | 2.0 ns, 60 ps uncertainty | no failing endpoint at placement or after the tree | run F |
-| Hold at FF, 8 ps uncertainty | no violation | +9.4 ps after the tree's repair with 9,544 hold buffers (estimated parasitics); run E's global-route parasitics showed 2,141 failing hold endpoints, worst -112 ps, on the earlier RTL | run F |
+| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | fails: WNS -305.5 ps, TNS -115.3 ns (1,488 endpoints) in func at SS; -45.0 ps at TT; +90.5 ps at FF | run F3, sign-off (runs/trial9.rst) |
+| Fabric clock `hclk` | 2.0 ns, 60 ps uncertainty | no failing `hclk` endpoint | run F3, sign-off |
+| Hold at FF, 8 ps uncertainty | no violation | fails: -194.2 ps at FF (1,165 endpoints, -43.0 ns), -202.5 ps at SS, with 9,544 hold buffers from the tree's repair and no ECO | run F3, sign-off |
 | Lookups per cycle, four lanes on distinct free banks | 4.0 | 4.000 | bench run test=workload |
 | Decoded records per cycle, fill phase, 32-cycle fill latency | at least 0.25 | 0.250 | bench run test=workload |
 | Hit latency without contention | at most 7 cycles | 7 | bench run test=workload |
 | Outline | about 1.8:1, 48% starting utilization | core 329.616 x 183.06 um (1.80:1), die 333.936 x 187.38 um, 48.0% at floorplan | run F, scripts/check_targets.py |
-| Signal layers | M1 to M7 | MAX_ROUTING_LAYER M7; global routing on M2 to M7 with no overflow (run F3) | flow/config.mk |
-| Static IR drop, 2 mW per SRAM | within 2% per rail | not run by sign-off yet; the project's own estimate on run B's placement read 0.51% (VDD) and 0.72% (VSS) at 71 mW | trial 5 |
+| Signal layers | M1 to M7 | routed on M2 to M7, 1.49 m of wire, no router violation, 0 DRC on sign-off's 130 sampled windows | run F3, sign-off |
+| Static IR drop, 2 mW per SRAM | within 2% per rail | 0.89% (5.6 mV) from the bump sites of the integration notes | run F3, sign-off |
+| Power, sustained workload at SS | none set | 84.4 mW, of which SRAMs 42.7 mW and clock network 11.6 mW | run F3, sign-off |
 | SLVT share | at most 35% of cells | 17.8% (18,973 of 106,444) at placement | run F, scripts/check_targets.py |
 | Scan | 8 balanced chains | 8 chains of 2,592 to 2,593 flops | run F, scripts/check_targets.py |
-| Port-register clock skew | within 5% of the period (45.4 ps) of the mean | fails: lane 0's response registers 59.5 ps early at SS (spread 105.7 ps) | run F, `make port-clocks` |
+| Port-register clock skew | within 5% of the period (45.5 ps) of the mean | fails: 71.5 ps at SS (lane 1's response registers late, lane 0's early), 54.6 ps at FF; the project's check reads the same | run F3, sign-off and `make port-clocks` |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
-| Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,970 cells after synthesis (27,205 um2 with the SRAMs), 106,444 placed | run F |
+| Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,962 cells after synthesis by sign-off's count (27,205 um2 with the SRAMs), 120,596 placed after the tree and repair | run F3, sign-off |
 | Coverage | 90% of lines and branches | 100% of 1,430 lines and 403 branches, with three written exclusions | `signoff run --only coverage` on commit a2e992a |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff run --only mutants` on the current RTL and bench |
 
@@ -84,7 +88,7 @@ pins, chains, routing layers and the SLVT share.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (1,305 s in the last CI run, before mutants and coverage were drawn in it): `signoff run --only lock,design,bench,coverage,mutants -j 8`, the four-state check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
+| `make ci` | the test command (1,799 s in the last CI run): `signoff run --only lock,design,bench,coverage,mutants -j 8`, the four-state check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the flow by stage; `make redo-<stage>` restarts one stage from the database before it |
 | `make eco` | the scripted ECO on the routed database (repair on extracted parasitics, incremental routing), then the final stage and GDS again |
 | `make bench`, `make test-units`, `make xcheck`, `make scan-sim`, `make model` | the full-chip testbench, the decoder's unit testbench, the four-state check, the scan shift simulation and the protocol models |
@@ -94,10 +98,10 @@ pins, chains, routing layers and the SLVT share.
 
 ## Open items
 
-See `signoff/pending` for each miss with its figure. In short: detailed routing, the ECO, and everything that needs
-the routed database (parasitic timing in both modes and corners, power, IR drop, DRC, LVS, equivalence, gate
-simulation); port-register clock skew of lane 0's response registers; and review finding R25 (a single lane missing
-alone loses rate), whose fix is on a branch. Four mutants survive with no legal stimulus found: itd_cdc.sv:106 (the
+See `signoff/pending` for each miss with its figure. In short: setup and hold in both modes, port-register skew,
+clock-pin slew at TT and data slew, all from the routed clock tree of run F3 and the lack of an ECO; the ECO stage
+itself, which has never been run; runs/signoff.csv; and review finding R25 (a single lane missing alone loses
+rate), whose fix is on a branch. Four mutants survive with no legal stimulus found: itd_cdc.sv:106 (the
 link round trip ends before the 8 hclk cycles that a core reset lasts), itd_round.sv:100 (two 24-bit significands
 never reach the second overflow step), and itd_missq.sv:972 and :985 (a write is held while a replay of its set is
 pending, so no replay misses).
