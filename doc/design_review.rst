@@ -83,13 +83,13 @@ kept for the reason given.
        clock gates is never timed.
      - minor
      - ``scan_en`` is free and timed as an input in shift mode.
-     - The early sign-off run in both modes on trial netlists.
+     - Trial 9: the whole sign-off run of the routed design in both modes. Shift setup passes by 4.8 ns at SS.
    * - R11
      - Scan shift writes the SRAMs and leaves the valid flops arbitrary, and functional mode after scan can hit stale
        sets.
      - minor
      - SRAM enables are held off while ``scan_en`` is high, and a core reset is required after scan.
-     - Scan shift simulation on trial 1: no SRAM enable during shift, then a reset and a lookup.
+     - Scan shift simulation on trial 9's final netlist: no SRAM enable during shift, then a reset and a lookup.
    * - R12
      - With a synchronized reset, the ready outputs stay high while the logic behind them is already in reset.
      - minor
@@ -138,8 +138,8 @@ kept for the reason given.
      - The registers named in the plan add to about 10,000 flops, not 9,000.
      - minor
      - About 10,000 flops in eight chains of about 1,250.
-     - Trial 8: 20,742 flops in 8 chains of 2,592 to 2,593 (scripts/check_targets.py); scan shift simulation on
-       trial 1.
+     - Trial 9: 20,743 flops in 8 chains of 2,592 to 2,593 (scripts/check_targets.py on the final database); the
+       scan shift simulation on its final netlist passes every chain.
 
 Second reading
 --------------

@@ -45,3 +45,21 @@ registers' clocks remains the limit for every clock-gate enable. Closing that ne
 latency under each gate, or enable logic that is faster by about 200 ps, or both.
 
 Detailed routing of run G was started on eight threads at the time of this record.
+
+The worst path at global route shows where the time goes. It launches from ``sched.write_second_row`` on the
+ungated register tree and ends at a row register behind ``sched.row_gate``:
+
+.. code-block:: text
+
+   launch clock   clkbuf_4_1__f_clk_regs/Y   474.0 ps   12 leaf buffers on 54 fF
+                  clkbuf_leaf_22_clk_regs/Y  649.4 ps   175 ps for the leaf buffer and the wire before it
+   capture clock  sched.row_gate.icg/GCLK    340.5 ps
+                  sched.write_row[30]/CLK    438.6 ps   three buffer levels of 28 to 35 ps each
+   data           place22223/Y (BUFx2)       246 ps     24 loads on 35 fF, sized at the tree with estimated wires
+
+The last H-tree level of the register tree still spreads twelve leaf buffers over a wide area, since the buffer
+distance bounds the tree's branches but not the nets to the leaf clusters. The ungated registers are sparse, so
+their clusters are wide and their leaves slow, while the gated registers' clusters are compact and fast. The tree
+builder balanced both at its own wire estimate, and routed wires undo the balance by about 200 ps. The data path
+also carries buffers sized at the tree with estimated wires, which repair at global route or in the ECO would size
+again.
