@@ -31,8 +31,8 @@ global route. Open items are in `signoff/pending` and below.
 | Signal layers | M1 to M7 | routed on M2 to M7, 1.49 m of wire, no router violation, 0 DRC on sign-off's 130 sampled windows | run F3, sign-off |
 | Static IR drop, 2 mW per SRAM | within 2% per rail | 0.89% (5.6 mV) from the bump sites of the integration notes | run F3, sign-off |
 | Power, sustained workload at SS | none set | 84.4 mW, of which SRAMs 42.7 mW and clock network 11.6 mW | run F3, sign-off |
-| SLVT share | at most 35% of cells | 17.8% (18,973 of 106,444) at placement | run F, scripts/check_targets.py |
-| Scan | 8 balanced chains | 8 chains of 2,592 to 2,593 flops | run F, scripts/check_targets.py |
+| SLVT share | at most 35% of cells | 16.3% (19,675 of 120,596) on the final database | run F3, scripts/check_targets.py |
+| Scan | 8 balanced chains | 8 chains of 2,592 to 2,593 flops; shift simulation of the final netlist passes every chain | run F3, scripts/check_targets.py and `make scan-sim` |
 | Port-register clock skew | within 5% of the period (45.5 ps) of the mean | fails: 71.5 ps at SS (lane 1's response registers late, lane 0's early), 54.6 ps at FF; the project's check reads the same | run F3, sign-off and `make port-clocks` |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
 | Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,962 cells after synthesis by sign-off's count (27,205 um2 with the SRAMs), 120,596 placed after the tree and repair | run F3, sign-off |
