@@ -3,7 +3,8 @@ Runs
 
 Each run of the implementation flow that decided something has a record beside this table. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and the flow's SDC, read with OpenSTA on the named database. Placement
-figures use estimated parasitics and ideal clocks.
+figures use estimated parasitics and ideal clocks. runs/signoff.csv is written by ``signoff run --record`` and holds
+the figures of the last recorded whole run (run F3, trial 9).
 
 .. list-table::
    :header-rows: 1

@@ -73,7 +73,11 @@ Those rows were removed. The checks that failed on their merits were:
      - 37 unread AHB inputs not listed (``haddr[1:0]``, ``hsize``, ``htrans[0]``, ``hwdata[31:1]``)
 
 The unread inputs are those that the interface document says are ignored, so they are now listed under
-``[[allow]]`` in the sign-off configuration. That entry was added after this run and has not been judged yet.
+``[[allow]]`` in the sign-off configuration.
+
+A second whole run on the same database, with the pending list cut down to slack, clocks and electrical, the new
+``[[allow]]`` entry and ``--record``, gave SIGNOFF OPEN: 25 checks passed, structure among them, and the three
+listed checks failed with the figures above. That run wrote runs/signoff.csv.
 
 Other figures of the run: 120,596 placed cells at 51.3% of the core, 84.4 mW from the sustained workload at SS
 (42.7 mW of it in the SRAMs and 11.6 mW in the clock network), and a static IR drop of 0.89% (5.6 mV) from the

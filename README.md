@@ -11,8 +11,9 @@ is hardened flat in ASAP7 for 1.1 GHz.
 
 **Status: not signed off.** RTL freeze is declared at commit a2e992a (see below). The frozen RTL has been taken to
 GDS on the frozen outline (run F3, runs/trial9.rst), routed with no violation, and judged by a whole sign-off run in
-both modes. The verdict was SIGNOFF FAIL: DRC, LVS, routing, IR drop, power, equivalence and gate simulation pass,
-while setup misses by 305.5 ps at SS, hold by 202.5 ps, and port-register skew, clock slew and data slew miss too. No
+both modes. With the pending list of this commit the verdict is SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing,
+IR drop, power, equivalence and gate simulation among them, while setup misses by 305.5 ps at SS, hold by 202.5 ps,
+and port-register skew, clock slew and data slew miss too. No
 ECO has been run. The cause is the routed clock tree, whose register branch arrives about 245 ps later than the tree
 builder estimated. A second tree with a bound on buffer distance (run G, runs/trial10.rst) halves setup TNS at
 global route. Open items are in `signoff/pending` and below.
@@ -100,7 +101,7 @@ pins, chains, routing layers and the SLVT share.
 
 See `signoff/pending` for each miss with its figure. In short: setup and hold in both modes, port-register skew,
 clock-pin slew at TT and data slew, all from the routed clock tree of run F3 and the lack of an ECO; the ECO stage
-itself, which has never been run; runs/signoff.csv; and review finding R25 (a single lane missing alone loses
+itself, which has never been run; and review finding R25 (a single lane missing alone loses
 rate), whose fix is on a branch. Four mutants survive with no legal stimulus found: itd_cdc.sv:106 (the
 link round trip ends before the 8 hclk cycles that a core reset lasts), itd_round.sv:100 (two 24-bit significands
 never reach the second overflow step), and itd_missq.sv:972 and :985 (a write is held while a replay of its set is
