@@ -57,8 +57,11 @@ review or a failing test, and coverage is part of the test command.
 | Starting utilization | 48.0% at floorplan, with the scan flops and SRAMs |
 
 A review of the miss queue's new admission rule found that a single lane missing alone loses rate while one of its
-lookups is named (R25 in doc/design_review.rst). A candidate fix with its failing test is kept on the branch
-`missq-r25-candidate`. It is not yet reviewed or timed, and it is the first RTL change due after the freeze.
+lookups is named (R25 in doc/design_review.rst). A candidate fix with its failing tests is kept on the branch
+`missq-r25-candidate`. On that branch a lone lane reaches 0.251 records per cycle over 96 IDs and 0.250 over 320,
+against 0.176 on the frozen RTL, and the bench, the four-state check, both protocol models and coverage pass. Its
+mutants check reads 24 of 30, because the branch's bench predates the merge run's change on the main line, and the
+new paths from the write grant have not been synthesized or timed. It is the first RTL change due after the freeze.
 
 ## Layout of the repository
 
