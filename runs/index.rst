@@ -109,11 +109,11 @@ the figures of the last recorded whole run (run F3, trial 9).
      - 18,309 cells and 12,449 SRAMs, 51.3%
      - :doc:`trial9`
    * - trial10 (run G)
-     - global route, detailed route started
-     - -203.1 with global-route parasitics
-     - -27.7
-     - -102.4 at SS
+     - GDS; sign-off of slack, clocks and electrical only
+     - -203.1 at global route, -256.1 routed (sign-off, func, SS)
+     - -58.7
+     - -125.2 at SS, -125.1 at FF
      - 0
-     - not run
+     - 0 by the router; sign-off's deck not run
      - as trial 9
      - :doc:`trial10`

@@ -44,7 +44,50 @@ still misses by about 200 ps. The clock gates' tree did not move, so the time be
 registers' clocks remains the limit for every clock-gate enable. Closing that needs gated subtrees with less
 latency under each gate, or enable logic that is faster by about 200 ps, or both.
 
-Detailed routing of run G was started on eight threads at the time of this record.
+Detailed routing and sign-off
+-----------------------------
+
+Run G was then routed like run F3 (eight threads, end iteration 20, 133 minutes while other jobs shared the
+machine). The router's count fell from 58,088 after the first iteration to none after iteration 13. Sign-off judged
+its slack, clocks and electrical checks only (``--only slack,clocks,electrical -D work=build/runG``), so run F3 stays
+the recorded whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run F3
+     - Run G
+   * - Setup WNS, func, SS (ps)
+     - -305.5
+     - -256.1
+   * - Setup TNS, func, SS (ns) and endpoints
+     - -115.3, 1,488
+     - -58.7, 1,010
+   * - Setup WNS, func, TT (ps)
+     - -45.0
+     - -13.4
+   * - Output setup, SS (ps)
+     - -61.7
+     - -7.1
+   * - Hold WNS, func, SS / FF (ps)
+     - -202.5 / -194.2
+     - -125.2 / -125.1
+   * - Hold endpoints at FF and TNS (ns)
+     - 1,165, -43.0
+     - 985, -22.3
+   * - Port-register skew, SS / FF (ps, bound 45.5)
+     - 71.5 / 54.6
+     - 65.0 / 50.4
+   * - Clock-pin slew at TT (ps, limit 60)
+     - 153.6 on 235 pins
+     - 161.2 on 130 pins
+   * - Data slew over 320 ps at SS (pins)
+     - 1,047
+     - 1,070
+
+Shift-mode hold is within 1 ps of func in both runs. DRC, LVS, IR drop and the other checks were not run on run G.
+Run G is the better base for the ECO stage and for the next tree, but neither has been run.
 
 The worst path at global route shows where the time goes. It launches from ``sched.write_second_row`` on the
 ungated register tree and ends at a row register behind ``sched.row_gate``:

@@ -15,8 +15,9 @@ both modes. With the pending list of this commit the verdict is SIGNOFF OPEN: 25
 IR drop, power, equivalence and gate simulation among them, while setup misses by 305.5 ps at SS, hold by 202.5 ps,
 and port-register skew, clock slew and data slew miss too. No
 ECO has been run. The cause is the routed clock tree, whose register branch arrives about 245 ps later than the tree
-builder estimated. A second tree with a bound on buffer distance (run G, runs/trial10.rst) halves setup TNS at
-global route. Open items are in `signoff/pending` and below.
+builder estimated. A second tree with a bound on buffer distance (run G, runs/trial10.rst), routed with no
+violation, brings setup to -256.1 ps (TNS -58.7 ns) and hold to -125.2 ps by sign-off's timing checks, which were the
+only checks run on it. Open items are in `signoff/pending` and below.
 
 ## Targets and results
 
