@@ -53,6 +53,9 @@ export POST_GLOBAL_PLACE_TCL = flow/place.tcl
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Without a bound the register tree's routed nets reached 280 um of M4 and M5, and the tree arrived 245 ps later
+# than the builder's estimate (run F3). At 60 um the routed register tree came 110 ps earlier (run G).
+export CTS_BUF_DISTANCE = 60
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts.tcl

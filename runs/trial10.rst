@@ -6,7 +6,7 @@ Run G took run F3's placed database (:doc:`trial9`) and built the clock tree aga
 In run F3 the tree builder had left register-tree nets of up to 280 um of M4 and M5 after routing, and the register
 tree arrived about 245 ps later than estimated at the tree. Repair after the tree, global routing and its settings
 were those of run F3. Run G was made with ``make do-cts do-grt`` on four threads, with ``CTS_BUF_DISTANCE=60`` on
-make's command line. The setting is not yet in the committed flow.
+make's command line. The setting is now part of flow/config.mk.
 
 Global routing
 --------------
