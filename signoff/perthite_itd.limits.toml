@@ -101,3 +101,8 @@ min = 0.25
 [[goal]]
 figure = "bench_hit_latency_max"
 max = 7
+
+# outline fixed at RTL freeze: die 333.936 x 187.38 um (core 329.616 x 183.06 um at 48% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 62573
