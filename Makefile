@@ -105,6 +105,9 @@ handoff: gds
 model:
 	scripts/run_models.sh
 
+model-faults:
+	scripts/run_models.sh --planted
+
 test-units:
 	scripts/run_decode_tb.sh
 
@@ -130,7 +133,7 @@ port-clocks:
 	PORT_CLOCKS_CORNER=ff LIB_FILES="$(FAST_LIBS)" $(PORT_CLOCKS); \
 	exit $$(( slow | $$? ))
 
-.PHONY: model test-units bench xcheck scan-sim targets port-clocks
+.PHONY: model model-faults test-units bench xcheck scan-sim targets port-clocks
 
 # continuous integration, through placement
 ci: ci-signoff ci-xcheck ci-flow ci-early ci-targets

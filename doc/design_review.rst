@@ -162,7 +162,9 @@ A second reading of the corrected plan found four more faults. Their fixes are p
      - The miss queue keeps the waiter of every replay until the replay hits and never rejects a replay. A replay
        without a free entry takes the next one that is freed.
      - Message model reaches a replay that misses with the miss queue full; the pipeline model never reaches it from
-       the ports, so no bench run does.
+       the ports. An assertion in ``itd_missq`` fails any bench run in which a replay misses, and no run does. The
+       pipeline model asserts that no replay misses and passes at its size (1,268,435 states); the assertion fails
+       when every fill write is sent to bank 1 (``make model-faults``).
    * - R22
      - A lane's rejected lookup is reissued, but each entry freed in the meantime goes to a new miss from another lane,
        so the lookup can wait without bound.
@@ -173,7 +175,7 @@ A second reading of the corrected plan found four more faults. Their fixes are p
        whole reissue round trip, which cost the fill phase its margin (0.248 records per cycle).
      - Pipeline model's checks that a named reissue is admitted when picked and is rejected at most twice while named
        (both fail with the naming rule removed); bench run test=starvation passes. Removing the guard alone is caught by
-       neither model.
+       the message model, which decides the named reissue a step after its pick.
    * - R23
      - An AHB access whose address phase falls in the first cycle after ``hresetn`` rises meets a slave still held by
        its synchronized reset and is lost without an error.
@@ -192,7 +194,8 @@ Third reading
 -------------
 
 The new rule 4 of the miss path was read against the requirements and the plan in the same way. The reading found
-no deadlock, no lookup answered twice or with another ID's record and no hazard at the ports.
+no deadlock, no lookup answered twice or with another ID's record and no hazard at the ports. R25 was found after the
+RTL freeze and is fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -209,9 +212,28 @@ no deadlock, no lookup answered twice or with another ID's record and no hazard 
        trip while freed entries idle. The rate falls to between 0.10 and 0.24 records per cycle and stays there while
        lane 0 keeps missing. The first fix of R22 had the same fault.
      - serious
-     - Open. The proposed fix rejects a miss of the named lane on arrival only when it would fill the lane FIFO, and
-       lets the others be decided under the guard.
-     - Not covered: the workload's fill phase spreads its misses over four lanes.
+     - Fixed in ``itd_missq``, the first RTL change after the freeze at commit a2e992a. A miss of the named lane is
+       rejected on arrival only when it would take the last place in the lane FIFO, and the others are decided under
+       the guard like any miss. The guard starts when the named reissue's bank result arrives, and ``named_go`` also
+       takes a write grant as a freed entry. With every entry in use, a miss takes over the entry whose write is
+       granted in its decision cycle, and under the guard that entry counts as free. A lane is searched again for a
+       replay while its candidate is offered, which gives one candidate every three cycles. With one every four
+       cycles, a lane missing alone fell behind on its replays once bank and set pairs repeated, and a write held
+       behind a pending replay of its set stopped the decoder for 19 to 25 cycles.
+     - Bench run test=workload, one-lane fill phases. Lane 0 alone sends a new ID every cycle over the eight banks,
+       fills return 32 cycles after their request, and the rate is taken over the first 96 and the first 320 records
+       while 16 more IDs keep the lane missing (bank and set pairs repeat from the 193rd ID). The frozen RTL gives
+       0.190 and 0.170 records per cycle, the fixed RTL 0.250 in both. Measured to the last record of each burst, the
+       frozen RTL gives 0.180 and 0.169 and the fixed RTL 0.250. A burst of exactly 96 IDs measured to its last record
+       gave 0.247, because its last record started 9 cycles after the one before. The last rejected lookup of a burst
+       comes back only after a reissue round trip. The four-lane fill phase stays at 0.250. Both models follow
+       the rule and pass ``make model``. The pipeline model reaches an entry taken over in its write-grant cycle, and
+       its ownership check fails when that miss's waiter is also made replay-pending by the grant. The message model
+       fails when a replay-missed waiter takes the entry between the named reissue's pick and its decision, or when
+       the guard is removed (``make model-faults``). Neither model shows a named reissue kept out of a full FIFO,
+       because a lane has at most two lookups for a FIFO of two, so removing the arrival limit is not caught. A guard
+       that starts at the FIFO head, a ``named_go`` that ignores a write grant and a granted entry counted as spare
+       under the guard are not caught either.
    * - R26
      - Every waiter slot is taken when the named reissue starts to wait. The first freed entry comes with the write
        grant, but the first waiter slot frees only when that record's first replay hits, so the stated bound of three
@@ -239,3 +261,34 @@ no deadlock, no lookup answered twice or with another ID's record and no hazard 
      - Rule 4 now states that the pick stage decides the reissue like any other miss, merging if an entry of its ID is
        open in that cycle.
      - Documentation only.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check catches 26 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control logic.
+The four survivors change nothing that a legal stimulus can show, for the reasons below, and are kept as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Place
+     - Change
+     - Reason no legal stimulus shows it
+   * - ``itd_cdc.sv:106``
+     - ``core_flag && !fab_link_core`` stuck at 0, so ``core_flag`` follows ``core_rst`` alone.
+     - The term keeps ``core_flag`` set after ``core_rst`` falls until the fabric link reset reaches the core. That
+       round trip takes at most three ``hclk`` and three ``clk`` cycles (8.7 ns), while both clocks must run during a
+       reset and a reset pin must be held low for at least 8 ``hclk`` cycles (16 ns), so ``fab_link_core`` is set before ``core_rst`` falls and the term
+       never decides the flag.
+   * - ``itd_round.sv:100``
+     - The overflow check of normalisation step 2 is replaced by that of step 0.
+     - Step 2 needs product bits [47:24] all ones and bit 23 set, that is, a product of at least
+       2\ :sup:`48` - 2\ :sup:`23`. Two 24-bit significands give at most (2\ :sup:`24` - 1)\ :sup:`2` =
+       2\ :sup:`48` - 2\ :sup:`25` + 1.
+   * - ``itd_missq.sv:1028`` and ``:1041``
+     - A replay-missed waiter is never reloaded, or a replay that misses moves its waiter to an unused state code.
+     - Both act only after a replay misses, and no replay misses. A write is held while a replay of its set is pending,
+       and a granted replay reads both rows before any later write to its set. Invalidate-all clears the valid bits
+       only when nothing is in flight, and a core reset clears every waiter. The assertion ``replay_never_misses`` in
+       ``itd_missq`` fails any bench run in which a replay misses, and no run does.

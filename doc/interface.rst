@@ -455,7 +455,8 @@ takes four lookups per cycle as long as the four lanes address distinct free ban
 banks 0 to 3 in even cycles and banks 4 to 7 in odd cycles. Peak lookups per cycle is half the bank count.
 
 The decoder completes at most one record per four cycles. The block sustains that rate with up to four waiting lookups
-per record while the fill latency stays within the figures given under Fill responses.
+per record while the fill latency stays within the figures given under Fill responses, whether the misses come from
+several lanes or from one lane alone with a new ID every cycle.
 
 Cache organization
 ------------------
@@ -502,12 +503,15 @@ is answered exactly once with the record of its own ID.
        ``laneN_req_ready`` low once the lane's eight in-flight slots are in use.
    * - A rejected lookup competing with new misses
      - The lane reissues the lookup until it is admitted. The miss queue names one rejected lookup at a time, in turn
-       over the lanes' in-flight slots, so at most 31 others are named first, and rejects the other misses of the named
-       lookup's lane on arrival. The named lookup's reissue waits inside the block. Meanwhile no other miss can take the
-       last free entry or leave fewer than two free waiter slots, except a replay-missed waiter and a miss decided in
-       the first cycle of the wait. The reissue is admitted within three cycles of the first cycle in which an entry
-       and a waiter slot are both free. Every rejected lookup is therefore answered, once enough fills have been
-       written.
+       over the lanes' in-flight slots, so at most 31 others are named first. It keeps room for the named lookup's
+       reissue, and rejects another miss of that lane on arrival only when the miss would take that room. The other
+       misses of the lane are decided like any miss, so a lane that misses alone is not slowed by the reservation. The
+       named lookup's reissue waits inside the block. Meanwhile no other miss can take the last free entry or leave
+       fewer than two free waiter slots, except a replay-missed waiter and a miss decided in the cycle in which the
+       reissue's bank result arrives. An entry whose write is granted in the cycle of that decision counts as free.
+       The reissue is admitted within two cycles of the first cycle in which an entry (counted as free from the cycle
+       of its write grant) and a waiter slot are both free. Every rejected lookup is therefore answered, once enough
+       fills have been written.
    * - Invalidate-all during traffic
      - ``laneN_req_ready`` falls on every lane. Every lookup accepted before that is answered, from the cache as it was
        or after its fill. When nothing is in flight, all 256 entries are cleared in one cycle, INVAL bit 0 clears, and

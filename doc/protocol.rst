@@ -42,15 +42,21 @@ Misses
    earliest.
 5. An arriving miss is rejected without entering its FIFO when the FIFO holds
    two misses and its lane is not picked. While a reservation is held (rule 9),
-   every other miss of the named lookup's lane is also rejected on arrival, so
-   the named reissue finds room in that FIFO once the misses ahead of it have
-   been decided. These rejects wait in a queue of four per lane and leave in
-   cycles without a decision for that lane, so a lane never receives two
-   answers in one cycle.
+   another miss of the named lookup's lane is also rejected on arrival when it
+   would leave the FIFO full, that is, unless the FIFO is empty after this
+   cycle's pick. The named reissue therefore finds room in that FIFO once the
+   misses that were there before the name have been decided. These rejects wait
+   in a queue of four per lane and leave in cycles without a decision for that
+   lane, so a lane never receives two answers in one cycle. An assertion in
+   ``itd_missq`` fails a bench run that pushes a reject into a full queue. No
+   run holds more than two.
 6. A miss merges when an entry of its ID is open in its decision cycle
    (allocated, and its write not granted in an earlier cycle). Otherwise it needs
-   a free entry and a free waiter slot. Entries and waiter slots freed in a
-   cycle can be used from the next cycle at the earliest.
+   a free entry and a free waiter slot. When no entry is free, a new miss may
+   take over the entry whose write is granted in its decision cycle, and its
+   waiter is not made replay-pending by that grant. A replay-missed waiter waits
+   for an entry that is already free. Waiter slots freed in a cycle can be used
+   from the next cycle at the earliest.
 7. A miss that is decided in the cycle in which its entry's write is granted
    merges, and its waiter slot is written directly as replay-pending. Without
    this the waiter points at a freed entry and is never replayed (case 1).
@@ -68,24 +74,29 @@ Reservation (changed)
 10. The named reissue (kind REISSUE of the named lane and slot) is not
     rejected for want of an entry or waiter slot. It waits at the head of its
     lane FIFO. A registered flag (``named_waiting``) is set in the cycle after
-    it is seen there, and while that flag is set any other miss merges only if
-    it leaves a free waiter slot, and allocates only if it also leaves a free
-    entry. A second registered flag (``named_go``) is set in the cycle after a
-    free entry and a free waiter slot are seen with ``named_waiting`` set and no
-    replay-missed waiter. The named reissue is then picked ahead of the other
-    FIFO heads and decided in the next cycle, when the guard has kept both
-    free.
+    its bank result arrives and stays set while it is in the FIFO. While that
+    flag is set any other miss merges only if it leaves a free waiter slot, and
+    allocates only if it also leaves a free entry, where an entry whose write
+    is granted in the same cycle counts as free. A second registered flag
+    (``named_go``) is set in the cycle after a free entry or a write grant and a
+    free waiter slot are seen with the named reissue at its FIFO head,
+    ``named_waiting`` set and no replay-missed waiter. The named reissue is then
+    picked ahead of the other FIFO heads and decided in the next cycle, when the
+    guard has kept both free.
 11. Every recorded lookup is named after at most
     NUM_LANES × INFLIGHT − 1 = 31 other names. Its lane reissues it after at
-    most seven other rejected lookups of that lane, which are rejected on
-    arrival. It is rejected at most twice while named: once if it was picked
-    before it was named, and once if its reissue finds its FIFO full. Once it
-    waits at its FIFO head, it is admitted within three cycles of the first
-    entry that is freed, unless a replay-missed waiter takes that entry first.
+    most seven other rejected lookups of that lane. It is rejected at most twice
+    while named: once if it was picked before it was named, and once if its
+    reissue finds its FIFO still holding two misses that arrived before the
+    name. Once it waits at its FIFO head, it is admitted within two cycles of
+    the first cycle in which an entry is free or a write is granted, unless a
+    replay-missed waiter takes that entry first.
 
-Rejecting every other miss while a reservation is held also bounds the wait,
-but admission then falls to about one lookup per reissue round trip, and the
-16 entries are never filled. Keeping an entry free for the named lookup from
+Rejecting every other miss of the named lane while a reservation is held also
+bounds the wait, but a lane that misses alone then gets one admission per
+reissue round trip, and its rate fell to 0.17 to 0.19 records a cycle. Under rule 5
+the other misses of that lane keep taking the entries that are freed while the
+named reissue is on its way back. Keeping an entry free for the named lookup from
 its rejection onwards also bounds the wait, but with every entry in use the kept
 entry stays idle for the whole reissue round trip of 8 to 10 cycles. Each entry
 has only about 6 cycles of slack at the rated fill latency (allocation, 34
@@ -104,7 +115,10 @@ Fills and writes
     to the oldest entry whose request is outstanding and whose response has not
     been taken (``mq_fill_entry``).
 13. ``wr_grant`` frees the entry at the end of the grant cycle, and every
-    waiter of that entry becomes replay-pending at the same edge.
+    waiter of that entry becomes replay-pending at the same edge. A new miss
+    decided in the grant cycle can take the entry over (rule 6). The stale
+    entry match of a miss picked in that cycle is then dropped, and it merges
+    only if its ID is the new one.
 14. ``wr_hold`` is asserted while any waiter of the write's bank and set is
     replay-pending. A replay that has been granted no longer holds the write,
     because a bank serves its accesses in grant order and the replay reads both
@@ -120,12 +134,17 @@ Fills and writes
 Replays
 ~~~~~~~
 
-15. Each lane has one replay candidate register, loaded only when it is empty.
-    One search a cycle runs over three cycles: the next lane in turn whose
-    register is empty is chosen and its replay-pending waiters masked, the
-    lowest-numbered one is found, and its fields are read out. A waiter that
-    becomes pending at a write grant is offered five cycles later at the
-    earliest.
+15. Each lane has one replay candidate register. One search a cycle runs over
+    three cycles: the next lane in turn without a search under way is chosen
+    and its replay-pending waiters are masked, leaving out the one offered now,
+    the lowest-numbered one is found, and its fields are read out into the
+    register. A candidate that is replaced before its grant stays
+    replay-pending and is found again. A lane therefore gets a new candidate
+    every three cycles. With one search per lane every four cycles, a lane that
+    misses alone, one waiter a record, built a backlog of replays, and a write
+    held behind a pending replay of its set stopped the decoder for 19 to 25
+    cycles. A waiter that becomes pending at a write grant is offered five
+    cycles later at the earliest.
 16. A replay that hits frees its waiter. Its answer reaches the lane after
     the lane has seen ``mq_accept`` for that lookup.
 17. A replay that misses keeps its waiter slot and is marked replay-missed. A
@@ -163,15 +182,15 @@ undefined so that they do not multiply the state count.
      - time
    * - ``model/protocol.m``
      - messages, any interleaving
-     - 2 lanes of 2 lookups, 1 bank of 2 sets, 2 entries, 4 waiters, FIFO of 1
-     - 1,647,393
-     - 107 s
+     - 2 lanes of 2 lookups, 1 bank of 2 sets, 2 entries, 4 waiters, FIFO of 2
+     - 979,995
+     - 71 s
    * - ``model/pipeline.m``
      - clock cycles, real latencies
      - lane 0 with 2 in-flight slots and lane 1 with 1, 2 banks, 2 entries,
-       3 waiters, FIFO of 1
-     - 1,284,426
-     - 21 s
+       3 waiters, FIFO of 2
+     - 1,268,435
+     - 23 s
 
 In both models IDs X and Y share one bank and set, and Z maps elsewhere (the
 other set of the same bank in the protocol model, the second bank in the
@@ -200,7 +219,11 @@ order, decode, write grant, replay, replay miss, invalidate-all and enable) with
 no timing at all. The write-grant notification to ``itd_missq`` may lag the bank
 write by up to two grants, so the write hold can be late. This is how the model
 reaches replays that miss and a replay-missed waiter that finds every entry in
-use. Deadlock and livelock freedom are checked as a liveness property: from
+use. A miss is picked and decided in one step, except the named reissue, which
+is picked in one step (once a free entry and waiter slot are seen) and decided
+in a later one. Other misses may be decided in between, which is where the
+guard of rule 10 is needed, and the model asserts that the named reissue is
+admitted. Deadlock and livelock freedom are checked as a liveness property: from
 every reachable state, a state with every lookup answered and the miss queue
 empty can be reached.
 
@@ -230,19 +253,53 @@ lane never gets two results or two answers in one cycle, that no write is
 granted while a replay of its set is pending, that a named reissue picked
 under ``named_go`` is admitted, and that a named lookup is rejected at most
 twice while it is named. Together these bound the wait of a named lookup by
-its reissue trips and the next freed entry, which the model may withhold.
+its reissue trips and the next freed entry, which the model may withhold. It
+also reaches a miss that takes over an entry in its write-grant cycle (rule 6).
 Deadlock freedom is checked by a drain step
 that can start in any state: from then on no lookups arrive and every fill is
 answered at once, and some lookup must be answered, some miss admitted or some
 fill decoded or written at least every 10 cycles until everything is idle.
 
-Planted faults are run with ``scripts/run_models.sh`` on a copy of the model directory. With the named reissue
-picked like any other FIFO head, the pipeline model reports a named lookup rejected too often. With the write hold
-removed, it reports a write granted while a replay of its set is pending. With only the guard of rule 10 removed, both
-models pass, so the guard is not covered by the models. At the pipeline model's size no other miss needs a new entry
-in the cycles between ``named_go`` and the named reissue's decision, because the other lane's IDs merge into the open
-entries. The protocol model picks and decides a miss in one step, so there the named reissue leaves its FIFO head only
-when it can be admitted.
+While draining, the pipeline model also requires a named lookup to be answered within 24 cycles of its name
+(the worst case reached is 23), and it asserts that no replay misses.
+
+Planted faults are run by ``make model-faults`` (``scripts/run_models.sh --planted``), which reads the list in
+``tests/cases/model_faults.txt``. Each fault is a sed edit applied to a copy of its model under ``build/model/planted``,
+checked on one thread so that the first error is the same on every run. The run fails if an edit changes nothing, a
+model does not build or times out, or the verifier reports no error or another error than the one listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - model
+     - error reported
+   * - a replay-missed waiter takes the entry between the named reissue's pick and its decision
+     - protocol
+     - named reissue picked with a free entry and waiter slot but rejected
+   * - guard of rule 10 removed
+     - protocol
+     - the same
+   * - a miss that took over the granted entry is made replay-pending by that grant
+     - pipeline
+     - an open entry has a waiting waiter
+   * - ``named_go`` waits for every waiter slot to be free
+     - pipeline
+     - named lookup not answered within 24 cycles while draining
+   * - named reissue picked like any other FIFO head
+     - pipeline
+     - named lookup rejected too often
+   * - write hold removed
+     - pipeline
+     - write granted while a replay of its set is pending
+   * - every fill write goes to bank 1
+     - pipeline
+     - no replay misses
+
+At the pipeline model's size no other miss needs a new entry in the cycles between ``named_go`` and the named
+reissue's decision, because the other lane's IDs merge into the open entries. For the same reason the pipeline model
+never allocates the last free entry under the guard in a write-grant cycle (rule 10). The arrival rule of rule 5 is not
+observable at either model's size, since a lane has at most two lookups and its FIFO holds two.
 
 It leaves out the following:
 
@@ -256,7 +313,10 @@ It leaves out the following:
   it never meets a decision for the same lane, where the RTL would hold it in
   its queue;
 * lane 1 has a single in-flight slot, which keeps the model within its time
-  limit;
+  limit (with two, it had not finished after 15 million states and five
+  minutes). No other miss
+  of the named lookup's lane then arrives while the name is held, so rule 5 is
+  checked by the protocol model alone, which reaches both of its outcomes;
 * ``itd_missq`` registers the three-free-slots flag that rule 10 reads, which
   keeps one more waiter slot free than the rule needs. The model counts the
   free slots of the decision cycle;

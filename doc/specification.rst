@@ -138,33 +138,39 @@ The miss path follows these rules:
 3. A miss is known at the bank in cycle 4 and reaches the miss queue through a two-deep input FIFO per lane. The miss
    queue processes one miss per cycle. A miss that finds its lane FIFO full is rejected at once. A miss of an ID whose
    entry is open (its write not yet granted) merges and takes only a waiter slot. Any other miss needs an entry and a
-   waiter slot, and without them it is rejected.
+   waiter slot, and without them it is rejected. When no entry is free, the entry whose write is granted in the
+   decision cycle counts as free, and the miss takes it over at once.
 4. The miss queue records every lookup that it rejects, by lane and in-flight slot, until it is admitted or hits on a
    reissue. A reservation names one recorded lookup at a time, chosen by a pointer that rotates over the 32 lane and
-   slot positions, and moves on when that lookup is admitted or hits. While a lookup is named, the other misses of its
-   lane are rejected on arrival. The named lookup's reissue is not rejected for want of an entry or waiter slot. It
-   waits at the head of its lane FIFO, and while it waits no other miss may take the last free entry or leave fewer
-   than two free waiter slots. It is picked in the cycle after a free entry and a free waiter slot are seen under that
-   guard, and the pick stage then decides it like any other miss, merging if an entry of its ID is open in that cycle.
-   It waits for a free entry even when it would merge. At all other times misses may use every entry, so while other
-   lanes miss, the reservation keeps no entry idle while the named reissue is on its way back from the lane.
+   slot positions, and moves on when that lookup is admitted or hits. While a lookup is named, one place of its lane
+   FIFO is kept for its reissue. Another miss of that lane is rejected on arrival when it would take the last free
+   place, and otherwise enters the FIFO and is decided like any other miss. The named lookup's reissue is not rejected
+   for want of an entry or waiter slot. It waits at the head of its lane FIFO, and from the cycle after it arrives
+   there until it is picked, no other miss may take the last free entry or leave fewer than two free waiter slots. An
+   entry whose write is granted in the decision cycle counts as free for this limit. The named reissue is picked in
+   the cycle after a free entry (or a write grant) and a free waiter slot are seen under that guard, and the pick
+   stage then decides it like any other miss, merging if an entry of its ID is open in that cycle. It waits for a free
+   entry even when it would merge. At all other times misses may use every entry, so the reservation keeps no entry
+   idle while the named reissue is on its way back from the lane, even when that lane is the only one missing.
 
    A rejected lookup is named after at most 31 other names. Once named, it is rejected at most twice more (once if it
-   was already past its FIFO when it was named, once if its reissue finds the FIFO full). Its reissue is then admitted
-   within three cycles of the first cycle in which a free entry and a free waiter slot are both seen under the guard,
-   unless a replay-missed waiter takes that entry first. When the waiter slots are all taken, the first slot frees only
-   after the first replay of the next written record hits, about six cycles after its write is granted. The guard
-   starts one cycle after the reissue reaches its FIFO head, so an entry freed in that first cycle may still go to
-   another miss.
+   was already past its FIFO when it was named, once if its reissue finds the FIFO still holding two misses that
+   arrived before the name). Its reissue is then admitted within two cycles of the first cycle in which a free entry
+   (or a write grant) and a free waiter slot are both seen under the guard, unless a replay-missed waiter takes that
+   entry first. When the waiter slots are all taken, the first slot frees only after the first replay of the next
+   written record hits, about six cycles after its write is granted. A miss decided in the cycle in which the
+   reissue's bank result arrives is not yet under the guard and may still take the last free entry.
 5. Fill requests leave in allocation order, and each fill response belongs to the oldest entry with a request
    outstanding. After decoding, the decoder requests a write of its bank and set. The write is held (``wr_hold``) while
    any replay of the same bank and set is pending, and writes to other sets go ahead. When the write is
    granted, its entry is freed, its ID can no longer merge, and its waiters become replay-pending.
 6. Each replay-pending waiter is offered to the scheduler in its lane's slot, one candidate per lane, driven from
-   flops. A replay reads and compares the ID like any lookup. A replay that hits frees its waiter and is answered
-   through the normal return path with the waiter's tag. A replay that misses keeps its waiter and is never rejected to
-   the lane. It merges into an open entry of its ID or allocates a new entry. With no free entry it stays
-   replay-missed and takes the next free entry ahead of any new miss.
+   flops. A lane can be offered a new candidate every three cycles, so its replays keep up with one record per four
+   cycles even when every record has a single waiter on that lane. A replay reads and compares the ID like any
+   lookup. A replay that hits frees its waiter and is answered through the normal return path with the waiter's tag.
+   A replay that misses keeps its waiter and is never rejected to the lane. It merges into an open entry of its ID or
+   allocates a new entry. With no free entry it stays replay-missed and takes the next free entry ahead of any new
+   miss.
 
 The fill write takes the bank for two consecutive cycles (row 0, then row 1). The write data is broadcast to every
 bank, with one register stage in each bank channel.

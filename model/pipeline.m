@@ -5,9 +5,10 @@ const
   BANKS: 2;
   ENTRIES: 2;
   WAITERS: 3;
-  FIFO_DEPTH: 1;
+  FIFO_DEPTH: 2;
   REJECT_LIMIT: 2;
   STALL_LIMIT: 10;
+  NAMED_LIMIT: 24;
 
 type
   lane_t: 0..LANES-1;
@@ -32,6 +33,7 @@ type
     state: lookup_state_t;
     id: id_t;
     recorded: boolean;
+    named_cycles: 0..NAMED_LIMIT-1;
   end;
 
   stage_rec: record
@@ -356,6 +358,13 @@ begin
     & fifo[l][0].kind = REISSUE & fifo[l][0].tag = named_tag;
 end;
 
+-- the named reissue behind another miss
+function named_behind(l: lane_t; is_reserved: boolean; named_lane: lane_t; named_tag: tag_t): boolean;
+begin
+  return is_reserved & fifo_n[l] > 1 & named_lane = l
+    & fifo[l][1].kind = REISSUE & fifo[l][1].tag = named_tag;
+end;
+
 ruleset choice0: choice_t; choice1: choice_t; respond: boolean do
 rule "cycle"
   (choice0 = 0 | exists t: tag_t do lookup[0][t].state = T_IDLE end)
@@ -404,7 +413,11 @@ var
   id: id_t;
   progress: boolean;
   waiting: boolean;
+  queued: boolean;
   go: boolean;
+  limited: boolean;
+  reused: boolean;
+  reused_waiter: waiter_t;
 begin
   old_lookup := lookup;
   old_waiter := waiter;
@@ -421,6 +434,8 @@ begin
   end;
   old_decoder := decoder;
   progress := false;
+  reused := false;
+  undefine reused_waiter;
 
   -- lane requests, a replay takes the lane slot
   for k: lane_t do
@@ -700,10 +715,12 @@ begin
       l := picked.lane;
       merge := open_entry(old_entry, picked.id);
       admitted := (exists u: waiter_t do old_waiter[u].state = W_FREE end)
-        & (merge | free_entry(old_entry) & !(exists u: waiter_t do old_waiter[u].state = W_MISSED end));
+        & (merge | (free_entry(old_entry) | write_grant)
+           & !(exists u: waiter_t do old_waiter[u].state = W_MISSED end));
       if named_waiting & !(old_reserved & old_reserved_lane = l & old_reserved_tag = picked.tag
          & picked.kind = REISSUE) then
-        admitted := admitted & free_count(old_waiter) > 1 & (merge | free_entries(old_entry) > 1);
+        admitted := admitted & free_count(old_waiter) > 1
+          & (merge | free_entries(old_entry) > 1 | free_entry(old_entry) & write_grant);
       end;
       if picked.named & !admitted then
         error "named reissue taken with a free entry and waiter slot but rejected";
@@ -718,10 +735,19 @@ begin
           if row[bank_of(picked.id)].valid & row[bank_of(picked.id)].id = picked.id then
             cover "late miss allocates a second entry" true;
           end;
-          e := free_entry_of(old_entry);
+          if free_entry(old_entry) then
+            e := free_entry_of(old_entry);
+          else
+            cover "entry taken over in its write-grant cycle" true;
+            e := grant_entry;
+            reused := true;
+          end;
           allocate_entry(e, picked.id);
         end;
         w := free_waiter_of(old_waiter);
+        if reused then
+          reused_waiter := w;
+        end;
         waiter[w].state := W_WAIT;
         waiter[w].lane := l;
         waiter[w].tag := picked.tag;
@@ -768,6 +794,7 @@ begin
   undefine head_lane;
   head_from_fifo := false;
   waiting := exists k: lane_t do named_head(k, old_reserved, old_reserved_lane, old_reserved_tag) end;
+  queued := exists k: lane_t do named_behind(k, old_reserved, old_reserved_lane, old_reserved_tag) end;
   go := named_go & waiting;
   if picked.valid & picked.missed then
     if waiter[picked.waiter].state != W_MISSED then
@@ -812,7 +839,7 @@ begin
   end;
 
   -- input fifos. a miss that finds its fifo full is rejected one cycle later, and so is
-  -- every other miss of the named lookup's lane, or the fifo could keep the named reissue out
+  -- another miss of the named lookup's lane that would take the last place, which is kept for the named reissue
   for k: lane_t do
     if head_found & head_lane = k & head_from_fifo then
       for i: 0..FIFO_DEPTH-1 do
@@ -825,8 +852,12 @@ begin
       fifo_n[k] := fifo_n[k] - 1;
     end;
     if arriving[k] then
-      if fifo_n[k] < FIFO_DEPTH & !(old_reserved & old_reserved_lane = k
-         & !(old_reserved_tag = arrival[k].tag & arrival[k].kind = REISSUE)) then
+      limited := old_reserved & old_reserved_lane = k
+        & !(old_reserved_tag = arrival[k].tag & arrival[k].kind = REISSUE);
+      if old_reserved & old_reserved_lane = k & !limited then
+        queued := true;
+      end;
+      if fifo_n[k] < FIFO_DEPTH & !(limited & fifo_n[k] + 1 = FIFO_DEPTH) then
         fifo[k][fifo_n[k]] := arrival[k];
         fifo_n[k] := fifo_n[k] + 1;
       else
@@ -839,15 +870,15 @@ begin
   reserve();
 
   -- guard registers
-  named_go := waiting & named_waiting & free_entry(old_entry)
+  named_go := waiting & named_waiting & (free_entry(old_entry) | write_grant)
     & (exists u: waiter_t do old_waiter[u].state = W_FREE end)
     & !(exists u: waiter_t do old_waiter[u].state = W_MISSED end);
-  named_waiting := waiting;
+  named_waiting := waiting | queued;
 
   -- waiters of the granted entry, including one merged this cycle, become replay-pending
   if write_grant then
     for v: waiter_t do
-      if waiter[v].state = W_WAIT & waiter[v].entry = grant_entry then
+      if waiter[v].state = W_WAIT & waiter[v].entry = grant_entry & !(reused & v = reused_waiter) then
         waiter[v].state := W_PENDING;
         undefine waiter[v].entry;
       end;
@@ -935,6 +966,22 @@ begin
     if everything_idle() then
       draining := false;
       undefine stall;
+    end;
+  end;
+
+  -- while draining, a named lookup is answered within NAMED_LIMIT cycles of its name
+  for k: lane_t do
+    for t: tag_t do
+      if !draining | lookup[k][t].state = T_IDLE then
+        undefine lookup[k][t].named_cycles;
+      elsif !isundefined(lookup[k][t].named_cycles) then
+        if lookup[k][t].named_cycles + 1 = NAMED_LIMIT then
+          error "named lookup not answered within NAMED_LIMIT cycles while draining";
+        end;
+        lookup[k][t].named_cycles := lookup[k][t].named_cycles + 1;
+      elsif reserved & reserved_lane = k & reserved_tag = t then
+        lookup[k][t].named_cycles := 0;
+      end;
     end;
   end;
 end;
@@ -1062,6 +1109,10 @@ invariant "a reservation is held while a rejected lookup waits"
 
 invariant "the reservation names a recorded lookup"
   !reserved | recorded(reserved_lane, reserved_tag);
+
+-- the write hold keeps every replay a hit, so the replay-miss path is never taken
+invariant "no replay misses"
+  forall w: waiter_t do waiter[w].state != W_MISSED end;
 
 invariant "fills keep allocation order"
   forall i: slot_t do forall j: slot_t do

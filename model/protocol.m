@@ -5,7 +5,7 @@ const
   ENTRIES: 2;
   WAITERS: 4;
   GRANT_DEPTH: 2;
-  FIFO_DEPTH: 1;
+  FIFO_DEPTH: 2;
 
 type
   lane_t: 0..LANES-1;
@@ -86,6 +86,7 @@ var
   order_n: 0..ENTRIES;
   waiter: array [waiter_t] of waiter_rec;
   reserved: boolean;
+  named_go: boolean;
   reserved_lane: lane_t;
   reserved_tag: tag_t;
 
@@ -227,6 +228,13 @@ end;
 function named_waiting(): boolean;
 begin
   return exists l: lane_t do named_head(l) end;
+end;
+
+-- the named reissue anywhere in its fifo, which starts the guard
+function named_queued(): boolean;
+begin
+  return exists l: lane_t do exists i: 0..FIFO_DEPTH-1 do
+    i < fifo_n[l] & named(l, fifo[l][i].tag, fifo[l][i].kind) end end;
 end;
 
 function replay_missed(): boolean;
@@ -377,9 +385,13 @@ begin
     if m.hit then
       release(l, m.tag);
       answer_lookup(l, m.tag, m.id, m.ver);
-    elsif reserved & reserved_lane = l & !named(l, m.tag, m.kind) then
+    elsif reserved & reserved_lane = l & !named(l, m.tag, m.kind) & fifo_n[l] + 1 >= FIFO_DEPTH then
+      cover "miss of the named lane rejected to keep the last place" true;
       send_answer(l, false, m.tag);
     elsif fifo_n[l] < FIFO_DEPTH then
+      if reserved & reserved_lane = l & !named(l, m.tag, m.kind) then
+        cover "miss of the named lane taken into its fifo" true;
+      end;
       fifo[l][fifo_n[l]].kind := m.kind;
       fifo[l][fifo_n[l]].tag := m.tag;
       fifo[l][fifo_n[l]].id := m.id;
@@ -470,7 +482,7 @@ end;
 -- miss queue: replay-missed waiters first
 ruleset w: waiter_t do
   rule "replay miss"
-    missed_ready(w)
+    missed_ready(w) & !named_go
   ==>
   var e: entry_t;
   begin
@@ -488,8 +500,7 @@ end;
 ruleset l: lane_t do
   rule "miss"
     fifo_n[l] > 0
-    & !(exists w: waiter_t do missed_ready(w) end)
-    & (!named_head(l) | free_waiter() & free_entry() & !replay_missed())
+    & (named_head(l) & named_go | !named_head(l) & !(exists w: waiter_t do missed_ready(w) end))
   ==>
   var m: miss_msg;
   var merge: boolean;
@@ -509,8 +520,15 @@ ruleset l: lane_t do
 
     merge := open_entry(m.id);
     admit := free_waiter() & (merge | free_entry() & !replay_missed());
-    if named_waiting() & !named(l, m.tag, m.kind) then
+    if named_queued() & !named(l, m.tag, m.kind) then
       admit := admit & spare_waiter() & (merge | spare_entry());
+    end;
+
+    if named(l, m.tag, m.kind) then
+      if !admit & !replay_missed() then
+        error "named reissue picked with a free entry and waiter slot but rejected";
+      end;
+      named_go := false;
     end;
 
     if admit then
@@ -535,11 +553,23 @@ ruleset l: lane_t do
       if named_waiting() & !named(l, m.tag, m.kind) then
         cover "miss admitted past the waiting named reissue" true;
       end;
+      if named_go & !named(l, m.tag, m.kind) then
+        cover "miss admitted between the named reissue's pick and its decision" true;
+      end;
       send_answer(l, true, m.tag);
     else
       send_answer(l, false, m.tag);
     end;
   end;
+end;
+
+-- the named reissue is picked once a free entry and waiter slot are seen and decided in a later step. other
+-- misses may be decided in between, under the guard, while replay-missed waiters wait
+rule "named go"
+  !named_go & named_waiting() & free_waiter() & free_entry() & !replay_missed()
+==>
+begin
+  named_go := true;
 end;
 
 -- memory answers fill requests in order
@@ -697,6 +727,7 @@ begin
   reserved := false;
   undefine reserved_lane;
   undefine reserved_tag;
+  named_go := false;
   undefine request_q;
   request_n := 0;
   response_full := false;

@@ -279,17 +279,24 @@ module itd_missq
     assign head_bank[l] = fifo_read[l] ? fifo_bank[l][1] : fifo_bank[l][0];
   end
 
-  // named reissue at a fifo head
+  // named reissue arriving, at a fifo head or behind it
   logic [NUM_LANES-1:0][FIFO_DEPTH-1:0] named_slot;
+  logic [NUM_LANES-1:0]                 named_lane;
+  logic [NUM_LANES-1:0]                 named_arrival;
   logic [NUM_LANES-1:0]                 named_head;
+  logic [NUM_LANES-1:0]                 named_behind;
   logic                                 named_take;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : lane_named
+    assign named_lane[l] = reserved && reserved_position[POSITION_BITS-1:SLOT_BITS] == LANE_BITS'(l);
     for (genvar s = 0; s < FIFO_DEPTH; s++) begin : slot
-      assign named_slot[l][s] = reserved && reserved_position[POSITION_BITS-1:SLOT_BITS] == LANE_BITS'(l)
-        && fifo_reissue[l][s] && fifo_slot[l][s] == reserved_position[SLOT_BITS-1:0];
+      assign named_slot[l][s] = named_lane[l] && fifo_reissue[l][s]
+        && fifo_slot[l][s] == reserved_position[SLOT_BITS-1:0];
     end
+    assign named_arrival[l] = arrive[l] && named_lane[l] && res_kind[l] == KIND_REISSUE
+      && res_slot[l] == reserved_position[SLOT_BITS-1:0];
     assign named_head[l] = head_valid[l] && (fifo_read[l] ? named_slot[l][1] : named_slot[l][0]);
+    assign named_behind[l] = fifo_count[l] == 2'd2 && (fifo_read[l] ? named_slot[l][0] : named_slot[l][1]);
   end
 
   assign named_take = named_go && |named_head;
@@ -437,7 +444,10 @@ module itd_missq
   logic [POSITION_BITS-1:0]  picked_position;
   logic                      picked_named;
   logic                      entry_spare;
-  logic                      reservation_allows;
+  logic                      head_decided;
+  logic                      head_decidable;
+  logic                      admit_quiet;
+  logic                      admit_granted;
   logic                      head_admit;
   logic                      head_reject;
   logic                      allocate;
@@ -446,8 +456,10 @@ module itd_missq
   logic                      target_due;
   logic [MQ_WAITERS-1:0]     waiter_allocate;
 
+  // An entry allocated in the last cycle may have been reused in its write-grant cycle for another ID, so its
+  // match bit from the pick stage is stale and picked_same decides instead.
   always_comb begin
-    entry_match = (picked_match | allocated & {MQ_ENTRIES{picked_same}}) & entry_valid;
+    entry_match = (picked_match & ~allocated | allocated & {MQ_ENTRIES{picked_same}}) & entry_valid;
     merge = |entry_match;
     merge_entry = entry_index(entry_match);
     entry_free = lowest_entry(~entry_valid);
@@ -456,21 +468,32 @@ module itd_missq
     picked_position = {picked_lane, picked_slot};
     picked_named = reserved && picked_reissue && picked_position == reserved_position;
     entry_spare = |(~entry_valid & ~entry_free);
-    reservation_allows = !named_waiting || picked_named || waiter_spare && (merge || entry_spare);
-    head_admit = picked_valid && !picked_missed && |free_waiter
-      && (merge || entry_available && !any_missed) && reservation_allows;
-    head_reject = picked_valid && !picked_missed && !head_admit;
+    head_decided = picked_valid && !picked_missed;
+    head_decidable = head_decided && |free_waiter;
+
+    // The decision is formed for both values of wr_grant, which arrives late and only selects at the end. With
+    // every entry in use, a miss takes over the entry whose write is granted in this cycle, which gains a cycle on
+    // every entry's turn, and the tail slot of the fill order queue already holds that entry. Under the guard an
+    // entry whose write is granted counts as free for the named reissue, so another miss may take the last entry
+    // that is already free. Without this a lane missing alone loses a miss for a reissue round trip at the end of
+    // a burst.
+    admit_quiet = head_decidable && (merge || entry_available && !any_missed)
+      && (!named_waiting || picked_named || waiter_spare && (merge || entry_spare));
+    admit_granted = head_decidable && (merge || !any_missed)
+      && (!named_waiting || picked_named || waiter_spare && (merge || entry_spare || entry_available));
+    head_admit = wr_grant ? admit_granted : admit_quiet;
+    head_reject = head_decided && !head_admit;
     missed_go = picked_valid && picked_missed && !picked_fresh && (merge || entry_available);
 
     allocate = (head_admit || missed_go) && !merge;
-    allocate_onehot = entry_free & {MQ_ENTRIES{allocate}};
-    target_entry = merge ? merge_entry : entry_index(entry_free);
+    allocate_onehot = (entry_available ? entry_free : write_onehot) & {MQ_ENTRIES{allocate}};
+    target_entry = merge ? merge_entry : entry_available ? entry_index(entry_free) : write_entry;
     waiter_allocate = free_waiter & {MQ_WAITERS{head_admit}};
   end
 
   // a waiter merged in its entry's write-grant cycle starts replay-pending, or it would never be replayed
   assign merge_due = merge && |(entry_match & write_onehot);
-  assign target_due = |((merge ? entry_match : entry_free) & write_onehot);
+  assign target_due = merge ? merge_due : entry_available && |(entry_free & write_onehot);
 
   // misses rejected on arrival wait in a short queue per lane and leave in cycles without a decision for that lane
   localparam int REJECT_DEPTH = 4;
@@ -482,21 +505,25 @@ module itd_missq
   logic [NUM_LANES-1:0]                                   fifo_pop;
   logic [NUM_LANES-1:0]                fifo_push;
 
-  // Other misses of the named lookup's lane are rejected without entering its fifo, so the named reissue always
-  // finds room there once the misses ahead of it have been decided.
-  logic [NUM_LANES-1:0] arrival_allowed;
+  // Another miss of the named lookup's lane may not take the last place in its fifo, so the named reissue always
+  // finds room there once the misses ahead of it have been decided. Both limits are formed ahead of lane_pick,
+  // which only selects between them.
+  logic [NUM_LANES-1:0] arrival_limited;
+  logic [NUM_LANES-1:0] reject_if_picked;
+  logic [NUM_LANES-1:0] reject_if_kept;
 
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
-      arrival_allowed[l] = !reserved || reserved_position[POSITION_BITS-1:SLOT_BITS] != LANE_BITS'(l)
-        || res_kind[l] == KIND_REISSUE && res_slot[l] == reserved_position[SLOT_BITS-1:0];
+      arrival_limited[l] = named_lane[l] && !named_arrival[l];
+      reject_if_picked[l] = arrival_limited[l] && fifo_count[l] == 2'd2;
+      reject_if_kept[l] = fifo_count[l] == 2'd2 || arrival_limited[l] && fifo_count[l] != 2'd0;
     end
   end
 
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
       fifo_pop[l] = lane_pick[l];
-      full_reject[l] = arrive[l] && (fifo_count[l] == 2'd2 && !lane_pick[l] || !arrival_allowed[l]);
+      full_reject[l] = arrive[l] && (lane_pick[l] ? reject_if_picked[l] : reject_if_kept[l]);
       fifo_push[l] = arrive[l] && !full_reject[l];
     end
   end
@@ -535,6 +562,13 @@ module itd_missq
 
     assign reject_count[l] = count;
     assign late_slot[l] = queue[0];
+
+    // simulation check: no reject is pushed into a full queue
+    always @(posedge clk) begin
+      if (!rst) begin
+        reject_queue_room: assert (!full_reject[l] || count - 3'(late_reject[l]) < 3'(REJECT_DEPTH));
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -612,9 +646,14 @@ module itd_missq
   end
 
   // rejected lookups stay recorded until admitted or answered by a reissue hit
+  // The decision of the picked miss is applied last, because head_admit arrives late.
   logic [POSITIONS-1:0] record_set;
   logic [POSITIONS-1:0] record_clear;
+  logic [POSITIONS-1:0] recorded_quiet;
   logic [POSITIONS-1:0] recorded_next;
+  logic                 named_quiet;
+  logic                 named_decided;
+  logic                 named_kept;
 
   always_comb begin
     record_set = '0;
@@ -627,13 +666,16 @@ module itd_missq
         record_clear[{LANE_BITS'(l), res_slot[l]}] = 1'b1;
       end
     end
-    if (head_reject) begin
-      record_set[picked_position] = 1'b1;
+    recorded_quiet = recorded & ~record_clear | record_set;
+
+    recorded_next = recorded_quiet;
+    if (head_decided) begin
+      recorded_next[picked_position] = !head_admit || record_set[picked_position];
     end
-    if (head_admit) begin
-      record_clear[picked_position] = 1'b1;
-    end
-    recorded_next = recorded & ~record_clear | record_set;
+
+    named_quiet = recorded_quiet[reserved_position];
+    named_decided = head_decided && picked_position == reserved_position;
+    named_kept = named_decided ? !head_admit || record_set[reserved_position] : named_quiet;
   end
 
   // reservation names one recorded lookup, chosen by a pointer rotating over lanes and slots
@@ -659,7 +701,7 @@ module itd_missq
     end else begin
       recorded <= recorded_next;
       if (reserved) begin
-        reserved <= recorded_next[reserved_position];
+        reserved <= named_kept;
       end else if (|recorded) begin
         reserved <= 1'b1;
         reserved_position <= reserve_pick_position;
@@ -668,16 +710,17 @@ module itd_missq
     end
   end
 
-  // The named reissue is not rejected for want of an entry or waiter slot. It waits at its fifo head, and while it
-  // waits no other miss may take the last free entry or the last spare waiter slot. It is picked one cycle after
-  // both are seen free under that guard, so the decision in the next cycle finds them still free.
+  // The named reissue is not rejected for want of an entry or waiter slot. From the cycle after its bank result
+  // until it is picked, no other miss may take the last free entry or the last spare waiter slot. It is picked one
+  // cycle after both are seen free under that guard, or after a write grant frees an entry, so the decision in the
+  // next cycle finds them still free.
   always_ff @(posedge clk) begin
     if (rst) begin
       named_waiting <= 1'b0;
       named_go <= 1'b0;
     end else begin
-      named_waiting <= |named_head;
-      named_go <= |named_head && named_waiting && entry_available && |free_waiter && !any_missed;
+      named_waiting <= |named_head || |named_behind || |named_arrival;
+      named_go <= |named_head && named_waiting && (entry_available || wr_grant) && |free_waiter && !any_missed;
     end
   end
 
@@ -802,7 +845,20 @@ module itd_missq
     end
   end
 
+  // the waiter offered to each lane now
+  logic [NUM_LANES-1:0][MQ_WAITERS-1:0] offered_lane;
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : lane_offer
+    for (genvar w = 0; w < MQ_WAITERS; w++) begin : waiter
+      assign offered_lane[l][w] = rp_valid[l] && rp_waiter[l] == MQ_WAITER_BITS'(w);
+    end
+  end
+
   // waiter search over three cycles: choose and mask, find the lowest, read out
+  // A lane is searched again while its replay is offered, without the offered waiter. One search every four cycles
+  // only matches one record per four cycles with one waiter each, and a lane missing alone then builds a backlog
+  // of replays that holds later writes to their sets. An offered replay that a new candidate replaces before its
+  // grant stays pending and is found again.
   logic                    search_missed;
   logic [NUM_LANES-1:0]    search_lane;
   logic [MQ_WAITERS-1:0]   search_pending;
@@ -815,14 +871,14 @@ module itd_missq
   logic [BANK_BITS-1:0]    load_bank;
 
   always_comb begin
-    lane_busy = rp_valid | (vector_lane & {NUM_LANES{vector_valid}}) | (load_to_lane & {NUM_LANES{load_pending}});
+    lane_busy = (vector_lane & {NUM_LANES{vector_valid}}) | (load_to_lane & {NUM_LANES{load_pending}});
     search_missed = any_missed && !(picked_valid && picked_missed) && !load_missed
       && !(vector_valid && vector_missed);
     search_lane = rotate_lanes(~lane_busy & has_pending, load_turn) & {NUM_LANES{!search_missed}};
     search_pending = '0;
     for (int l = 0; l < NUM_LANES; l++) begin
       if (search_lane[l]) begin
-        search_pending = search_pending | pending_of_lane[l];
+        search_pending = search_pending | pending_of_lane[l] & ~offered_lane[l];
       end
     end
   end
@@ -936,8 +992,8 @@ module itd_missq
   end
 
   // waiter states
-  // The conditions of each waiter are formed without the scheduler's grants, so wr_grant and rp_grant, which
-  // arrive late, only select the next state at the end.
+  // The conditions of each waiter are formed without the scheduler's grants, which arrive late and only select the
+  // next state at the end. wr_grant also reaches a free waiter's load through the last select of head_admit.
   logic [MQ_WAITERS-1:0][NUM_LANES-1:0] offered;
   logic [MQ_WAITERS-1:0]                 granted_replay;
   logic [MQ_WAITERS-1:0]                 replay_hit;
@@ -1005,6 +1061,14 @@ module itd_missq
       end else begin
         waiter_state[w] <= state_quiet[w];
       end
+    end
+  end
+
+  // Simulation check: no replay misses. The write hold keeps every replay ahead of the next write to its set, so
+  // the replay-missed path is a safeguard that only a fault can reach.
+  always @(posedge clk) begin
+    if (!rst) begin
+      replay_never_misses: assert (replay_miss == '0);
     end
   end
 

@@ -33,10 +33,10 @@ fi
 
 timeout 600 vvp -n "$work/xcheck.vvp" >> "$log" 2>&1
 status=$?
-grep -E "^(PASS|FAIL)|^[0-9]+ (lane|fill|ahb)" "$log" | head -20
+grep -E "^(PASS|FAIL|ERROR)|^[0-9]+ (lane|fill|ahb)" "$log" | head -20
 
-if [ $status -ne 0 ] || ! grep -q "^PASS four-state check" "$log" || grep -q "^FAIL" "$log"; then
-  grep -q "^FAIL" "$log" || echo "FAIL four-state check: simulation did not report PASS (see $log)"
+if [ $status -ne 0 ] || ! grep -q "^PASS four-state check" "$log" || grep -q "^FAIL\|^ERROR" "$log"; then
+  grep -q "^FAIL" "$log" || echo "FAIL four-state check: simulation did not report PASS, or an assertion failed (see $log)"
   exit 1
 fi
 exit 0

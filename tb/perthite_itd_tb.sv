@@ -24,6 +24,10 @@ module perthite_itd_tb;
   localparam int SNAPSHOT_WAITS = 8;
   localparam int AHB_BOUND = 200;
 
+  // A HITS read answered OKAY waits at least four hclk cycles: the request toggle's register, the core's acknowledge,
+  // which reaches the fabric at the next hclk edge at the earliest, and the two stages of its synchronizer.
+  localparam int SNAPSHOT_WAITS_MIN = 4;
+
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_INVAL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
@@ -796,6 +800,10 @@ module perthite_itd_tb;
         fail($sformatf("AHB access at %03h took %0d wait states, at most %0d allowed", ahb_request_addr, waits,
                        ahb_request_limit));
       end
+      if (ahb_request_addr == ADDR_HITS && !ahb_request_write && !ahb_response_error &&
+          waits < SNAPSHOT_WAITS_MIN) begin
+        fail($sformatf("HITS read answered after %0d wait states, at least %0d expected", waits, SNAPSHOT_WAITS_MIN));
+      end
       ahb_response_rdata = hrdata;
       ahb_end_cycle = cycle;
       ahb_data_phase = 1'b0;
@@ -1180,6 +1188,33 @@ module perthite_itd_tb;
     end
   endtask
 
+  // Lane 0 alone sends a new ID every cycle, on the banks in turn, so its misses meet a full miss queue. From the
+  // 193rd ID on, bank and set pairs repeat, and a write can wait for a replay of its set. The rate is taken over the
+  // first records while the lane still has new IDs to send. After its last new ID the lane's last rejected lookups
+  // come back only after a reissue round trip, so that drain is printed but not judged.
+  localparam int ONE_LANE_TRAIL = 16;
+
+  task automatic one_lane_phase(input int count, output real records_per_cycle, output real drained_per_cycle);
+    int records;
+    begin_phase(PHASE_FILL);
+    record_starts.delete();
+    set_responder(RATED_FILL_LATENCY, RATED_FILL_LATENCY, 0, 0);
+    set_gaps(0);
+    for (int step = 0; step < count + ONE_LANE_TRAIL + unroll_guard; step++) begin
+      push(0, fresh_id(step % 8, 8 + (step / 8) % 24, -1), CLASS_MISS);
+    end
+    wait_idle("one-lane fill phase");
+    records = record_starts.size();
+    records_per_cycle = 0.0;
+    drained_per_cycle = 0.0;
+    if (records != count + ONE_LANE_TRAIL) begin
+      fail($sformatf("one-lane fill phase delivered %0d records for %0d IDs", records, count + ONE_LANE_TRAIL));
+    end else begin
+      records_per_cycle = real'(count - 1) / real'(record_starts[count - 1] - record_starts[0]);
+      drained_per_cycle = real'(records - 1) / real'(record_starts[records - 1] - record_starts[0]);
+    end
+  endtask
+
   // sustained workload
   task automatic run_workload();
     int hit_cycles;
@@ -1231,6 +1266,20 @@ module perthite_itd_tb;
       end
     end
     wait_idle("mixed phase");
+
+    // one lane missing alone, then for long enough that sets are reused
+    for (int round = 0; round < 2 + unroll_guard; round++) begin
+      int count;
+      real drained_per_cycle;
+      count = round == 0 ? 96 : 320;
+      one_lane_phase(count, records_per_cycle, drained_per_cycle);
+      $display("NOTE records_per_cycle_one_lane_%0d %0.3f", count, records_per_cycle);
+      $display("NOTE records_per_cycle_one_lane_%0d_drained %0.3f", count + ONE_LANE_TRAIL, drained_per_cycle);
+      if (records_per_cycle < 0.25) begin
+        fail($sformatf("one-lane fill phase decoded %0.3f records per cycle over its first %0d records, 0.25 required",
+                       records_per_cycle, count));
+      end
+    end
     begin_phase(PHASE_NONE);
     check_counters_exact("end of workload");
   endtask

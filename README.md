@@ -9,7 +9,8 @@ is hardened flat in ASAP7 for 1.1 GHz.
 
 ![Run F3 routed, from the flow's final report](runs/trial9_route.png)
 
-**Status: not signed off.** RTL freeze is declared at commit a2e992a (see below). The frozen RTL has been taken to
+**Status: not signed off.** RTL freeze is declared at commit a2e992a, and the RTL has changed once since, for review
+finding R25 (see below). The frozen RTL has been taken to
 GDS on the frozen outline (run F3, runs/trial9.rst), routed with no violation, and judged by a whole sign-off run in
 both modes. With the pending list of this commit the verdict is SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing,
 IR drop, power, equivalence and gate simulation among them, while setup misses by 305.5 ps at SS, hold by 202.5 ps,
@@ -28,6 +29,7 @@ only checks run on it. Open items are in `signoff/pending` and below.
 | Hold at FF, 8 ps uncertainty | no violation | fails: -194.2 ps at FF (1,165 endpoints, -43.0 ns), -202.5 ps at SS, with 9,544 hold buffers from the tree's repair and no ECO | run F3, sign-off |
 | Lookups per cycle, four lanes on distinct free banks | 4.0 | 4.000 | bench run test=workload |
 | Decoded records per cycle, fill phase, 32-cycle fill latency | at least 0.25 | 0.250 | bench run test=workload |
+| Decoded records per cycle, one lane missing alone, a new ID every cycle | at least 0.25 | 0.250 over 320 records (0.170 on the frozen RTL) | bench run test=workload |
 | Hit latency without contention | at most 7 cycles | 7 | bench run test=workload |
 | Outline | about 1.8:1, 48% starting utilization | core 329.616 x 183.06 um (1.80:1), die 333.936 x 187.38 um, 48.0% at floorplan | run F, scripts/check_targets.py |
 | Signal layers | M1 to M7 | routed on M2 to M7, 1.49 m of wire, no router violation, 0 DRC on sign-off's 130 sampled windows | run F3, sign-off |
@@ -38,8 +40,8 @@ only checks run on it. Open items are in `signoff/pending` and below.
 | Port-register clock skew | within 5% of the period (45.5 ps) of the mean | fails: 71.5 ps at SS (lane 1's response registers late, lane 0's early), 54.6 ps at FF; the project's check reads the same | run F3, sign-off and `make port-clocks` |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
 | Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,962 cells after synthesis by sign-off's count (27,205 um2 with the SRAMs), 120,596 placed after the tree and repair | run F3, sign-off |
-| Coverage | 90% of lines and branches | 100% of 1,430 lines and 403 branches, with three written exclusions | `signoff run --only coverage` on commit a2e992a |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff run --only mutants` on the current RTL and bench |
+| Coverage | 90% of lines and branches | 100% of 1,444 lines and 413 branches, with three written exclusions | `signoff run --only bench,coverage,mutants` on the current RTL and bench |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | `signoff run --only bench,coverage,mutants` on the current RTL and bench |
 
 The cell count is about twice the plan's estimate. The registers the plan names hold about 20,000 bits (the plan
 assumed 10,000), and the decoder's six 24x24 multipliers, reciprocal and rotation unit take about 42,000 cells at
@@ -57,12 +59,15 @@ review or a failing test, and coverage is part of the test command.
 | Die | 333.936 x 187.38 um |
 | Starting utilization | 48.0% at floorplan, with the scan flops and SRAMs |
 
-A review of the miss queue's new admission rule found that a single lane missing alone loses rate while one of its
-lookups is named (R25 in doc/design_review.rst). A candidate fix with its failing tests is kept on the branch
-`missq-r25-candidate`. On that branch a lone lane reaches 0.251 records per cycle over 96 IDs and 0.250 over 320,
-against 0.176 on the frozen RTL, and the bench, the four-state check, both protocol models and coverage pass. Its
-mutants check reads 24 of 30, because the branch's bench predates the merge run's change on the main line, and the
-new paths from the write grant have not been synthesized or timed. It is the first RTL change due after the freeze.
+The first RTL change after the freeze is the fix of review finding R25 (doc/design_review.rst), in `itd_missq`.
+While one of its lookups was named, a lane that missed alone was admitted about once per reissue round trip, and at
+the rated fill latency it decoded 0.170 records per cycle over 320 new IDs (0.190 over 96). With the fix it decodes
+0.250 in both bench phases, and every other bench run, the four-state check and coverage pass. The write grant now
+also selects the miss queue's admission, as the last step, so that a miss can take over the entry whose write is
+granted in its decision cycle. In a logic-only timing check of the synthesized netlist at SS (ideal clocks, no
+wires), the longest path from the registers behind `wr_grant` into the miss queue ends at the waiter slots'
+clock-gate enables with 303 ps of slack, against 335 ps for the frozen RTL, and synthesis gives 104,610 cells
+(27,191 um2 with the SRAMs). Runs F3 and G were made on the frozen RTL, and the change has not been placed or routed.
 
 ## Layout of the repository
 
@@ -71,7 +76,7 @@ new paths from the write grant have not been synthesized or timed. It is the fir
 | rtl/ | SystemVerilog, one module per file (`perthite_itd` and the `itd_*` units) |
 | tb/ | top-level testbench, decoder unit testbench, four-state and scan shift simulations, SRAM model |
 | model/ | decoder reference model (Python) and the protocol's two Murphi models |
-| tests/cases/ | decoder records generated by the reference model and its edge-case generator |
+| tests/cases/ | decoder records generated by the reference model and its edge-case generator, and the planted faults that `make model-faults` runs on the protocol models |
 | constraints/ | SDC by mode (`func`, `shift`) and the flow's SDC |
 | flow/ | ORFS settings and the block's floorplan, pin, power-grid, scan, clock, global-route, ECO and hand-off scripts |
 | signoff/ | sign-off configuration, locked limits and the pending list |
@@ -96,7 +101,7 @@ pins, chains, routing layers and the SLVT share.
 | `make ci` | the test command (1,799 s in the last CI run): `signoff run --only lock,design,bench,coverage,mutants -j 8`, the four-state check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the flow by stage; `make redo-<stage>` restarts one stage from the database before it |
 | `make eco` | the scripted ECO on the routed database (repair on extracted parasitics, incremental routing), then the final stage and GDS again |
-| `make bench`, `make test-units`, `make xcheck`, `make scan-sim`, `make model` | the full-chip testbench, the decoder's unit testbench, the four-state check, the scan shift simulation and the protocol models |
+| `make bench`, `make test-units`, `make xcheck`, `make scan-sim`, `make model`, `make model-faults` | the full-chip testbench, the decoder's unit testbench, the four-state check, the scan shift simulation, the protocol models and their planted faults |
 | `make port-clocks` | clock arrival at the port registers at SS and FF, on the clock-tree database by default |
 | `make signoff` | the whole flow to GDS, a full `signoff run` and the project's own checks |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF, SS and FF timing models, SDC by mode and the pin list, in build/handoff |
@@ -105,8 +110,7 @@ pins, chains, routing layers and the SLVT share.
 
 See `signoff/pending` for each miss with its figure. In short: setup and hold in both modes, port-register skew,
 clock-pin slew at TT and data slew, all from the routed clock tree of run F3 and the lack of an ECO; the ECO stage
-itself, which has never been run; and review finding R25 (a single lane missing alone loses
-rate), whose fix is on a branch. Four mutants survive with no legal stimulus found: itd_cdc.sv:106 (the
-link round trip ends before the 8 hclk cycles that a core reset lasts), itd_round.sv:100 (two 24-bit significands
-never reach the second overflow step), and itd_missq.sv:972 and :985 (a write is held while a replay of its set is
-pending, so no replay misses).
+itself, which has never been run; and placement and routing of the RTL with the R25 fix. Four mutants survive with no
+legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106 (the link round trip ends before the
+8 hclk cycles that a core reset lasts), itd_round.sv:100 (two 24-bit significands never reach the second overflow
+step), and itd_missq.sv:1028 and :1041 (a write is held while a replay of its set is pending, so no replay misses).
