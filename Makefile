@@ -79,27 +79,48 @@ clean-flow:
 	rm -rf $(WORK_HOME)
 
 # hand-off views
-# One openroad session per Liberty corner, because with both corners loaded the fast model takes the slow
-# clock-to-output, and one per mode, because the modes define the clocks differently.
+# The views are written from the final database of the run in WORK_HOME, which must already exist, so that
+# pointing the hand-off at a finished run never starts the flow again.
 HANDOFF = build/handoff
-SLOW_LIBS = $(shell $(ORFS) -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
-FAST_LIBS = $(shell $(ORFS) -s print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
-HANDOFF_RUN = RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF) openroad -no_init -no_splash -exit flow/handoff.tcl
+HANDOFF_SCRATCH = build/handoff_work
+HANDOFF_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/scan_chains.tsv
+orfs_value = $(shell $(ORFS) -s print-$(1) | sed -n 's/^$(1): //p')
+SLOW_LIBS = $(call orfs_value,SLOW_LIB_FILES)
+FAST_LIBS = $(call orfs_value,FAST_LIB_FILES)
+HANDOFF_RUN = RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -no_splash -threads 1 -exit flow/handoff.tcl
 
-handoff: gds
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
+handoff:
+	@missing=""; for file in $(HANDOFF_INPUTS); do test -f $$file || missing="$$missing $$file"; done; \
+	if test -n "$$missing"; then echo "handoff: missing$$missing"; echo "handoff: the run in WORK_HOME=$(WORK_HOME) has not reached GDS"; exit 1; fi
+	rm -rf $(HANDOFF) $(HANDOFF_SCRATCH)
+	mkdir -p $(HANDOFF) $(HANDOFF_SCRATCH)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/perthite_itd.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/perthite_itd.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/perthite_itd.spef
 	cp $(RESULTS)/scan_chains.tsv $(HANDOFF)/perthite_itd_scan_chains.tsv
-	HANDOFF_VIEW=abstract $(HANDOFF_RUN)
-	HANDOFF_VIEW=lib HANDOFF_CORNER=ss LIB_FILES="$(SLOW_LIBS)" $(HANDOFF_RUN)
-	HANDOFF_VIEW=lib HANDOFF_CORNER=ff LIB_FILES="$(FAST_LIBS)" $(HANDOFF_RUN)
-	HANDOFF_VIEW=sdc HANDOFF_MODE=func LIB_FILES="$(SLOW_LIBS)" $(HANDOFF_RUN)
-	HANDOFF_VIEW=sdc HANDOFF_MODE=shift LIB_FILES="$(SLOW_LIBS)" $(HANDOFF_RUN)
+	HANDOFF_VIEW=layout LIB_FILES="$(SLOW_LIBS)" $(HANDOFF_RUN) > $(HANDOFF_SCRATCH)/layout.log 2>&1 || { tail -20 $(HANDOFF_SCRATCH)/layout.log; exit 1; }
+	$(MAKE) --no-print-directory -j4 handoff-func-ss handoff-func-ff handoff-shift-ss handoff-shift-ff
+	grep -h "^clock latency" $(HANDOFF_SCRATCH)/*.log
+	sha256sum $(abspath $(HANDOFF_INPUTS)) > $(HANDOFF)/SOURCE
+	cd $(HANDOFF) && sha256sum perthite_itd* > SHA256SUMS
+	ls -l $(HANDOFF)
 
-.PHONY: handoff
+# One openroad session for each corner and mode. With both corners loaded the fast model would take the slow
+# clock-to-output, and the modes define the clocks differently.
+HANDOFF_TIMING = handoff-func-ss handoff-func-ff handoff-shift-ss handoff-shift-ff
+
+$(HANDOFF_TIMING): handoff-%:
+	HANDOFF_VIEW=timing HANDOFF_MODE=$(word 1,$(subst -, ,$*)) HANDOFF_CORNER=$(word 2,$(subst -, ,$*)) \
+	LIB_FILES="$(if $(filter %-ss,$*),$(SLOW_LIBS),$(FAST_LIBS))" $(HANDOFF_RUN) > $(HANDOFF_SCRATCH)/$*.log 2>&1 \
+	|| { tail -20 $(HANDOFF_SCRATCH)/$*.log; exit 1; }
+
+# the views read back as the integrator reads them, HANDOFF= for another copy
+PYTHON_EXE ?= python3
+
+handoff-check:
+	TECH_LEF=$(call orfs_value,TECH_LEF) CELL_LEFS="$(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" $(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF)
+
+.PHONY: handoff handoff-check $(HANDOFF_TIMING)
 
 # checks of the design
 model:

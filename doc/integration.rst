@@ -6,94 +6,214 @@ lane and fill pins of its top edge facing that unit. The die is 333.936 x 187.38
 every side for the power ring. The block has one supply, two asynchronous clocks and a reset for each of them. Its
 behaviour at the ports is specified in :doc:`interface`.
 
+The block is not signed off. The views and every figure below come from run F3 (runs/trial9.rst), the frozen RTL
+routed with no ECO, whose work folder is build/runF3 and whose whole sign-off is build/signoff/full2. That sign-off
+gives SIGNOFF OPEN, with the slack, clocks and electrical checks open (see Sign-off below). The views are handed over
+only from a signed-off run, and every figure here will be regenerated from the final run.
+
 Views
 -----
 
-The views are built by ``make handoff`` into ``build/handoff/`` from the final database of a run. They are handed over
-only from a signed-off run.
+``make handoff WORK_HOME=<run>`` writes the views into ``build/handoff/`` from the final database of the run in
+``<run>``. It needs ``6_final.odb``, ``6_final.gds`` and ``scan_chains.tsv`` in the run's results folder, stops with
+a message when one is missing, and never starts the flow. It took 4 minutes 18 seconds on run F3, with up to four
+openroad sessions of one thread at a time. ``SOURCE`` holds the checksums of the run's files and ``SHA256SUMS`` those
+of the views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 26 50 24
 
-   * - View
-     - File
+   * - File
      - Contents
-   * - Layout
-     - ``perthite_itd.gds``
-     - The full layout as streamed by the flow.
-   * - Abstract
-     - ``perthite_itd.lef``
-     - Outline, signal pins, supply pins and blockages.
-   * - Netlist
-     - ``perthite_itd.v``
-     - Flat gate-level netlist with the scan chains and clock trees, without taps, fill and decap cells.
-   * - Parasitics
-     - ``perthite_itd.spef``
-     - Extracted from the final layout. ASAP7 has one set of extraction rules, so there is one RC corner.
-   * - Constraints, functional mode
-     - ``perthite_itd_func.sdc``
-     - ``clk`` at 909 ps, ``hclk`` at 2.0 ns, ``scan_en`` held at 0, port budgets and crossing bounds.
-   * - Constraints, shift mode
-     - ``perthite_itd_shift.sdc``
-     - Both clocks at 10 ns, ``scan_en`` free and timed as an input.
-   * - Timing model, slow
-     - ``perthite_itd_ss.lib``
-     - Functional mode at SS, 0.63 V, 100 C.
-   * - Timing model, fast
-     - ``perthite_itd_ff.lib``
-     - Functional mode at FF, 0.77 V, 0 C.
-   * - Pin order
-     - ``perthite_itd_pins.csv``
-     - Every signal pin with its order along the edges, its edge, layer and centre in um.
-   * - Scan chains
-     - ``perthite_itd_scan_chains.tsv``
+     - Size, run F3
+   * - ``perthite_itd.gds``
+     - The layout as streamed by the flow. The SRAMs are black boxes.
+     - 219 MB
+   * - ``perthite_itd.lef``
+     - Abstract: outline, signal pins, ``VDD`` and ``VSS`` on M9, and obstructions on M1 to M9.
+     - 404 kB
+   * - ``perthite_itd.v``
+     - Gate-level netlist for timing and simulation, without supply pins and without fill, decap and tap cells.
+     - 20.7 MB
+   * - ``perthite_itd_pg.v``
+     - Netlist with supply pins and every cell, for LVS.
+     - 37.1 MB
+   * - ``perthite_itd_ss.spef``, ``perthite_itd_ff.spef``
+     - Parasitics of the final layout for the slow and the fast corner.
+     - 271 MB each
+   * - ``perthite_itd_ss.lib``, ``perthite_itd_ff.lib``
+     - Timing models of the functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
+     - 2.3 MB each
+   * - ``perthite_itd_func_ss.sdc`` and the same for ``ff`` and for mode ``shift``
+     - Constraints at the block's boundary, for each mode and corner.
+     - 0.66 MB each
+   * - ``perthite_itd_pins.csv``
+     - Every signal pin: name, direction, edge, order along the edge, layer and centre in um.
+     - 125 kB
+   * - ``perthite_itd_scan_chains.tsv``
      - Chain, position, instance, cell, clock and inversion parity of every scan flop, and the lockup latch.
+     - 1.6 MB
 
-``make handoff`` copies the layout, netlist, parasitics and chain table from the results folder and writes the other
-views in separate openroad sessions. Each timing model is written in a session of its own corner, because with both corners
-loaded the fast model would take the slow clock-to-output and hide hold violations at the level above. The models are
-written from the functional constraints without the input driving cell, which the timer would otherwise count into
-every arc. The constraints are written out by the timer with every value resolved, so they stand alone with the
-netlist and parasitics.
+ASAP7 has one set of extraction rules, so both SPEF files hold the same extraction. It equals the SPEF that the
+flow's final stage wrote and, apart from the hierarchy divider in net names, the one that sign-off extracted.
 
-The SRAM model has a typical view only, so every figure of a path through an SRAM is an estimate, in the timing
-models too.
+The abstract's obstructions are written by ``write_abstract_lef -bloat_occupied_layers``. On each of M1 to M9 one
+rectangle covers the die but for 0.16 um at its left and right edges, so it overlaps the signal pins on M5 and M7.
+
+When OpenROAD links ``perthite_itd_pg.v`` it drops the supply connections of the eight SRAMs, because the SRAM's
+Liberty view has no supply pins. The connections are in the file.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in an openroad session with its own corner alone loaded, because with
+both corners loaded the fast model would take the slow corner's clock-to-output. It is written from the functional constraints
+without driving cells and loads, because the writer counts the SDC's driving cells and output loads into every arc.
+The arcs therefore start at an ideal edge on the clock pin, and the output tables are indexed by the load outside the
+block. ``scan_en`` is held at 0 in this mode and has no arcs, so shift mode at the top must be timed with the netlist
+and SPEF.
+
+The writer ignores the derates and the clock uncertainty of the constraints, so the arcs are nominal. The level above
+applies its own derates and uncertainty to them. The model gives ``rst_n`` and ``hresetn`` a setup arc to their
+clocks, which stands for the block's bound on the wire to each synchronizer. The clock pins carry the spread of clock
+arrival at the registers as clock tree paths (``clk`` 373.7 to 724.8 ps at SS and 236.4 to 517.4 ps at FF).
+
+``make handoff-check`` compares the models with the block's own timing of the same netlist and SPEF at each corner,
+nominal, from the boundary constraints. On run F3 the setup and hold arcs of every input agree within 0.001 ps. The
+clock-to-output arcs come out early. Each ends between the block's arrival at the output's driver and at its pin, as
+if the net from the driver to the pin were a lumped load at the driver, up to 15.4 ps before the pin at SS and
+19.2 ps at FF, the most on the lane 3 response bits. Setup at the top through the block's outputs is therefore
+optimistic by up to that much.
+
+A model has one arc for each output, the latest change. Hold at the block's outputs must be judged with the netlist and
+SPEF, because the earliest change comes sooner, as the table gives (ps after the edge at the clock pin, nominal, 10 fF,
+``make handoff-check`` on run F3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Outputs
+     - Earliest change, SS
+     - Earliest arc in the model, SS
+     - Earliest change, FF
+     - Earliest arc in the model, FF
+   * - ``laneN_req_ready``
+     - 635.9
+     - 896.7
+     - 374.3
+     - 530.1
+   * - ``laneN_rsp_valid``
+     - 617.8
+     - 632.6
+     - 372.1
+     - 380.3
+   * - ``laneN_rsp_tag``, ``laneN_rsp_data``
+     - 528.1
+     - 548.8
+     - 314.9
+     - 322.9
+   * - ``fill_req_valid``, ``fill_req_id``
+     - 588.4
+     - 605.7
+     - 345.7
+     - 353.6
+   * - ``fill_rsp_ready``
+     - 668.0
+     - 903.7
+     - 410.8
+     - 583.0
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - 249.0
+     - 421.5
+     - 137.9
+     - 224.4
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make handoff-check`` (``scripts/check_handoff.py`` with ``scripts/check_handoff.tcl``, ``HANDOFF=`` for another
+copy) reads the views as an integrator would and fails on any difference. It took 1 minute 32 seconds on run F3 and
+passed. It checks that:
+
+- every view is present and unchanged since it was written;
+- OpenROAD reads the LEF and each Liberty model in a small top that instantiates the block, and reads all four SDC
+  files on it without a warning, with check_setup naming only the two resets;
+- the LEF's signal pins match the pin table in layer, edge, direction and centre (to 0.5 nm), lie on the top edge on
+  M5 and M7 or on the bottom edge in the frozen order, and the obstructions cover the core on M1 to M7;
+- the GDS read by KLayout has the LEF's outline and, for every LEF pin shape, the same shape on the layer's pin
+  purpose with its label inside;
+- the netlist is read and linked by OpenROAD, every loaded net of it is annotated by the SPEF, every cell of the
+  netlist with supplies is on ``VDD`` and ``VSS``, and every instance of the chain table is in the netlist;
+- at each corner the input slacks of the model in the small top equal the block's within 0.01 ps, the clock-to-output
+  arcs end between the block's arrival at the output's driver and at its pin with the same 0.01 ps, and the clock
+  tree paths equal the block's earliest and latest register clock arrival. The 0.01 ps covers the rounding of the
+  Liberty values and of the reports. The asynchronous resets are not compared.
+
+An output arc moved earlier by less than its gap to the driver's arrival is not caught, which is up to about 50 ps on
+the lane 3 response bits at SS.
 
 Pins
 ----
 
-Signal pins sit on the top and bottom edges only, alternately on M5 and M7. The pin order file gives the exact
-position of each pin.
-
-The top edge carries 2,249 pins spread evenly over the core width (x = 2.22 to 331.69 um), about 0.147 um apart. From
-left to right they follow the order of the traversal unit. Each bus runs from bit 0 upward.
+Signal pins sit on the top and bottom edges only, alternately on M5 and M7, each 0.192 um deep from the die edge. The
+order is frozen. Each bus runs from bit 0 upward, left to right, and the pin table gives every position.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 62 16
+   :widths: 20 44 10 12 14
 
-   * - Group
+   * - Edge, group
      - Ports in order
      - Pins
-   * - Lane 0, then lanes 1, 2 and 3
-     - ``laneN_req_valid``, ``laneN_req_id``, ``laneN_req_tag``, ``laneN_req_ready``, ``laneN_rsp_valid``,
-       ``laneN_rsp_tag``, ``laneN_rsp_data``
-     - 491 each
-   * - Fill request
+     - Order
+     - x (um)
+   * - Top, lane 0 request
+     - ``lane0_req_valid``, ``lane0_req_id``, ``lane0_req_tag``, ``lane0_req_ready``
+     - 34
+     - 1 to 34
+     - 2.220 to 7.056
+   * - Top, lane 0 response
+     - ``lane0_rsp_valid``, ``lane0_rsp_tag``, ``lane0_rsp_data``
+     - 457
+     - 35 to 491
+     - 7.212 to 74.028
+   * - Top, lane 1
+     - as lane 0
+     - 491
+     - 492 to 982
+     - 74.192 to 146.000
+   * - Top, lane 2
+     - as lane 0
+     - 491
+     - 983 to 1473
+     - 146.172 to 217.980
+   * - Top, lane 3
+     - as lane 0
+     - 491
+     - 1474 to 1964
+     - 218.128 to 289.936
+   * - Top, fill request
      - ``fill_req_valid``, ``fill_req_id``, ``fill_req_ready``
      - 26
-   * - Fill response
+     - 1965 to 1990
+     - 290.076 to 293.712
+   * - Top, fill response
      - ``fill_rsp_valid``, ``fill_rsp_format``, ``fill_rsp_data``, ``fill_rsp_ready``
      - 259
+     - 1991 to 2249
+     - 293.868 to 331.692
+   * - Bottom
+     - ``scan_en``, ``scan_in``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``,
+       ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``hreadyout``, ``hresp``, ``hrdata``, ``scan_out``
+     - 107
+     - 1 to 107
+     - 106.332 to 138.012
 
-A lane takes about 72 um of the edge and the fill interfaces about 42 um. The traversal unit must present its pins in
-the same order to keep the nets between the two blocks straight.
-
-The bottom edge carries 107 pins under the centre of the die (x = 106.33 to 138.01 um), about 0.3 um apart, in this
-order from left to right: ``scan_en``, ``scan_in``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
-``hwdata``, ``hready``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``hreadyout``, ``hresp``, ``hrdata`` and
-``scan_out``. The clock and reset pins sit in the middle, where the clock trees start.
+The top edge holds 2,249 pins about 0.147 um apart, the bottom edge 107 pins about 0.3 um apart under the centre of the
+die. ``clk`` is at x = 124.560 um and ``hclk`` at 125.136 um, where the clock trees start. The traversal unit must
+present its pins in the same order to keep the nets between the two blocks straight.
 
 Clocks
 ------
@@ -116,16 +236,106 @@ Clocks
      - AHB slave and the fabric halves of the crossings
 
 The two clocks are asynchronous. Every signal between them passes a synchronizer or a qualified crossing inside the
-block, so the level above needs no phase relation between them and need not balance one against the other. The block
-builds its own tree for each clock from its pin. The insertion delay of each tree at SS and FF is to be filled from the
-signed-off run, and the timing models carry it in their arcs.
+block, so the level above needs no phase relation between them. The block builds its own tree for each clock from its
+pin.
+
+The port budgets count from the mean clock arrival at the block's registers, so the tree of the level above must
+reach its own registers on these interfaces that much later than it reaches the block's clock pin. The table gives the
+mean from an ideal edge at the pin, as in the models and the boundary constraints, and from the input of the
+``BUFx4_ASAP7_75t_L`` that the block's constraints put on the pin, as sign-off measures it. The port registers' spread
+around the mean is measured from the buffer's input (``make port-clocks`` on run F3, and sign-off reads the same
+worst figures). Sign-off allows 45.5 ps for ``clk`` and 100 ps for ``hclk``, so the ``clk`` figures are open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 20 20 38
+
+   * - Clock
+     - Corner
+     - Mean arrival from the pin (ps)
+     - From the buffer's input (ps)
+     - Port registers from the mean (ps)
+   * - ``clk``
+     - SS
+     - 461.4
+     - 506.5
+     - -50.9 to +71.5 (lane 1 response late, lane 0 early)
+   * - ``clk``
+     - FF
+     - 290.3
+     - 307.0
+     - -36.6 to +54.6
+   * - ``hclk``
+     - SS
+     - 126.9
+     - 138.1
+     - -10.8 to +6.1
+   * - ``hclk``
+     - FF
+     - 74.6
+     - 80.0
+     - -4.4 to +3.1
+
+Port timing
+-----------
+
+Each budget is the part of the period that belongs to the logic and wires outside the block, for every port of the
+interface in either direction. Input budgets count from the launching edge and output budgets up to the capturing
+edge, both taken at the mean arrival of the block's clock at its registers. The minimum budget of every port is 0, so
+the block meets hold with no delay outside it. Every data input is driven by a ``BUFx4_ASAP7_75t_L`` and every output
+loaded by 10 fF, and a weaker driver or a larger load must be timed again with the netlist and parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Interface
+     - Ports
+     - Functional mode
+     - Shift mode
+   * - Lookup request
+     - ``laneN_req_valid``, ``laneN_req_id``, ``laneN_req_tag``, ``laneN_req_ready``
+     - 360 ps of ``clk``
+     - 3.0 ns of ``clk``
+   * - Lookup response
+     - ``laneN_rsp_valid``, ``laneN_rsp_tag``, ``laneN_rsp_data``
+     - 410 ps of ``clk``
+     - 3.0 ns of ``clk``
+   * - Fill request
+     - ``fill_req_valid``, ``fill_req_id``, ``fill_req_ready``
+     - 360 ps of ``clk``
+     - 3.0 ns of ``clk``
+   * - Fill response
+     - ``fill_rsp_valid``, ``fill_rsp_format``, ``fill_rsp_data``, ``fill_rsp_ready``
+     - 450 ps of ``clk``
+     - 3.0 ns of ``clk``
+   * - AHB-Lite
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``, ``hreadyout``, ``hresp``,
+       ``hrdata``
+     - 1.0 ns of ``hclk``
+     - 3.0 ns of ``hclk``
+   * - Scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``scan_en`` held at 0, ``scan_in`` 270 ps of ``clk``, ``scan_out`` not timed
+     - 3.0 ns of both clocks
+   * - Resets
+     - ``rst_n``, ``hresetn``
+     - a bound of 909 ps and 2.0 ns on the wire to each synchronizer, no hold check
+     - 3.0 ns of ``clk`` and of ``hclk``
+
+The boundary constraints hold these budgets against the clock pins. With L the mean arrival from the pin in the clocks
+table, an input gets a delay of L plus its budget (maximum) and L (minimum), and an output a delay of its budget less
+L (maximum) and minus L (minimum). The lookup requests at SS therefore have 821.4 ps and 461.4 ps. The clock pins have
+no driving cell, the reason for each exception is in the mode's SDC in ``constraints/``, and no derate is written.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are active low and can be asserted and
 released at any time. Each passes a two-stage synchronizer on its own clock and resets its domain synchronously. Both
-clocks must run while either reset is low, and each reset must stay low for at least 8 cycles of ``hclk``.
+clocks must run while either reset is low, and each reset must stay low for at least 8 cycles of ``hclk``. No port
+takes a transfer while the logic behind it is in reset, because the ready outputs are forced low from the first cycle
+of the synchronized reset.
 
 The sequence after power-up is:
 
@@ -136,54 +346,60 @@ The sequence after power-up is:
    answers ERROR.
 5. Write 1 to CTRL. The lanes take lookups within 5 cycles of ``clk``.
 
-Each domain can also be reset alone, with the outcome given in :doc:`interface` (Resets). A core reset drops every
-lookup in flight and every outstanding fill request, so the traversal unit and the fill responder must be reset with
-the core. A fabric reset alone clears ENABLE, and the lanes stop once that reaches the core. No port takes a transfer
-while the logic behind it is in reset, because the ready outputs are forced low from the first cycle of the
-synchronized reset.
+Each reset can also be asserted alone, in the middle of traffic. The full outcome is given in :doc:`interface`
+(Resets).
 
-After scan shift both resets are required, as the sequence above gives them, before the block is used again.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset alone
+     - Effect
+     - First access after it
+   * - ``rst_n``
+     - Drops every lookup in flight and every outstanding fill request, which are never answered, so the traversal
+       unit and the fill responder must be reset with the core. Clears the cache's valid bits, the miss queue and the
+       counters. The AHB registers are kept, ENABLE among them.
+     - A lookup in the first cycle after the reset is taken once ``laneN_req_ready`` rises, which needs ENABLE set
+       and one cycle of ``clk``. An INVAL write or a HITS read answers ERROR until link up is 1 again.
+   * - ``hresetn``
+     - Clears the AHB registers, so ENABLE falls and the lanes stop taking lookups once the change reaches the core.
+       Lookups and fills in flight complete, and the cache keeps its contents.
+     - An access whose address phase completes while the synchronized reset is still asserted waits with
+       ``hreadyout`` low and is then performed, except a core-backed one, which answers ERROR until link up is 1.
+       CTRL must be written again before the lanes take lookups.
 
 Scan
 ----
 
-The block has full scan in eight chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the chains are
-stitched by location after global placement. Every flop is an ASAP7 scan flop with only an inverted output, so every
-stage inverts. The ``hclk`` registers form one segment at the end of one chain, behind a lockup latch (``scan_lockup``)
-that adds no shift cycle. The chain table gives, for each position, the instance and the parity of the inversions from
-``scan_in``. The bit at ``scan_out[k]`` is the bit shifted in as many cycles earlier as the chain is long, inverted
-when the parity of the last position is 1.
-
-Chains are equal in length within one flop. The length of each chain and the number of scan flops are to be filled
-from the signed-off run.
+The block has full scan in eight chains, stitched by location. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+On run F3 chains 0 to 6 hold 2,593 flops and chain 7 holds 2,592, 20,743 in all. Every flop is an ASAP7 scan flop with
+only an inverted output, so every stage inverts. The 92 ``hclk`` flops form the last segment of chain 2 (positions 2,502
+to 2,593) behind the lockup latch ``scan_lockup`` (``DLLx1_ASAP7_75t_L``), which adds no shift cycle. The chain table
+gives the instance and the inversion parity from ``scan_in`` of each position. The bit at ``scan_out[k]`` is the bit
+shifted in as many cycles earlier as the chain is long, inverted when the parity of the last position is 1 (chains 0
+to 6 on run F3). ``make scan-sim`` passed on run F3's final netlist.
 
 A shift runs as follows:
 
-1. Hold ``scan_en`` high and run both clocks at 10 ns, in phase. The lockup latch holds the last ``clk`` bit of its
-   chain while ``clk`` is high, so a skew between the two clocks of less than half a period does no harm.
-2. Shift for as many cycles as the longest chain.
-3. Drive ``scan_en`` low, then reset both domains.
+1. Hold ``scan_en`` high and run both clocks at 10 ns, in phase. The lockup latch holds the last ``clk`` bit of chain 2
+   while ``clk`` is high, so a skew between the two clocks of less than half a period does no harm.
+2. Shift for 2,593 cycles, the length of the longest chain.
+3. Drive ``scan_en`` low, then reset both domains as in the power-up sequence.
 
 The SRAM chip and write enables are held low while ``scan_en`` is high, so shift leaves the SRAM contents unchanged.
-Shift does leave every flop in an arbitrary state, the cache valid bits and the AHB registers among them. The core
-reset clears the valid bits, so no stale entry can hit, and the fabric reset clears the registers.
-
-``scripts/run_scan_sim.sh`` simulates the placed or final netlist of a run with cell models read from the flow's
-Liberty files. It shifts a distinct pattern into every chain for two chain lengths and checks the delay and inversion at
-each ``scan_out``, the bit held by every flop against its position in the chain table, the chain lengths against each
-other and against the number of scan flops in the netlist, and that no SRAM enable rises during shift. It then drops
-``scan_en``, resets both domains, sets ENABLE over AHB, and checks that one lookup misses, is filled from a record
-of ``tests/cases/records.hex`` and is answered with that record's data. Its result on the signed-off run is to
-be filled from that run.
+Shift leaves every flop in an arbitrary state, the cache valid bits and the AHB registers among them, so the core reset
+after scan is required before any lookup: it clears the valid bits, so no stale entry can hit. The fabric reset clears
+the registers.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on M9. The M9 straps run vertically over the whole die, 2.0 um wide with 1.0 um between
-them, ``VDD`` centred at x = 6.16 + 6k um and ``VSS`` at x = 9.16 + 6k um. The grid below comes down through M8, M6 and
-M5 straps to the rails on M1 and M2, and M5 reaches the SRAM supply pins on M4. M7 carries only the via stacks from M5
-to M8, and no M5 or M6 strap crosses the top-edge pins. A ring of M8 and M9 joins the strap ends in the 2.16 um
-margin around the core.
+``VDD`` and ``VSS`` are pins on M9 in the abstract, 56 shapes each. The M9 straps run vertically over the whole die,
+2.0 um wide with 1.0 um between them, ``VDD`` centred at x = 6.16 + 6k um and ``VSS`` at x = 9.16 + 6k um. The grid
+below comes down through M8, M6 and M5 straps to the rails on M1 and M2, and M5 reaches the SRAM supply pins on M4. M7
+carries only the via stacks from M5 to M8, and no M5 or M6 strap crosses the top-edge pins. A ring of M8 and M9 joins
+the strap ends in the 2.16 um margin around the core.
 
 .. list-table::
    :header-rows: 1
@@ -252,91 +468,52 @@ Coordinates are in um from the lower left corner of the die.
 
 Sign-off feeds each pad at 12 points, 2 um squares on the three straps of its net under the pad (at the pad centre
 and 6 um to either side) at 2 and 6 um above and below the pad centre. It judges the static drop at SS, 0.63 V, with
-the workload's activity and 2 mW added to each SRAM, and each rail must stay within 2%. Because the SRAM model has a
-typical view only, the figure is an estimate.
+the workload's activity and 2 mW added to each SRAM. On run F3 the block drew 84.4 mW, 42.7 mW of it in the SRAMs, and
+dropped 5.62 mV (0.89%) on ``VDD`` at a clock buffer near (109.2, 51.6) um and 5.46 mV (0.87%) on ``VSS``. Bumps
+placed elsewhere need a new analysis of the block.
 
-The pitch follows from the drop. The SRAMs and the decoder's multipliers draw most of the current, and M9 has about
-0.4 ohm a square in the sign-off view, so a single feed point on one strap leaves most of the drop in the spread
-from that point. The figures below were computed in the same way as sign-off's, on a placed database of this
-outline, with the toggle rates of the workload simulated on its netlist and the power taken at SS with placement
-parasitics (71 mW with the SRAM allowance). They are estimates. With the pads above, the worst drop lies at the SRAMs
-(bank 6 for ``VDD``, bank 0 for ``VSS``), and the block takes about a third of the 2%, which leaves the rest to the
-package and the grid above. A 45 um checkerboard would take more than half.
+The drops of the levels add, so the 2% limit (12.6 mV) on each rail is shared. The block takes 0.89% of it on ``VDD``
+and 0.87% on ``VSS``, which leaves 1.11% (6.98 mV) and 1.13% (7.14 mV) to the package and the grid of the level above,
+from the supply down to the pads. These figures are estimates, because the SRAM power is an allowance on a
+typical-only view and the activity comes from a simulation without cell delays.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
+SRAM views
+----------
 
-   * - Grid and feed
-     - ``VDD``
-     - ``VSS``
-   * - This grid, with the pads above
-     - 3.2 mV (0.51%)
-     - 4.5 mV (0.72%)
-   * - This grid, 16 um pads on a 45 um checkerboard of 7 by 4
-     - 5.0 mV (0.79%)
-     - 7.2 mV (1.14%)
-   * - This grid, one point for each of 8 bumps a rail on a 60 x 82.5 um array
-     - 16.9 mV (2.69%)
-     - 14.1 mV (2.23%)
-   * - The earlier grid (1.6 um M8 and M9 straps every 20 to 22 um), the same 8 points a rail
-     - 86 mV (13.7%)
-     - 81 mV (12.9%)
+The SRAM (``fakeram7_64x256``) has a typical Liberty view only, which serves the slow and the fast corner alike, and
+its layout is a black box in the GDS. The block's constraints derate its delays by 10%, twice the derate of the cells.
+Every figure that rests on it is an estimate: the timing of every path into and out of an SRAM, in sign-off and in
+the models, the power and the IR drop above, and DRC and LVS, which take the SRAMs as their LEF pins.
 
-The worst drop of each rail and the power of the block on the final layout are to be filled from the signed-off run.
-Bumps placed elsewhere need a new analysis of the block.
+Sign-off
+--------
 
-In a hierarchy the drops of the levels add. The drop from the supply down to the pads, through the package and the
-grid of the level above, comes on top of the block's own drop, and the sum must stay within 2% on each rail. The
-level above must therefore keep its own share within 2% less the block's measured drop.
-
-Port timing
------------
-
-Each budget is the part of the period that belongs to the logic and wires outside the block, for every port of the
-interface in either direction. The time inside the block is the rest of the period, less the setup uncertainty. Input
-budgets count from the launching clock edge and output budgets up to the capturing edge, both taken at the mean
-arrival of the block's clock at its port registers. The tree of the level above must therefore reach its own
-registers on these interfaces at that mean arrival. The minimum budget of every port is 0, so the block meets hold with
-no delay outside it.
+Run F3 was judged by a whole ``signoff run`` (build/signoff/full2). Its verdict is SIGNOFF OPEN: 25 checks pass,
+three fail on items of the pending list, and six have nothing to judge. The failures are the open items of this
+block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 44 14 20
+   :widths: 22 78
 
-   * - Interface
-     - Ports
-     - Clock
-     - Budget outside
-   * - Lookup request
-     - ``laneN_req_valid``, ``laneN_req_id``, ``laneN_req_tag``, ``laneN_req_ready``
-     - ``clk``
-     - 360 ps
-   * - Lookup response
-     - ``laneN_rsp_valid``, ``laneN_rsp_tag``, ``laneN_rsp_data``
-     - ``clk``
-     - 410 ps
-   * - Fill request
-     - ``fill_req_valid``, ``fill_req_id``, ``fill_req_ready``
-     - ``clk``
-     - 360 ps
-   * - Fill response
-     - ``fill_rsp_valid``, ``fill_rsp_format``, ``fill_rsp_data``, ``fill_rsp_ready``
-     - ``clk``
-     - 450 ps
-   * - AHB-Lite
-     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``, ``hreadyout``, ``hresp``,
-       ``hrdata``
-     - ``hclk``
-     - 1.0 ns
-   * - Scan, shift mode
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - both, at 10 ns
-     - 3.0 ns
+   * - Check
+     - Run F3
+   * - slack, open
+     - Setup -305.5 ps at SS in functional mode (1,488 endpoints, TNS -115.3 ns), -45.0 ps at TT, +90.5 ps at FF.
+       Output setup -61.7 ps at SS on ``fill_rsp_ready``. Hold -202.5 ps at SS, -194.2 ps at FF. Shift mode alike
+       for hold, +4.8 ns for setup.
+   * - clocks, open
+     - Port-register skew above, and clock-pin slew 153.6 ps at TT against 60 ps on 235 of 20,744 pins.
+   * - electrical, open
+     - Data slew over 320 ps on 1,047 pins at SS, capacitance over 23.04 fF on one pin at SS and two at FF.
+   * - passed
+     - Lock, design, bench, coverage, mutants, gate simulation, size, equivalence to the synthesized netlist and to
+       the RTL, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners,
+       parasitics, constraints (sdc and constrained), exceptions and goals.
+   * - nothing to judge
+     - Antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults and record.
 
-The budgets hold for an input driven by a ``BUFx4_ASAP7_75t_L`` and an output loaded by 10 fF, as in the constraints.
-A stronger load or a weaker driver at the level above must be timed again with the netlist and parasitics.
-
-In functional mode ``scan_en`` must be held at 0, and ``scan_out`` is not timed. ``rst_n`` and ``hresetn`` have no
-budget, because each enters a synchronizer. The slack at each interface, and the skew of the port registers, are to
-be filled from the signed-off run.
+What these checks leave out: DRC ran on 130 of the die's 646 windows. ASAP7 has no LVS deck, so LVS traced the GDS's
+metal and vias to the cells' pins and extracted no device. Equivalence was proved with ``scan_en`` at 0. No ECO has
+been run. The views were read back by ``make handoff-check`` and passed, but no top has been built with them, so the
+routing of a top to the abstract's pins and timing across the block's boundary in a top were not tried.

@@ -80,7 +80,7 @@ clock-gate enables with 303 ps of slack, against 335 ps for the frozen RTL, and 
 | constraints/ | SDC by mode (`func`, `shift`) and the flow's SDC |
 | flow/ | ORFS settings and the block's floorplan, pin, power-grid, scan, clock, global-route, ECO and hand-off scripts |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| scripts/ | run scripts of the checks above, the target check, the port-register clock check and the layout picture |
+| scripts/ | run scripts of the checks above, the target check, the port-register clock check, the hand-off read-back and the layout picture |
 | doc/ | specification, interface, decoder, protocol, integration notes and design review |
 | runs/ | run table and records |
 
@@ -104,7 +104,8 @@ pins, chains, routing layers and the SLVT share.
 | `make bench`, `make test-units`, `make xcheck`, `make scan-sim`, `make model`, `make model-faults` | the full-chip testbench, the decoder's unit testbench, the four-state check, the scan shift simulation, the protocol models and their planted faults |
 | `make port-clocks` | clock arrival at the port registers at SS and FF, on the clock-tree database by default |
 | `make signoff` | the whole flow to GDS, a full `signoff run` and the project's own checks |
-| `make handoff` | GDS, LEF abstract, netlist, SPEF, SS and FF timing models, SDC by mode and the pin list, in build/handoff |
+| `make handoff WORK_HOME=<run>` | GDS, LEF abstract, netlists with and without supplies, SPEF, SS and FF timing models, boundary SDC by mode and corner, the pin table and the chain table, in build/handoff, from a run that has reached GDS; the flow is never started |
+| `make handoff-check` | reads the views back as an integrator would (OpenROAD, KLayout) and compares the timing models with the block's own timing of the netlist and SPEF |
 
 ## Open items
 
