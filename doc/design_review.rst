@@ -93,8 +93,10 @@ kept for the reason given.
    * - R12
      - With a synchronized reset, the ready outputs stay high while the logic behind them is already in reset.
      - minor
-     - Ready outputs are AND-ed with the negated domain reset.
-     - Bench assertions on laneN_req_ready and fill_rsp_ready in every run.
+     - ``laneN_req_ready`` is AND-ed with the negated core reset. ``fill_rsp_ready`` comes from a flop cleared by the
+       core reset, and the decoder behind it is reset one cycle later.
+     - Bench assertions on laneN_req_ready during the core reset and on fill_rsp_ready during the decoder's reset, in
+       every run.
    * - R13
      - A replay's answer reaches a lane that has no record of its tag, and the hit flag has no wire.
      - minor

@@ -93,7 +93,7 @@ In the table, N is the lane number (0 to 3). Each lane has its own copy of the `
      - out
      - 1
      - ``clk``
-     - The block takes the beat in this cycle.
+     - The block takes the beat in this cycle. Driven from a flop.
    * - ``hsel``
      - in
      - 1
@@ -269,9 +269,9 @@ format, chosen per record:
 The two beats of a full record are consecutive transfers on the interface, with no beat of another record between
 them. Idle cycles between the beats are allowed. ``fill_rsp_format`` must be the same on both beats.
 
-``fill_rsp_ready`` is low while the core is in reset and while no request is waiting for its record, so a beat offered
-without a request outstanding is not taken. It can also be low in any other cycle, because the decoder takes at most
-one record per four cycles. The fill responder must be reset with the core (see Resets).
+``fill_rsp_ready`` is low while the decoder is in reset (see Resets) and while no request is waiting for its record,
+so a beat offered without a request outstanding is not taken. It can also be low in any other cycle, because the
+decoder takes at most one record per four cycles. The fill responder must be reset with the core (see Resets).
 
 The rate of one record per four cycles assumes that the fill responder takes each request as soon as it is offered
 and offers its record within 32 cycles of the request transfer, with the two beats of a full record back to back. The
@@ -533,9 +533,10 @@ Resets
 ------
 
 Each reset pin enters through a two-stage synchronizer, and the logic behind it is reset synchronously while the
-synchronized reset is asserted. Both clocks must run while either reset is low, and each reset pin must be held low for
-at least 8 cycles of ``hclk``. A transfer that completes before the synchronized reset is asserted is discarded with
-the rest of the state. No port accepts a transfer while the logic behind it is in reset.
+synchronized reset is asserted (the decoder one cycle later, see below). Both clocks must run while either reset is
+low, and each reset pin must be held low for at least 8 cycles of ``hclk``. A transfer that completes before the
+synchronized reset is asserted is discarded with the rest of the state. No port accepts a transfer while the logic
+behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -554,8 +555,8 @@ the rest of the state. No port accepts a transfer while the logic behind it is i
      - Cleared. The SRAMs are not written, but every entry is marked invalid.
      - Kept.
    * - Miss queue and fill interface
-     - Cleared. ``fill_req_valid`` and ``fill_rsp_ready`` low. Outstanding requests are never answered, and the fill
-       responder must be reset with the core.
+     - Cleared. ``fill_req_valid`` low, and ``fill_rsp_ready`` low while the decoder is in reset. Outstanding
+       requests are never answered, and the fill responder must be reset with the core.
      - Fills in flight complete.
    * - Counters
      - Cleared.
@@ -577,6 +578,11 @@ core-backed access in that position answers ERROR, because link up is still 0.
 
 A lookup presented in the first cycle after the core reset ends is taken once ``laneN_req_ready`` rises, which needs
 ENABLE set and one cycle for the ready flop.
+
+The decoder is reset one cycle later than the rest of the core, from the second cycle of the synchronized core reset
+to the first cycle after it. ``fill_rsp_ready`` is low in every cycle of the decoder's reset and in the cycle that
+follows. In the first cycle of the synchronized core reset it can still be high, and a beat taken in that cycle is
+discarded with the rest of the state, like a beat taken before the reset.
 
 Scan
 ----

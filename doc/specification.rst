@@ -238,13 +238,20 @@ of every handshake are reset when either domain is reset to keep the toggles in 
 otherwise leave the core's copy of the invalidate toggle at 1 and start a spurious invalidate, and a counter read just
 after it could take a stale acknowledge.
 
-A core reset alone clears the cache valid bits, the miss queue, the lanes and the decoder. A fabric reset alone clears
-the AHB registers. ENABLE falls and the lanes stop once the level reaches the core, while lookups in flight complete
-and the cache keeps its contents. The outcome at the ports of each reset alone is given in :doc:`interface` (Resets).
+A core reset alone clears the cache valid bits, the miss queue, the lanes and the decoder. The decoder takes its reset
+from a register one cycle behind ``core_rst``. Because ``rst_n`` must be held low for 8 cycles of ``hclk``, the rest
+of the core is still in reset in the first cycle of the decoder's reset, and a write request (``wr_valid``) or fill
+take (``dec_fill_take``) that the decoder raises in that cycle reaches no unit out of reset. A fabric reset alone
+clears the AHB registers. ENABLE falls and the lanes stop once the level reaches the core, while lookups in flight
+complete and the cache keeps its contents. The outcome at the ports of each reset alone is given in :doc:`interface`
+(Resets).
 
 After either reset the fabric side starts one snapshot handshake by itself. Until a handshake has completed, link up
-is 0 and the core-backed accesses (INVAL write, HITS read) answer ERROR. The ready outputs are AND-ed with the negated
-reset of their domain and are low from the first cycle in which the logic behind them is in reset.
+is 0 and the core-backed accesses (INVAL write, HITS read) answer ERROR. The ready outputs are low from the first
+cycle in which the logic behind them is in reset. ``laneN_req_ready`` is AND-ed with the negated ``core_rst``.
+``fill_rsp_ready`` is driven from its own flop (``fill_ready_port_n``, stored inverted), so that the output does not
+pass through the core reset tree. The flop is cleared by ``core_rst``, one cycle ahead of the decoder's reset, and it
+otherwise loads the decoder's ready and stall terms for the next cycle. No synchronizer stage but the last is tapped.
 
 An AHB address phase that completes after ``hresetn`` has risen, while ``fab_rst`` is still asserted, is held by
 capture flops that ``fab_rst`` does not hold. Its data phase waits with ``hreadyout`` low until ``fab_rst`` falls.

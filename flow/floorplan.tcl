@@ -29,11 +29,20 @@ $region setRegionType EXCLUSIVE
 odb::dbBox_create $region $fence_left [$core yMin] [$core xMax] $fence_top
 set group [odb::dbGroup_create $region decoder]
 set members 0
+# The fill response ready register stays out of the fence, so that it can be placed under its pin.
+set port_registers 0
 foreach inst [$block getInsts] {
+  if { [string match "$decoder/fill_ready_port*" [$inst getName]] } {
+    incr port_registers
+    continue
+  }
   if { [string first "$decoder/" [$inst getName]] == 0 } {
     $group addInst $inst
     incr members
   }
+}
+if { $port_registers != 1 } {
+  utl::error FLW 124 "floorplan: one fill_ready_port register expected in $decoder, found $port_registers"
 }
 puts "floorplan: $members cells of $decoder in the decoder fence"
 if { $members == 0 } {

@@ -20,13 +20,16 @@ module itd_decode
   output logic                     dec_idle
 );
 
-  // clock-gate reset
-  // The gates take the reset from a local register one cycle behind, which keeps the core reset tree off their
-  // enable timing. The registers behind them have no reset of their own.
+  // decoder and clock-gate resets
+  // The decoder is reset one cycle after the rest of the core, so that the fill_rsp_ready port register sees rst a
+  // cycle ahead of the logic behind it. The gates take the reset one cycle later again, which keeps the reset net
+  // off their enable timing. The registers behind them have no reset of their own.
+  logic decoder_reset;
   logic gate_reset;
 
   always_ff @(posedge clk) begin
-    gate_reset <= rst;
+    decoder_reset <= rst;
+    gate_reset <= decoder_reset;
   end
 
   localparam logic [1:0] ZERO = 2'd0;
@@ -135,7 +138,8 @@ module itd_decode
   logic            held_next;
   logic            waiting_next;
   logic [LAST:1]   position_next;
-  logic            ready;
+  logic            ready_next;
+  logic            fill_ready_port_n;
   logic            no_take;
   logic            busy;
   logic            take_first;
@@ -166,7 +170,7 @@ module itd_decode
   assign position_next = advance ? {position[LAST-1:1], start} : position;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (decoder_reset) begin
       held <= 1'b0;
       waiting <= 1'b0;
       position <= '0;
@@ -177,18 +181,23 @@ module itd_decode
     end
   end
 
-  // fill response ready, from a flop
+  // fill response ready, port register
+  // The pin is driven from this flop alone, to keep the core reset tree off the output path. Because rst leads
+  // decoder_reset by one cycle, the flop is already low in the first cycle of the decoder's reset. It is stored
+  // inverted because the flops have only an inverted output.
   // mq_fill_valid is used a cycle late. It rises long before the response to a request can arrive, and after a
   // first beat is taken it falls while waiting or position[1] still holds the ready low.
+  assign ready_next = held_next | (mq_fill_valid & ~waiting_next & ~position_next[1]);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ready <= 1'b0;
+    if (rst || decoder_reset) begin
+      fill_ready_port_n <= 1'b1;
     end else begin
-      ready <= held_next | (mq_fill_valid & ~waiting_next & ~position_next[1]);
+      fill_ready_port_n <= ~(ready_next & ~stall_next);
     end
   end
 
-  assign fill_rsp_ready = ready & advance & ~rst;
+  assign fill_rsp_ready = ~fill_ready_port_n;
 
   // the miss queue moves to its next entry one cycle after a first beat is taken, so fill_rsp_valid from the
   // port does not reach its entry select in the same cycle; the next first beat comes three cycles later at the
@@ -196,7 +205,7 @@ module itd_decode
   // The flags toward the core are stored inverted because the flops have only an inverted output, which then
   // drives the long wire without an inverter.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (decoder_reset) begin
       no_take <= 1'b1;
     end else begin
       no_take <= ~take_first;
@@ -239,7 +248,7 @@ module itd_decode
                     & (advance ? at[OUT_FIRST-1] : at[OUT_FIRST]);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (decoder_reset) begin
       to_out <= 1'b0;
       out_free <= 1'b1;
       out_empty <= 1'b1;
@@ -397,7 +406,7 @@ module itd_decode
 
   itd_recip recip (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (decoder_reset),
     .scan_en     (scan_en),
     .advance     (advance),
     .first       (start),
@@ -416,7 +425,7 @@ module itd_decode
 
   itd_rotation rotation_unit (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (decoder_reset),
     .scan_en          (scan_en),
     .advance          (advance),
     .record           (at[AT_SQUARES-1]),
@@ -606,7 +615,7 @@ module itd_decode
       .KEEP (32)
     ) term (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (decoder_reset),
       .scan_en      (scan_en),
       .load         (row_load[S_TERM]),
       .multiplicand (entry_significand[j]),
@@ -852,7 +861,7 @@ module itd_decode
       .KEEP (26)
     ) scaling (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (decoder_reset),
       .scan_en      (scan_en),
       .load         (group_load[G_WORD]),
       .multiplicand (operand_significand[k]),
@@ -863,7 +872,7 @@ module itd_decode
 
     itd_round rounding (
       .clk            (clk),
-      .rst            (rst),
+      .rst            (decoder_reset),
       .scan_en        (scan_en),
       .load           (advance & (|at[AT_WORD+4:AT_WORD+1])),
       .product_kind   (word_kind[k]),

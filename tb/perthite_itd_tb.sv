@@ -348,6 +348,7 @@ module perthite_itd_tb;
   logic [1:0] core_sync = 2'b00;
   logic [1:0] fabric_sync = 2'b00;
   bit core_in_reset = 1'b1;
+  bit decoder_in_reset = 1'b1;
   int core_reset_edges = 0;
   bit fabric_in_reset = 1'b1;
   int fabric_reset_edges = 0;
@@ -555,13 +556,17 @@ module perthite_itd_tb;
           fail($sformatf("lane %0d ready during a core reset", k));
         end
       end
-      if (fill_rsp_ready !== 1'b0) begin
-        fail("fill_rsp_ready during a core reset");
-      end
       if (core_reset_edges > 1 && fill_req_valid !== 1'b0) begin
         fail("fill_req_valid during a core reset");
       end
     end
+
+    // the decoder is reset one cycle after the rest of the core, and fill_rsp_ready is low from its first cycle
+    if (checks_on && decoder_in_reset && fill_rsp_ready !== 1'b0) begin
+      fail("fill_rsp_ready while the decoder is in reset");
+    end
+    decoder_in_reset = core_in_reset;
+
     if (checks_on && lanes_must_stop) begin
       for (int k = 0; k < LANES; k++) begin
         if (req_ready[k] !== 1'b0) begin
