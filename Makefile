@@ -15,8 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(if $(SDC_FILE),SDC_FILE=$(SDC_FILE)) \
 	$(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 
-.PHONY: all synth floorplan global-place place cts global-route route final gds
-.PHONY: redo-floorplan redo-place redo-cts redo-route redo-final clean-flow
+.PHONY: all synth floorplan global-place place clean-flow
 
 all: gds
 
@@ -33,47 +32,51 @@ global-place:
 place:
 	$(ORFS) place
 
-cts:
-	$(ORFS) cts
+$(RESULTS)/3_place.odb:
+	$(ORFS) place
 
-global-route:
-	$(ORFS) grt
+# the clock tree is built by the project's own script on the placed database, then timing is repaired against it
+cts: $(RESULTS)/4_cts.odb
 
-route:
-	$(ORFS) route
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_tree.py flow/cts.tcl
+	$(ORFS) run RUN_SCRIPT=flow/clock_tree.py RUN_LOG_NAME_STEM=4_1_tree
+	$(ORFS) run RUN_SCRIPT=flow/cts.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
 
-final:
-	$(ORFS) finish
+# global route, the clock tree balanced again on its parasitics, then repair
+global-route: $(RESULTS)/5_1_grt.odb
 
-gds:
-	$(ORFS) gds
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_pre.tcl flow/clock_tree.py flow/grt_repair.tcl
+	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=flow/clock_tree.py RUN_LOG_NAME_STEM=5_1_grt_clock CLOCK_TREE_STAGE=grt \
+	  CLOCK_TREE_INPUT=$(RESULTS)/5_1_grt.odb CLOCK_TREE_OUTPUT=$(RESULTS)/5_1_grt_unrepaired.odb
+	$(ORFS) run RUN_SCRIPT=flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 
-# restart one stage from the database of the stage before
-redo-floorplan:
-	$(ORFS) do-floorplan
+# detailed route and fill; the routed database is kept as the ECO's start
+route: $(RESULTS)/5_3_route_before_eco.odb
 
-redo-place:
-	$(ORFS) do-place
-
-redo-cts:
-	$(ORFS) do-cts
-
-redo-route:
-	$(ORFS) do-route
-
-redo-final:
-	$(ORFS) do-finish
-
-# scripted ECO on the routed database, then the final stage and GDS again
-eco:
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+$(RESULTS)/5_3_route_before_eco.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco.odb
+
+# scripted ECO on the routed database, then the final stage and GDS
+eco: $(RESULTS)/5_4_eco.odb
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_route_before_eco.odb flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb flow/final.tcl
 	$(ORFS) do-finish
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
 	$(ORFS) gds
 
-.PHONY: eco
+.PHONY: cts global-route route eco final gds
 
 clean-flow:
 	rm -rf $(WORK_HOME)
@@ -154,7 +157,22 @@ port-clocks:
 	PORT_CLOCKS_CORNER=ff LIB_FILES="$(FAST_LIBS)" $(PORT_CLOCKS); \
 	exit $$(( slow | $$? ))
 
-.PHONY: model model-faults test-units bench xcheck scan-sim targets port-clocks
+# clock figures at global route by default: insertion, skew and gate lead at SS, slew at TT, skew at FF, and the
+# port registers
+CLOCK_TREE = FLOW_HOME=$(FLOW_HOME) CLOCK_TREE_DB=$(or $(DATABASE),$(RESULTS)/5_1_grt.odb) \
+	openroad -no_init -no_splash -threads 2 -exit scripts/check_clock_tree.tcl
+TYPICAL_LIBS = $(shell $(ORFS) -s print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p') \
+	$(shell $(ORFS) -s print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')
+
+clock-tree:
+	status=0; \
+	CLOCK_TREE_CORNER=ss LIB_FILES="$(SLOW_LIBS)" $(CLOCK_TREE) || status=1; \
+	CLOCK_TREE_CORNER=tt LIB_FILES="$(TYPICAL_LIBS)" $(CLOCK_TREE) || status=1; \
+	CLOCK_TREE_CORNER=ff LIB_FILES="$(FAST_LIBS)" $(CLOCK_TREE) || status=1; \
+	$(MAKE) --no-print-directory port-clocks DATABASE=$(or $(DATABASE),$(RESULTS)/5_1_grt.odb) || status=1; \
+	exit $$status
+
+.PHONY: model model-faults test-units bench xcheck scan-sim targets port-clocks clock-tree
 
 # continuous integration, through placement
 ci: ci-signoff ci-xcheck ci-flow ci-early ci-targets
@@ -173,11 +191,15 @@ ci-targets: ci-flow targets
 
 .PHONY: ci ci-signoff ci-xcheck ci-flow ci-early ci-targets
 
-# sign-off of the routed block, with the project's own checks
+# whole sign-off of the final database in both modes, with the figures recorded in runs/signoff.csv, then the
+# project's own checks; every step runs, and any failure fails the target
 signoff: gds
-	signoff run signoff/perthite_itd.toml
-	scripts/run_xcheck.sh
-	scripts/run_scan_sim.sh $(RESULTS)
-	openroad -python -exit scripts/check_targets.py $(RESULTS) flow/config.mk
+	status=0; \
+	signoff run signoff/perthite_itd.toml -D work=$(WORK_HOME) --out build/signoff/final -j 6 --record || status=1; \
+	scripts/run_xcheck.sh || status=1; \
+	scripts/run_scan_sim.sh $(RESULTS) || status=1; \
+	openroad -python -exit scripts/check_targets.py $(RESULTS) flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory clock-tree DATABASE=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 .PHONY: signoff

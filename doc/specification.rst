@@ -364,6 +364,73 @@ M5 and M7, each layer carries a pin every 0.26 um.
 
 AHB, clocks, resets and scan sit on the bottom edge, the AHB pins and clocks below the centre column.
 
+Clock distribution
+------------------
+
+The clock trees are built by ``flow/clock_tree.py`` on the placed database, in place of the tree builder's stock
+structure. Sinks are found by query from each clock port: registers, clock gates with the registers behind them, and
+SRAM clock pins. ``clk`` has about 20,650 register sinks, 251 clock gates in the RTL (18,671 registers behind them)
+and eight SRAMs. ``hclk`` has 92 registers, 64 of them behind one gate.
+
+Every register is reached through the same number of stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Placement
+   * - root
+     - one buffer
+     - above the clock pin at the bottom edge
+   * - arm
+     - one repeater for each group of four regions
+     - on the line from the root to its group, in a free row
+   * - group
+     - one buffer for each group, driving its four taps
+     - at the centre of its taps
+   * - tap
+     - one buffer for each of 16 regions of equal sink count
+     - at the centre of its branches
+   * - branch
+     - one buffer for every 8 leaf drivers within 60 um
+     - at the centre of its leaf drivers
+   * - leaf
+     - a clock gate, or a buffer for ungated registers, for every 24 registers within 40 um
+     - at the centre of its registers
+
+The regions come from median cuts of the sinks across the longer side of each part. A clock gate drives its own
+registers, with no buffer between, so each RTL gate is cloned once for every leaf group of its registers. A clone
+keeps the gate's enable and test-enable nets, and the RTL gate itself keeps its largest group. Ungated registers get
+a leaf buffer at the same stage, so that gated and ungated registers see the same structure. Each SRAM clock has a
+buffer of its own in the channel beside its pin, fed from a branch of its region.
+
+The tree is then balanced on placement estimates, with clock wires at the resistance of M5. Each level is sized from
+a table built by giving all of its cells each size in turn: leaf drivers to a common stage delay within 70 ps of slew
+at the register pins (SS), branches to a common stage delay, groups and taps to the latest region (an early group or
+tap gets a padding buffer ahead of it, sized to match), and finally branches and leaf drivers to the common arrival.
+The SRAM feeds are sized to clock their SRAMs about 20 ps ahead of the registers. Every tree is judged at global route
+by ``make clock-tree``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at global route, SS unless stated
+     - Limit
+   * - insertion delay, clock pin to any register or SRAM clock pin
+     - 350 ps
+   * - skew among all ``clk`` registers, gated and ungated
+     - 50 ps
+   * - port-register skew, each interface group, from the mean arrival
+     - 45.5 ps
+   * - a clock gate's output ahead of its latest register
+     - 30 ps
+   * - slew at every register clock pin, TT
+     - 60 ps
+
+Arrivals are taken midway between the early and the late arrival, so the 5% derates cancel. Clock nets are routed on
+M4 to M7 at default width and spacing.
+
 Power grid and IR drop
 ----------------------
 

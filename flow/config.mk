@@ -51,19 +51,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/place.tcl
 
 # clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Without a bound the register tree's routed nets reached 280 um of M4 and M5, and the tree arrived 245 ps later
-# than the builder's estimate (run F3). At 60 um the routed register tree came 110 ps earlier (run G).
-export CTS_BUF_DISTANCE = 60
-export MIN_CLK_ROUTING_LAYER = M5
-export PRE_CTS_TCL = flow/cts_pre.tcl
-export POST_CTS_TCL = flow/cts.tcl
+# flow/clock_tree.py builds the trees on the placed database, and flow/cts.tcl repairs timing against them.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # routing
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 # Repair after global routing inserts hold buffers a few at a time, each routed again incrementally. Timing is
@@ -73,6 +67,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # bank group. The main route hands such local overflow on to the detailed router, but the flow's incremental route
 # that follows it still stops on any overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# detailed route
+# The router's first iteration takes about 45 GB at any thread count, so only one detailed route runs at a time.
+# Its thread count is pinned, because the result depends on it.
+export DETAILED_ROUTE_THREADS = 8
+export PRE_DETAIL_ROUTE_TCL = flow/drt_pre.tcl
+export DETAILED_ROUTE_END_ITERATION = 20
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # final
 export PRE_FINAL_REPORT_TCL = flow/final.tcl

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_3_route_before_eco.odb 5_route.sdc
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -9,7 +9,10 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+# one extraction rule set serves both corners, and each corner reads it, as sign-off does
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
 
 puts "eco: before"
 report_tns
@@ -33,7 +36,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# the global router's layers and reserves, as in the global route stage
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
 global_route -start_incremental
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 foreach inst $locked {
@@ -72,6 +80,7 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
+set_thread_count $::env(DETAILED_ROUTE_THREADS)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

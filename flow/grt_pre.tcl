@@ -1,7 +1,8 @@
 # layer reserve
 # The platform keeps a quarter of every layer in reserve. M6 and M7 lose another 7% to the grid's via stacks and carry
-# few signals, so they keep 5 to 10%, M4 and M5 keep 10 to 15%, and M2 keeps 30% for pin access beside the rails.
-set_global_routing_layer_adjustment M2 0.30
+# few signals, so they keep 5 to 10%, M4 and M5 keep 10 to 15%, and M2 keeps 40% for pin access beside the rails.
+# At 30% the detailed router's first iteration left 28,000 of its 58,000 violations on M2 (run G).
+set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.15

@@ -35,7 +35,10 @@ try {
   read_sdc constraints/perthite_itd_func.sdc
   set_propagated_clock [all_clocks]
   set spef [file rootname $database].spef
-  if {[file isfile $spef]} {
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    puts "parasitics: global route"
+  } elseif {[file isfile $spef]} {
     read_spef $spef
     puts "parasitics: $spef"
   } else {

@@ -1,0 +1,1 @@
+set_thread_count $::env(DETAILED_ROUTE_THREADS)
