@@ -264,6 +264,128 @@ RTL freeze and is fixed in the RTL.
        open in that cycle.
      - Documentation only.
 
+Clock distribution
+------------------
+
+The plan's second clock distribution was read against the requirements, and three faults were found and put into the
+plan before the tree was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - A local tree that has a clock gate's clock pin and an ungated flop on one net clocks both at the same time, so
+       the gate's registers come a gate and a leaf level (65 to 90 ps at SS) later than the ungated flops beside
+       them. Behind a lane's response gate that splits ``rsp_data`` from ``rsp_valid`` by more than the port bar.
+     - serious
+     - Every gate drives its own registers, with one clone for each leaf group, and ungated registers get a leaf
+       buffer at the same stage. Leaf stages are sized to one delay.
+     - ``make clock-tree`` on run J's global route: skew among all registers and port-register skew (runs/trial12.rst).
+   * - C2
+     - A double-spacing rule on the top-level nets costs far more tracks on every gcell edge than the edge has, so
+       global routing never converges, and the flow strips the rule before routing anyway.
+     - serious
+     - The tree's nets are created without a rule and routed at default width and spacing on M4 to M7.
+     - Run J's global route: no overflow with the designed tree.
+   * - C3
+     - The core centre and the first branch points of a symmetric tree fall on SRAMs, where no buffer can stand.
+     - minor
+     - Equal delay instead of symmetry: group and tap buffers are placed at their loads' centre and legalized, and early
+       ones get a padding buffer sized to the latest.
+     - Group and tap arrivals printed by ``flow/clock_tree.py`` at placement and global route (runs/trial11.rst,
+       trial12.rst).
+
+The built tree departs from the plan in three ways. Gates are cloned for every leaf group of up to 24 registers
+rather than once a region, so that no gate needs a buffer below it. Regions are median cuts of the sinks, and the top
+level is a root, one repeater an arm and a buffer for each group of four regions, balanced by sizing and padding. The
+top-level nets are routed on M4 to M7 like the rest of the tree, not on M6 and M7 alone. A reviewer with no part in
+the design, given the requirements, the specification's section and the script, found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - K1
+     - About 1,150 clones hang on the gates' enable nets, spread as widely as their registers, and a gate's clock comes
+       a stage ahead of its registers, so the enable paths lose a stage and their nets grow long.
+     - serious
+     - Open. Repair on global-route parasitics buffers the enable nets; per-region enable copies were not tried.
+     - Run J at global route: the worst setup path ends at a miss-queue gate's enable, with 508 ps of slew on its net
+       before repair (runs/trial12.rst).
+   * - K2
+     - The clones' test-enable pins load the scan-enable nets.
+     - minor
+     - Left to repair of slew, capacitance and fanout.
+     - Electrical check of the final run.
+   * - K3
+     - Cloned gates may not be accepted by the equivalence check.
+     - serious
+     - Tried before the flow relied on clones.
+     - ``signoff --only equiv,structure`` passed on tree t11 with 1,167 clones (runs/trial11.rst).
+   * - K4
+     - The tree is balanced with clock wires at the resistance of M5, and global routes are slower.
+     - serious
+     - The tree is sized again on global-route parasitics after global routing (``CLOCK_TREE_STAGE=grt``).
+     - Tree t11: 44.8 ps of skew on estimates and 139.2 ps at global route (runs/trial11.rst).
+   * - K5
+     - Padding cells shrink more than the wires that they balance at FF, so skew returns at the fast corner.
+     - serious
+     - Skew is judged at FF as well as at SS.
+     - ``make clock-tree`` at FF.
+   * - K6
+     - Port-register skew is not measured by the tree check.
+     - serious
+     - ``make clock-tree`` also runs ``make port-clocks`` at SS and FF on the same database.
+     - Run J at global route.
+   * - K7
+     - SRAM feeds aimed at the global median, not at their own input registers, and the lead is not measured.
+     - serious
+     - Each feed now aims 20 ps ahead of the mean arrival of its own input registers, found back through four levels
+       of logic, and the lead is printed. The feeds sit on branches, so the lead reached is smaller.
+     - Run J: 0 to 7 ps of lead (runs/trial12.rst). Hold at the SRAM inputs is left to repair.
+   * - K8
+     - Groups share only the root, so the 5% derate on the unshared tree costs setup on paths across the die.
+     - minor
+     - Accepted as part of the timing budget.
+     - Setup in sign-off, which applies the derates.
+   * - K9
+     - Buffers are placed at centres without regard for macros and halos.
+     - minor
+     - Every new cell is legalized, and the tree is measured after legalization.
+     - ``check_placement`` after the tree.
+   * - K10
+     - Gating at the leaves only leaves the taps, branches and about 1,400 gates toggling every cycle.
+     - minor
+     - Accepted.
+     - Power in sign-off.
+   * - K11
+     - Later repair could resize or buffer the tree.
+     - minor
+     - Repair leaves clock nets alone, and the tree is measured again at each stage.
+     - ``make clock-tree`` on the final database.
+   * - K12
+     - Clock and enable nets crowd the centre and the top-edge pin rows.
+     - minor
+     - Judged at global route.
+     - Run J's global route: no overflow.
+
+The reviewer also listed bugs in the script, which were fixed: SRAM feeds named by a digit of the SRAM's name, taps
+left unconnected when the region count is not a multiple of four, no error on a gate with an unconnected enable or on
+a gate behind a gate, a check that judged placement estimates as if they were global routes, no skew bound at FF, and
+no slew check at clock-gate and SRAM clock pins. The gate-lead figure cannot fail while every gate drives its own
+registers. It is kept because the plan's table names it, and the enable windows are judged by setup.
+
 Surviving mutants
 -----------------
 

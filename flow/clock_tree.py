@@ -509,9 +509,10 @@ def branch_stage(cell):
     return leaf_mean(under[cell.getName()][1]) - input_arrival(cell, "A"), sink_arrival(cell, "Y")[1]
 
 
+# a branch drives clock gates, whose clock pins are held to the register pins' slew
 table = tabulate(cells, lambda cell: buffer_options[1:], branch_stage)
-target = float(np.percentile([fastest_fit(table[c.getName()], tree_slew) for c in cells], 80))
-pick(cells, lambda cell: buffer_options[1:], table, target, tree_slew)
+target = float(np.percentile([fastest_fit(table[c.getName()], leaf_slew) for c in cells], 80))
+pick(cells, lambda cell: buffer_options[1:], table, target, leaf_slew)
 delays = [branch_stage(c)[0] for c in cells]
 print("clock tree: branch stages to %.1f ps, now %.1f to %.1f ps" % (target, min(delays), max(delays)))
 
@@ -580,7 +581,7 @@ starts = {c.getName(): input_arrival(c, "A") for c in cells}
 table = tabulate(cells, lambda cell: buffer_options[1:], branch_stage)
 table = {name: [(starts[name] + value, slew) for value, slew in rows] for name, rows in table.items()}
 current = float(np.median([leaf_mean(under[c.getName()][1]) for c in cells]))
-pick(cells, lambda cell: buffer_options[1:], table, current, tree_slew)
+pick(cells, lambda cell: buffer_options[1:], table, current, leaf_slew)
 arrivals = [leaf_mean(under[c.getName()][1]) for c in cells]
 print("clock tree: clk branches to %.1f ps, now %.1f to %.1f ps" % (current, min(arrivals), max(arrivals)))
 

@@ -41,6 +41,40 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 global_route -start_incremental
+
+# clock pins over the slew limit
+# Repair leaves clock nets alone, so a tree driver whose clock pins see more than 60 ps at SS takes the next size
+# of its own kind. Sign-off holds them to 60 ps at TT, which is lower.
+set sizes {
+  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+}
+set resized 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [$net getFirstOutput] == "NULL" } {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set position [lsearch -exact $sizes [[$driver getMaster] getName]]
+  if { $position < 0 || [lindex $sizes [expr { $position + 1 }]] == "" } {
+    continue
+  }
+  set next [lindex $sizes [expr { $position + 1 }]]
+  if { [string range $next 0 2] != [string range [[$driver getMaster] getName] 0 2] } {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  if { $worst > 60.0 } {
+    $driver swapMaster [[ord::get_db] findMaster $next]
+    incr resized
+  }
+}
+puts "eco: $resized clock drivers sized up for slew"
+
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -17,35 +17,33 @@ proc report_stage {label} {
 }
 
 # repair on global-route parasitics, both corners loaded
-# Slew, capacitance and fanout come first, then setup, then hold. Every step is legalized and routed again
-# incrementally, so that the next one sees the wires that it will get.
-estimate_parasitics -global_routing
-report_stage "before"
-
+# Slew, capacitance and fanout come first, then setup, then hold. The resizer routes the nets that it changes
+# itself; after each step the cells are legalized and the nets that legalization moved are routed again
+# incrementally, so that the next step sees the wires that it will get. Repair inside an incremental window of
+# its own stopped on GRT-0228 (run J).
 # the global router's layers and reserves, as in the global route stage
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-global_route -start_incremental
+proc legalize {label} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$label.rpt
+  estimate_parasitics -global_routing
+  report_stage "after $label"
+}
+
+estimate_parasitics -global_routing
+report_stage "before"
+
 repair_design_helper
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_design.rpt
-estimate_parasitics -global_routing
-report_stage "after repair_design"
+legalize design
 
-global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_setup.rpt
-estimate_parasitics -global_routing
-report_stage "after setup repair"
+legalize setup
 
-global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_hold.rpt
-estimate_parasitics -global_routing
-report_stage "after hold repair"
+legalize hold
 
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

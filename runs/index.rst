@@ -4,7 +4,8 @@ Runs
 Each run of the implementation flow that decided something has a record beside this table. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and the flow's SDC, read with OpenSTA on the named database. Placement
 figures use estimated parasitics and ideal clocks. runs/signoff.csv is written by ``signoff run --record`` and holds
-the figures of the last recorded whole run (run F3, trial 9).
+the figures of the last recorded whole run (run F3, trial 9). Clock figures at global route come from
+``make clock-tree``.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +118,21 @@ the figures of the last recorded whole run (run F3, trial 9).
      - 0 by the router; sign-off's deck not run
      - as trial 9
      - :doc:`trial10`
+   * - trial11 (trees t1 to t11 on run G's placement)
+     - clock tree; t11 also global route (run H)
+     - not timed
+     - not timed
+     - not timed
+     - 0 (run H)
+     - not run
+     - as trial 9, plus the tree
+     - :doc:`trial11`
+   * - trial12 (run J, RTL with R25 and the fill ready register)
+     - global route and repair on its parasitics
+     - -13.4 after tree repair, -176.8 at global route, -24.5 after repair
+     - -0.17, -27.08, -0.87
+     - +9.0 after repair
+     - 0
+     - not run
+     - see record
+     - :doc:`trial12`

@@ -1,0 +1,111 @@
+Trial 12: run J, the RTL with R25 and the fill ready register, on the designed tree
+====================================================================================
+
+Run J is the closure run. Its RTL is main at commit fadf146 (R25 fixed in the miss queue, ``fill_rsp_ready`` from
+a register), synthesized, placed and scanned by the flow of commit 9057283 (work folder build/runJ, 4 threads up to
+global routing). The tree is ``flow/clock_tree.py`` with leaves of 24 registers within 40 um and at most 12 branches
+a tap, and global routing keeps 40% of M2 in reserve (30% before).
+
+Clock tree
+----------
+
+The builder cut the sinks into 16 regions with 23 taps, and gave 1,404 clock gates (1,153 of them clones) and 117
+ungated leaves. Balanced on placement estimates, the leaf drivers' mean arrivals lay from 326.1 to 369.7 ps. Figures
+by ``scripts/check_clock_tree.tcl`` and ``scripts/check_port_clocks.tcl`` on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - After global route
+     - Sized again on global-route parasitics
+   * - insertion delay at SS
+     - 350 ps
+     - 362.9 ps
+     - 366.7 ps
+   * - skew among ``clk`` registers at SS
+     - 50 ps
+     - 69.6 ps
+     - 59.6 ps
+   * - port-register skew from the mean, SS and FF
+     - 45.4 ps
+     - 26.2 and 21.4 ps
+     - 25.4 and 16.5 ps
+   * - skew among ``clk`` registers at FF
+     - 50 ps (held by the check)
+     - not read
+     - 57.0 ps
+   * - gate lead beyond the gate's delay
+     - 30 ps
+     - 12.8 ps
+     - 12.9 ps
+   * - slew at clock pins, TT
+     - 60 ps
+     - 89.3 ps on 2 clock-gate pins
+     - 89.3 ps on the same 2 pins
+   * - ``hclk`` skew and insertion at SS
+     -
+     - 4.3 and 155.3 ps
+     - 4.3 and 155.3 ps
+
+Splitting the taps took the skew at global route from 139.2 ps (tree t11, runs/trial11.rst) to 69.6 ps, and the
+port-register skew from 71.5 ps (run F3) to 26.2 ps. The tree still misses insertion, skew and slew. The two slow
+pins are clock gates of bank 1's beat registers on one branch; the branch sizing allowed 120 ps of slew at SS on the
+tree's own nets, which reaches clock-gate pins. The script now holds branch nets to the register pins' limit.
+
+.. image:: trial12_clock.png
+
+Run J's tree after sizing on global-route parasitics, drawn as in trial 11.
+
+Timing at global route
+----------------------
+
+Global routing ended with no overflow after 18 extra iterations. M2 demand fell from 461,706 to 425,918 tracks
+against run H's route of tree t11. Before repair, setup at SS read -176.8 ps (TNS -27.1 ns) and hold -9.1 ps. The
+worst path ends at a miss-queue clock gate's enable, whose net carried 508 ps of slew: the enable now reaches many
+clones, and the gate's clock arrives a stage before its registers' (review finding K1).
+
+.. code-block:: text
+
+   missq.picked_valid$_SDFF_PN0_/CLK   clock network delay 355.9
+   _97787_/Y (OAI21x1)        fanout 2   32.2 fF   slew 507.7   delay 212.0   1191.8
+   missq.lane_fifo[3].slot[1].gate.icg/ENA                                  1255.6
+   missq.lane_fifo[3].slot[1].gate.icg/CLK    clock network delay 255.2
+   slack -187.4 (before the tree was sized again)
+
+Repair at global route
+----------------------
+
+``flow/grt_repair.tcl`` repaired on global-route parasitics with both corners loaded. Its first version, with each
+repair inside an incremental routing window of its own, stopped in setup repair on GRT-0228 (an edge usage of
+65,535, after warnings that routes could not be restored from guides for new nets). The resizer routes the nets that
+it changes itself, so the stage now runs each repair outside a window and opens one only to legalize and route what
+legalization moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS at SS
+     - Setup TNS
+     - Worst hold, either corner
+   * - before repair
+     - -176.8 ps
+     - -27.08 ns
+     - -9.1 ps
+   * - after slew, capacitance and fanout
+     - -110.2 ps
+     - -19.44 ns
+     - -9.1 ps
+   * - after setup
+     - -24.5 ps
+     - -0.87 ns
+     - -9.1 ps
+   * - after hold (10 ps margin)
+     - -24.5 ps
+     - -0.87 ns
+     - +9.0 ps
+
+Two data pins stay over their slew limit (worst 356.9 ps against 320 ps). The clock figures did not change. With no
+overflow, setup within 30 ps and no hold miss on global-route parasitics, detailed routing was started at 8 threads.

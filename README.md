@@ -9,16 +9,16 @@ is hardened flat in ASAP7 for 1.1 GHz.
 
 ![Run F3 routed, from the flow's final report](runs/trial9_route.png)
 
-**Status: not signed off.** RTL freeze is declared at commit a2e992a, and the RTL has changed once since, for review
-finding R25 (see below). The frozen RTL has been taken to
-GDS on the frozen outline (run F3, runs/trial9.rst), routed with no violation, and judged by a whole sign-off run in
-both modes. With the pending list of this commit the verdict is SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing,
-IR drop, power, equivalence and gate simulation among them, while setup misses by 305.5 ps at SS, hold by 202.5 ps,
-and port-register skew, clock slew and data slew miss too. No
-ECO has been run. The cause is the routed clock tree, whose register branch arrives about 245 ps later than the tree
-builder estimated. A second tree with a bound on buffer distance (run G, runs/trial10.rst), routed with no
-violation, brings setup to -256.1 ps (TNS -58.7 ns) and hold to -125.2 ps by sign-off's timing checks, which were the
-only checks run on it. Open items are in `signoff/pending` and below.
+**Status: not signed off.** RTL freeze is declared at commit a2e992a, and the RTL has changed twice since, each for a
+written reason: review finding R25 in the miss queue, and `fill_rsp_ready` from a register, off the reset tree, after
+it missed output setup in run F3. The recorded whole sign-off is still that of run F3 (frozen RTL, stock clock tree,
+runs/trial9.rst): SIGNOFF OPEN, with setup, hold, port-register skew, clock slew and data slew missing, all traced to
+the routed clock tree. The clock tree is now built by the project's own script (`flow/clock_tree.py`, see the
+specification's Clock distribution). On the current RTL (run J, runs/trial12.rst) it gives, at global route,
+port-register skew within 25.4 ps of the mean at SS and 16.5 ps at FF, and, after repair on global-route
+parasitics, setup at SS of -24.5 ps (TNS -0.87 ns) and no hold miss. It still misses the tree's own targets at
+global route: insertion 366.7 ps (350), skew 59.6 ps at SS and 57.0 ps at FF (50), and slew at two clock-gate pins
+(89.3 ps at TT against 60). Open items are in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -38,6 +38,9 @@ only checks run on it. Open items are in `signoff/pending` and below.
 | SLVT share | at most 35% of cells | 16.3% (19,675 of 120,596) on the final database | run F3, scripts/check_targets.py |
 | Scan | 8 balanced chains | 8 chains of 2,592 to 2,593 flops; shift simulation of the final netlist passes every chain | run F3, scripts/check_targets.py and `make scan-sim` |
 | Port-register clock skew | within 5% of the period (45.5 ps) of the mean | fails: 71.5 ps at SS (lane 1's response registers late, lane 0's early), 54.6 ps at FF; the project's check reads the same | run F3, sign-off and `make port-clocks` |
+| Port-register clock skew, designed tree | as above | 25.4 ps at SS and 16.5 ps at FF on global-route parasitics (not routed in detail yet) | run J, `make port-clocks` (runs/trial12.rst) |
+| Clock tree at global route | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 366.7 ps, skew 59.6 ps at SS and 57.0 ps at FF, slew 89.3 ps on 2 clock-gate pins; gate lead 12.9 ps | run J, `make clock-tree` (runs/trial12.rst) |
+| Setup and hold at global route, after repair | within about 30 ps, no hold miss | setup -24.5 ps (TNS -0.87 ns), hold +9.0 ps | run J, flow/grt_repair.tcl (runs/trial12.rst) |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
 | Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,962 cells after synthesis by sign-off's count (27,205 um2 with the SRAMs), 120,596 placed after the tree and repair | run F3, sign-off |
 | Coverage | 90% of lines and branches | 100% of 1,444 lines and 413 branches, with three written exclusions | `signoff run --only bench,coverage,mutants` on the current RTL and bench |
@@ -67,7 +70,14 @@ also selects the miss queue's admission, as the last step, so that a miss can ta
 granted in its decision cycle. In a logic-only timing check of the synthesized netlist at SS (ideal clocks, no
 wires), the longest path from the registers behind `wr_grant` into the miss queue ends at the waiter slots'
 clock-gate enables with 303 ps of slack, against 335 ps for the frozen RTL, and synthesis gives 104,610 cells
-(27,191 um2 with the SRAMs). Runs F3 and G were made on the frozen RTL, and the change has not been placed or routed.
+(27,191 um2 with the SRAMs). Runs F3 and G were made on the frozen RTL.
+
+The second change makes `fill_rsp_ready` the output of a register, `fill_ready_port_n` in `itd_decode`, which loads
+the next-cycle value of the old expression and stays out of the decoder's fence so that it can be placed under its
+pin. The decoder now takes its reset from a register one cycle behind the core reset, so the port is low in every
+cycle in which the decoder is in reset. Run F3's miss (-61.7 ps at SS) ran from the core reset synchronizer through
+the reset buffer tree to the pin. Both changes are in run J, whose bench, four-state check, coverage (100%) and
+mutants (26 of 30, 20 of 20 in control) pass on this RTL.
 
 ## Layout of the repository
 
@@ -91,7 +101,8 @@ It also needs OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys, Verilato
 Python module, Python 3 and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 
 `make port-clocks` (scripts/check_port_clocks.tcl) is the project's own check of clock arrival at the port
-registers, one OpenROAD session per corner. `scripts/check_targets.py` checks utilization, outline, SRAM placement,
+registers, one OpenROAD session per corner, and `make clock-tree` (scripts/check_clock_tree.tcl) checks the tree's
+figures. Both fail on a database with neither global routes nor a SPEF unless placement estimates are asked for. `scripts/check_targets.py` checks utilization, outline, SRAM placement,
 pins, chains, routing layers and the SLVT share.
 
 ## Commands
@@ -99,19 +110,21 @@ pins, chains, routing layers and the SLVT share.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (1,799 s in the last CI run): `signoff run --only lock,design,bench,coverage,mutants -j 8`, the four-state check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
-| `make synth`, `make place`, `make cts`, `make route`, `make gds` | the flow by stage; `make redo-<stage>` restarts one stage from the database before it |
-| `make eco` | the scripted ECO on the routed database (repair on extracted parasitics, incremental routing), then the final stage and GDS again |
+| `make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the flow by stage: `cts` builds the clock tree with `flow/clock_tree.py` and repairs against it, `global-route` routes, sizes the tree again on global-route parasitics and repairs (flow/grt_repair.tcl), `route` is the detailed route at a pinned thread count, and `eco` repairs on extracted parasitics with incremental routing |
+| `make clock-tree` | the clock figures on the global-route database by default (`DATABASE=` for another): insertion, skew and gate lead at SS, slew at TT, skew at FF, and `make port-clocks` |
 | `make bench`, `make test-units`, `make xcheck`, `make scan-sim`, `make model`, `make model-faults` | the full-chip testbench, the decoder's unit testbench, the four-state check, the scan shift simulation, the protocol models and their planted faults |
 | `make port-clocks` | clock arrival at the port registers at SS and FF, on the clock-tree database by default |
-| `make signoff` | the whole flow to GDS, a full `signoff run` and the project's own checks |
+| `make signoff` | the whole flow to GDS with the ECO, a full `signoff run --record` in both modes, and the project's own checks (four-state check, scan shift simulation, target check, clock figures) |
 | `make handoff WORK_HOME=<run>` | GDS, LEF abstract, netlists with and without supplies, SPEF, SS and FF timing models, boundary SDC by mode and corner, the pin table and the chain table, in build/handoff, from a run that has reached GDS; the flow is never started |
 | `make handoff-check` | reads the views back as an integrator would (OpenROAD, KLayout) and compares the timing models with the block's own timing of the netlist and SPEF |
 
 ## Open items
 
-See `signoff/pending` for each miss with its figure. In short: setup and hold in both modes, port-register skew,
-clock-pin slew at TT and data slew, all from the routed clock tree of run F3 and the lack of an ECO; the ECO stage
-itself, which has never been run; and placement and routing of the RTL with the R25 fix. Four mutants survive with no
+See `signoff/pending` for each miss with its figure. In short: the recorded sign-off (run F3) misses setup and hold
+in both modes, port-register skew, clock-pin slew at TT and data slew, all from its routed clock tree. Run J, with the
+designed tree, has not been routed in detail or signed off yet. Its tree misses insertion, skew and clock-gate slew at
+global route, and the clock-gate enable paths that cloning lengthens are its worst setup paths (review finding K1).
+The ECO stage has not been run on a routed database. Four mutants survive with no
 legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106 (the link round trip ends before the
 8 hclk cycles that a core reset lasts), itd_round.sv:100 (two 24-bit significands never reach the second overflow
 step), and itd_missq.sv:1028 and :1041 (a write is held while a replay of its set is pending, so no replay misses).
