@@ -109,3 +109,29 @@ legalization moved.
 
 Two data pins stay over their slew limit (worst 356.9 ps against 320 ps). The clock figures did not change. With no
 overflow, setup within 30 ps and no hold miss on global-route parasitics, detailed routing was started at 8 threads.
+
+Detailed route
+--------------
+
+The detailed route ran at 8 threads (pinned by ``DETAILED_ROUTE_THREADS``) in 69.5 minutes with a peak of 26.4 GB,
+where run G's took 133 minutes and 47.5 GB at the same thread count. Its first iteration left 61,112 violations
+(run G 58,088), again mostly on M2:
+
+.. code-block:: text
+
+   Viol/Layer      M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing 1385      0   1509      0   3759      0   1230      0    223      0    832      0     91
+   Recheck         31      0   6626      0   4520      0   1609      0    566      0    275      0     98
+   Short            0      1   5786    331   2618     77   2211     39    402     19    423     16     69
+   eolKeepOut       0      0  12132      0   3368      0   3823      0    603      0    188      0     72
+
+The first iteration's memory rises and falls within the iteration (run G: 15.8 GB at 10%, 33.7 GB at 30%, 31.4 GB at
+40%, 42.3 GB at the end) and does not follow the thread count (run F3 reached about 47 GB at 6 and at 10 threads), so
+it is held by the batch of clip workers in flight rather than by the routed design. Writing the maze log is not the
+cause: run G's database routed without ``-output_maze`` used 14.6 GB at 10%, against 15.8 GB with it. Run J differs
+from run G in its RTL, its tree and a 40% M2 reserve at once, so which of them halved the memory is not isolated. The
+violation count did not fall with the larger M2 reserve.
+
+The route ended after 20 iterations with 6 violations left, unchanged from the eighth: five M6 spacing faults and one
+M6 short between signal wires and the VDD and VSS straps at the SRAM edges x = 106 um and x = 138.3 um, between
+y = 80.9 and 84.4 um.

@@ -43,8 +43,8 @@ global route: insertion 366.7 ps (350), skew 59.6 ps at SS and 57.0 ps at FF (50
 | Setup and hold at global route, after repair | within about 30 ps, no hold miss | setup -24.5 ps (TNS -0.87 ns), hold +9.0 ps | run J, flow/grt_repair.tcl (runs/trial12.rst) |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
 | Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,962 cells after synthesis by sign-off's count (27,205 um2 with the SRAMs), 120,596 placed after the tree and repair | run F3, sign-off |
-| Coverage | 90% of lines and branches | 100% of 1,444 lines and 413 branches, with three written exclusions | `signoff run --only bench,coverage,mutants` on the current RTL and bench |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | `signoff run --only bench,coverage,mutants` on the current RTL and bench |
+| Coverage | 90% of lines and branches | 100% of lines and branches, with three written exclusions | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of run J |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of run J |
 
 The cell count is about twice the plan's estimate. The registers the plan names hold about 20,000 bits (the plan
 assumed 10,000), and the decoder's six 24x24 multipliers, reciprocal and rotation unit take about 42,000 cells at
