@@ -135,3 +135,15 @@ violation count did not fall with the larger M2 reserve.
 The route ended after 20 iterations with 6 violations left, unchanged from the eighth: five M6 spacing faults and one
 M6 short between signal wires and the VDD and VSS straps at the SRAM edges x = 106 um and x = 138.3 um, between
 y = 80.9 and 84.4 um.
+
+ECO
+---
+
+``flow/eco.tcl`` ran on the routed database with extracted parasitics read for both corners. Before it, setup at SS
+read -82.6 ps (TNS -25.05 ns) on the flow's SDC, against -24.5 ps on global-route parasitics, and hold +1.4 ps. It
+sized up 188 clock drivers whose pins saw more than 60 ps at SS, inserted 78 buffers for slew and capacitance,
+resized 150 cells for setup (WNS -32.8 ps in the repair's own report) and inserted 283 hold buffers, then routed
+1,536 touched nets. The detailed route did not work incrementally: its first iteration reported 2.6 million
+violations at 30% and 5.8 million at 80%, with 4,617 "marker bloat" warnings, reached 35 GB, and stopped on DRT-1231
+(``gen_lane[0].lane_front.beat0_hold[37]$_DFF_P_/SE`` has no access point). No ECO database was written. The final
+stage and GDS were then run on the routed database without the ECO.

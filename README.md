@@ -124,7 +124,8 @@ See `signoff/pending` for each miss with its figure. In short: the recorded sign
 in both modes, port-register skew, clock-pin slew at TT and data slew, all from its routed clock tree. Run J, with the
 designed tree, has not been routed in detail or signed off yet. Its tree misses insertion, skew and clock-gate slew at
 global route, and the clock-gate enable paths that cloning lengthens are its worst setup paths (review finding K1).
-The ECO stage has not been run on a routed database. Four mutants survive with no
+The ECO stage was run on run J's routed database and failed in its detailed route (DRT-1231, after millions of
+violations in the first iteration; runs/trial12.rst), so run J's final stage uses the route without it. Four mutants survive with no
 legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106 (the link round trip ends before the
 8 hclk cycles that a core reset lasts), itd_round.sv:100 (two 24-bit significands never reach the second overflow
 step), and itd_missq.sv:1028 and :1041 (a write is held while a replay of its set is pending, so no replay misses).
