@@ -478,7 +478,7 @@ module itd_scan_tb;
 endmodule
 
 // clock gate: the enable latch is open while CLK is low
-module ICGx1_ASAP7_75t_R (
+module itd_scan_clock_gate (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
@@ -496,6 +496,19 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+// the sizes and thresholds that the synthesis and the clock tree use
+`define ITD_SCAN_CLOCK_GATE(name) \
+  module name (input logic CLK, input logic ENA, input logic SE, output logic GCLK); \
+    itd_scan_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK)); \
+  endmodule
+
+`ITD_SCAN_CLOCK_GATE(ICGx1_ASAP7_75t_R)
+`ITD_SCAN_CLOCK_GATE(ICGx1_ASAP7_75t_L)
+`ITD_SCAN_CLOCK_GATE(ICGx2_ASAP7_75t_L)
+`ITD_SCAN_CLOCK_GATE(ICGx3_ASAP7_75t_L)
+`ITD_SCAN_CLOCK_GATE(ICGx4_ASAP7_75t_L)
+`ITD_SCAN_CLOCK_GATE(ICGx5_ASAP7_75t_L)
 
 module itd_scan_sram_watch (
   input logic clk,
