@@ -147,3 +147,62 @@ resized 150 cells for setup (WNS -32.8 ps in the repair's own report) and insert
 violations at 30% and 5.8 million at 80%, with 4,617 "marker bloat" warnings, reached 35 GB, and stopped on DRT-1231
 (``gen_lane[0].lane_front.beat0_hold[37]$_DFF_P_/SE`` has no access point). No ECO database was written. The final
 stage and GDS were then run on the routed database without the ECO.
+
+Sign-off
+--------
+
+The final stage and GDS were run on the route without the ECO, and a whole ``signoff run --record`` in both modes
+judged it (build/signoff/runJ, commit b5896dd, -j 8, 31 minutes): SIGNOFF FAIL, 22 checks passing, gatesim, routing
+and LVS failing, and slack, clocks and electrical open on the pending rows of run F3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run F3 (trial 9)
+     - Run J
+   * - setup, func, SS / TT / FF
+     - -305.5 / -45.0 / +90.5 ps
+     - -82.6 / +113.1 / +216.7 ps
+   * - setup TNS and endpoints, func, SS
+     - -115.3 ns, 1,488
+     - -25.05 ns, 968
+   * - hold, func, SS / TT / FF
+     - -202.5 / -194.4 / -194.2 ps
+     - +9.3 / +10.3 / +1.4 ps
+   * - hold, shift, SS / TT / FF
+     - within 2 ps of func
+     - -40.7 / -34.5 / -30.5 ps, 2 endpoints (``rst_n`` into the core reset synchronizer)
+   * - port-register skew (sign-off's figure)
+     - 71.5 ps at SS
+     - 36.9 ps, passes
+   * - clock-pin slew at TT
+     - 153.6 ps on 235 pins
+     - 60.9 ps on 4 pins
+   * - data slew at SS
+     - 1,047 pins, worst 683 ps
+     - 504 pins, worst 471.4 ps
+   * - capacitance
+     - 1 to 2 pins
+     - passes
+   * - router faults, LVS
+     - 0, passes
+     - 6 on M6, 1 short
+   * - IR drop, power at SS
+     - 0.89%, 84.4 mW
+     - 0.90%, 80.2 mW (clock network 7.6 mW, was 11.6)
+   * - cells placed, SLVT share
+     - 120,596, 16.3%
+     - 123,359, 14.7%
+
+The worst setup path ends at a clock gate's enable, ``decode/out_empty`` to ``missq.waiter_store[60].gate.icg/ENA``,
+as at global route. Gate-level simulation failed from some random power-up states: the AHB slave's ``data_valid``
+is not reset, so that an address phase captured while the synchronized reset is still asserted survives it (review
+finding R23), and a ``data_valid`` that powers up set holds ``hreadyout`` low, and with it ``hready``, through the
+whole fabric reset. Run F3's netlist happened to pass from the same seeds. The fix drops a transfer that is still
+held at a second reset edge, which a transfer captured after ``hresetn`` rises never is.
+
+The project's own checks on run J: the scan shift simulation passes every chain once the testbench models every
+clock gate size that the tree uses (it had modelled ``ICGx1`` only); the target check passes 13 of 13; ``make
+clock-tree`` on the final SPEF fails insertion (372.8 ps), skew (68.8 ps at SS, 57.0 ps at FF) and slew at 6
+clock-gate pins (84.8 ps at TT), and the port registers pass (31.0 ps at SS, 19.5 ps at FF).

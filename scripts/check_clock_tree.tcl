@@ -48,12 +48,12 @@ try {
   read_sdc constraints/perthite_itd_func.sdc
   set_propagated_clock [all_clocks]
   set spef [file rootname $database].spef
-  if {[grt::have_routes]} {
-    estimate_parasitics -global_routing
-    puts "parasitics: global route"
-  } elseif {[file isfile $spef]} {
+  if {[file isfile $spef]} {
     read_spef $spef
     puts "parasitics: $spef"
+  } elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    puts "parasitics: global route"
   } elseif {[info exists ::env(CLOCK_TREE_PLACEMENT)] && $::env(CLOCK_TREE_PLACEMENT) eq "1"} {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

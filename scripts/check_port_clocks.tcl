@@ -35,12 +35,12 @@ try {
   read_sdc constraints/perthite_itd_func.sdc
   set_propagated_clock [all_clocks]
   set spef [file rootname $database].spef
-  if {[grt::have_routes]} {
-    estimate_parasitics -global_routing
-    puts "parasitics: global route"
-  } elseif {[file isfile $spef]} {
+  if {[file isfile $spef]} {
     read_spef $spef
     puts "parasitics: $spef"
+  } elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    puts "parasitics: global route"
   } else {
     estimate_parasitics -placement
     puts "parasitics: estimated from placement"

@@ -7,42 +7,46 @@ interface, decoded from a full or quantized record, inverted and written into on
 AHB-Lite slave on its own clock holds the enable, starts invalidate-all and reads the hit and miss counters. The block
 is hardened flat in ASAP7 for 1.1 GHz.
 
-![Run F3 routed, from the flow's final report](runs/trial9_route.png)
+![Run J routed, from the flow's final report](runs/trial12_route.png)
 
-**Status: not signed off.** RTL freeze is declared at commit a2e992a, and the RTL has changed twice since, each for a
-written reason: review finding R25 in the miss queue, and `fill_rsp_ready` from a register, off the reset tree, after
-it missed output setup in run F3. The recorded whole sign-off is still that of run F3 (frozen RTL, stock clock tree,
-runs/trial9.rst): SIGNOFF OPEN, with setup, hold, port-register skew, clock slew and data slew missing, all traced to
-the routed clock tree. The clock tree is now built by the project's own script (`flow/clock_tree.py`, see the
-specification's Clock distribution). On the current RTL (run J, runs/trial12.rst) it gives, at global route,
-port-register skew within 25.4 ps of the mean at SS and 16.5 ps at FF, and, after repair on global-route
-parasitics, setup at SS of -24.5 ps (TNS -0.87 ns) and no hold miss. It still misses the tree's own targets at
-global route: insertion 366.7 ps (350), skew 59.6 ps at SS and 57.0 ps at FF (50), and slew at two clock-gate pins
-(89.3 ps at TT against 60). Open items are in `signoff/pending` and below.
+**Status: not signed off.** RTL freeze is declared at commit a2e992a, and the RTL has changed three times since,
+each for a written reason: review finding R25 in the miss queue; `fill_rsp_ready` from a register, off the reset
+tree, after it missed output setup in run F3; and the AHB slave's power-up state in reset, after gate-level
+simulation failed. Run J (runs/trial12.rst) carries the first two changes and the project's own clock tree
+(`flow/clock_tree.py`, see the specification's Clock distribution). It was routed to GDS and judged by a whole
+sign-off run in both modes with `--record` (runs/signoff.csv): SIGNOFF FAIL at commit b5896dd with the pending list
+of that commit, 22 checks passing. Open are setup at SS (-82.6 ps, 968 endpoints, TNS -25.05 ns; TT and FF meet),
+hold in shift mode on `rst_n` (-40.7 ps at SS, 2 endpoints; func hold meets everywhere), clock-pin slew on 4 pins
+(60.9 ps at TT against 60), data slew on 504 pins at SS, 6 M6 faults at the SRAM-edge straps (one of them a short,
+so LVS fails too) and gate-level simulation, which found the AHB power-up fault that the third RTL change fixes.
+Port-register skew, DRC on sign-off's windows, IR drop, power and equivalence pass. The ECO stage ran its repairs
+but its detailed route stopped (DRT-1231), so run J has no ECO. With the pending list of the following commit every
+failing check of run J is listed. The third RTL change has not been placed or routed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | fails: WNS -305.5 ps, TNS -115.3 ns (1,488 endpoints) in func at SS; -45.0 ps at TT; +90.5 ps at FF | run F3, sign-off (runs/trial9.rst) |
+| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | fails: WNS -82.6 ps, TNS -25.05 ns (968 endpoints) in func at SS, at clock-gate enables; +113.1 ps at TT, +216.7 ps at FF; shift +4.88 ns | run J, sign-off at commit b5896dd (runs/trial12.rst) |
 | Fabric clock `hclk` | 2.0 ns, 60 ps uncertainty | no failing `hclk` endpoint | run F3, sign-off |
-| Hold at FF, 8 ps uncertainty | no violation | fails: -194.2 ps at FF (1,165 endpoints, -43.0 ns), -202.5 ps at SS, with 9,544 hold buffers from the tree's repair and no ECO | run F3, sign-off |
+| Hold at FF, 8 ps uncertainty | no violation | func meets at every corner (+1.4 ps at FF, +9.3 ps at SS); shift fails on `rst_n` into the core reset synchronizer, -30.5 ps at FF and -40.7 ps at SS (2 endpoints) | run J, sign-off |
 | Lookups per cycle, four lanes on distinct free banks | 4.0 | 4.000 | bench run test=workload |
 | Decoded records per cycle, fill phase, 32-cycle fill latency | at least 0.25 | 0.250 | bench run test=workload |
 | Decoded records per cycle, one lane missing alone, a new ID every cycle | at least 0.25 | 0.250 over 320 records (0.170 on the frozen RTL) | bench run test=workload |
 | Hit latency without contention | at most 7 cycles | 7 | bench run test=workload |
 | Outline | about 1.8:1, 48% starting utilization | core 329.616 x 183.06 um (1.80:1), die 333.936 x 187.38 um, 48.0% at floorplan | run F, scripts/check_targets.py |
-| Signal layers | M1 to M7 | routed on M2 to M7, 1.49 m of wire, no router violation, 0 DRC on sign-off's 130 sampled windows | run F3, sign-off |
-| Static IR drop, 2 mW per SRAM | within 2% per rail | 0.89% (5.6 mV) from the bump sites of the integration notes | run F3, sign-off |
-| Power, sustained workload at SS | none set | 84.4 mW, of which SRAMs 42.7 mW and clock network 11.6 mW | run F3, sign-off |
-| SLVT share | at most 35% of cells | 16.3% (19,675 of 120,596) on the final database | run F3, scripts/check_targets.py |
-| Scan | 8 balanced chains | 8 chains of 2,592 to 2,593 flops; shift simulation of the final netlist passes every chain | run F3, scripts/check_targets.py and `make scan-sim` |
-| Port-register clock skew | within 5% of the period (45.5 ps) of the mean | fails: 71.5 ps at SS (lane 1's response registers late, lane 0's early), 54.6 ps at FF; the project's check reads the same | run F3, sign-off and `make port-clocks` |
-| Port-register clock skew, designed tree | as above | 25.4 ps at SS and 16.5 ps at FF on global-route parasitics (not routed in detail yet) | run J, `make port-clocks` (runs/trial12.rst) |
-| Clock tree at global route | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 366.7 ps, skew 59.6 ps at SS and 57.0 ps at FF, slew 89.3 ps on 2 clock-gate pins; gate lead 12.9 ps | run J, `make clock-tree` (runs/trial12.rst) |
-| Setup and hold at global route, after repair | within about 30 ps, no hold miss | setup -24.5 ps (TNS -0.87 ns), hold +9.0 ps | run J, flow/grt_repair.tcl (runs/trial12.rst) |
+| Signal layers | M1 to M7 | routed on M2 to M7, 1.50 m of wire; 6 M6 faults at SRAM-edge straps left by the router, one a short (routing and LVS fail); 0 DRC on sign-off's 130 sampled windows | run J, sign-off |
+| Static IR drop, 2 mW per SRAM | within 2% per rail | 0.90% (5.7 mV) from the bump sites of the integration notes | run J, sign-off |
+| Power, sustained workload at SS | none set | 80.2 mW, of which SRAMs 42.3 mW and clock network 7.6 mW | run J, sign-off |
+| SLVT share | at most 35% of cells | 14.7% (18,097 of 123,359) on the final database | run J, scripts/check_targets.py |
+| Scan | 8 balanced chains | 8 chains of 2,593 flops; shift simulation of the final netlist passes every chain | run J, scripts/check_targets.py and `make scan-sim` |
+| Port-register clock skew | within 5% of the period (45.5 ps) of the mean | 36.9 ps worst by sign-off; 31.0 ps at SS and 19.5 ps at FF by the project's check on the routed parasitics (run F3 failed with 71.5 ps) | run J, sign-off and `make port-clocks` |
+| Clock-pin slew at TT | at most 60 ps | fails: 60.9 ps on 4 of 20,745 register pins (run F3: 153.6 ps on 235) | run J, sign-off |
+| Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 372.8 ps, skew 68.8 ps at SS and 57.0 ps at FF, slew 84.8 ps on 6 clock-gate pins at TT; gate lead 12.4 ps (at global route: 366.7, 59.6 and 57.0 ps, 89.3 ps on 2 pins) | run J, `make clock-tree` on the final SPEF (runs/trial12.rst) |
+| Setup and hold at global route, after repair | within about 30 ps, no hold miss | setup -24.5 ps (TNS -0.87 ns), hold +9.0 ps; the routed design reads -82.6 ps | run J, flow/grt_repair.tcl (runs/trial12.rst) |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
-| Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,962 cells after synthesis by sign-off's count (27,205 um2 with the SRAMs), 120,596 placed after the tree and repair | run F3, sign-off |
+| Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 105,038 cells after synthesis by sign-off's count, 123,359 placed after the tree (1,153 cloned clock gates) and repair | run J, sign-off |
+| Gate-level simulation, random power-up states | every bench run passes | fails: the AHB slave holds hreadyout low through a fabric reset from some power-up states (12 of 12 runs on the synthesized netlist, seed 2 on the final one); the RTL fix passes 12 of 12 on its own synthesized netlist | run J, sign-off; the fix by `signoff run --only gatesim` |
 | Coverage | 90% of lines and branches | 100% of lines and branches, with three written exclusions | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of run J |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of run J |
 
