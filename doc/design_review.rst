@@ -183,8 +183,12 @@ A second reading of the corrected plan found four more faults. Their fixes are p
        its synchronized reset and is lost without an error.
      - serious
      - The address phase is captured by flops that the synchronized reset does not hold, and the access is performed,
-       with wait states, when the reset ends.
-     - Bench run test=fabric_reset (an AHB write in the first cycle after hresetn rises) passes.
+       with wait states, when the reset ends. Because those flops can also power up holding a transfer, which would
+       keep ``hreadyout`` low through the whole reset, a transfer still held at a second reset edge is dropped; one
+       captured after ``hresetn`` rises meets one reset edge at most.
+     - Bench run test=fabric_reset (an AHB write in the first cycle after hresetn rises) passes. The power-up case was
+       found by sign-off's gate-level simulation of run J (12 of 12 runs failed on the synthesized netlist), and the
+       fixed RTL passes 12 of 12 on its own synthesized netlist.
    * - R24
      - Software reads HITS and then MISSES, each read takes its own snapshot, and the two counts never existed
        together.

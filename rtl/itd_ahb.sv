@@ -46,6 +46,7 @@ module itd_ahb (
   register_t  address_register;
   register_t  data_register;
   logic       data_valid;
+  logic       held_in_reset;
   logic       data_write;
   phase_t     phase;
 
@@ -82,8 +83,14 @@ module itd_ahb (
   // address phase capture
   // fab_rst does not hold these flops, so an address phase that completes while the synchronized reset is still
   // asserted is kept and answered after the reset. An idle bus cycle during reset clears any older transfer.
+  // A captured transfer that is still held at a second reset edge came before the reset, or from the flops'
+  // power-up state, and is dropped. Otherwise a data_valid that powers up set holds hreadyout, and with it hready,
+  // low for the whole reset. A transfer captured after hresetn rises meets one reset edge at most.
   always_ff @(posedge hclk) begin
-    if (hready) begin
+    held_in_reset <= fab_rst && data_valid && !hready;
+    if (fab_rst && held_in_reset) begin
+      data_valid <= 1'b0;
+    end else if (hready) begin
       data_valid <= hsel && htrans[1];
       data_write <= hwrite;
       data_register <= address_register;

@@ -4,7 +4,7 @@ Runs
 Each run of the implementation flow that decided something has a record beside this table. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and the flow's SDC, read with OpenSTA on the named database. Placement
 figures use estimated parasitics and ideal clocks. runs/signoff.csv is written by ``signoff run --record`` and holds
-the figures of the last recorded whole run (run F3, trial 9). Clock figures at global route come from
+the figures of the last recorded whole run (run J, trial 12). Clock figures at global route come from
 ``make clock-tree``.
 
 .. list-table::
@@ -128,11 +128,11 @@ the figures of the last recorded whole run (run F3, trial 9). Clock figures at g
      - as trial 9, plus the tree
      - :doc:`trial11`
    * - trial12 (run J, RTL with R25 and the fill ready register)
-     - global route and repair on its parasitics
-     - -13.4 after tree repair, -176.8 at global route, -24.5 after repair
-     - -0.17, -27.08, -0.87
-     - +9.0 after repair
+     - GDS and whole sign-off, ECO failed
+     - -24.5 after repair at global route, -82.6 routed (sign-off, func, SS)
+     - -0.87, -25.05
+     - func +1.4 at FF; shift -40.7 at SS on rst_n
      - 0
-     - not run
-     - see record
+     - 6 by the router; 0 by sign-off's deck on 130 windows
+     - 18,443 cells and 12,449 SRAMs
      - :doc:`trial12`
