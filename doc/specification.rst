@@ -390,7 +390,7 @@ Every register is reached through the same number of stages:
      - one buffer for each group, driving its four taps
      - at the centre of its taps
    * - tap
-     - one buffer for each of 16 regions of equal sink count
+     - one buffer for every 12 branches of each of 16 regions of equal sink count
      - at the centre of its branches
    * - branch
      - one buffer for every 8 leaf drivers within 60 um
@@ -405,9 +405,11 @@ keeps the gate's enable and test-enable nets, and the RTL gate itself keeps its 
 a leaf buffer at the same stage, so that gated and ungated registers see the same structure. Each SRAM clock has a
 buffer of its own in the channel beside its pin, fed from a branch of its region.
 
-The tree is then balanced on placement estimates, with clock wires at the resistance of M5. Each level is sized from
+The tree is then balanced on placement estimates, with clock wires at the resistance of M5, and after global
+routing it is sized again on global-route parasitics (``CLOCK_TREE_STAGE=grt``), because the routed nets of the
+upper levels are slower than their estimates. The second pass only resizes cells. Each level is sized from
 a table built by giving all of its cells each size in turn: leaf drivers to a common stage delay within 70 ps of slew
-at the register pins (SS), branches to a common stage delay, groups and taps to the latest region (an early group or
+at the register and clock-gate pins (SS), branches to a common stage delay, groups and taps to the latest region (an early group or
 tap gets a padding buffer ahead of it, sized to match), and finally branches and leaf drivers to the common arrival.
 The SRAM feeds are sized to clock their SRAMs about 20 ps ahead of the registers. Every tree is judged at global route
 by ``make clock-tree``:
@@ -429,7 +431,10 @@ by ``make clock-tree``:
      - 60 ps
 
 Arrivals are taken midway between the early and the late arrival, so the 5% derates cancel. Clock nets are routed on
-M4 to M7 at default width and spacing.
+M4 to M7 at default width and spacing. Skew is also held to 50 ps at FF, and slew is read at clock-gate and SRAM
+clock pins as well as at registers. On run J (runs/trial12.rst) the routed tree gave 372.8 ps of insertion, 68.8 ps
+of skew at SS and 57.0 ps at FF, 84.8 ps of slew at six clock-gate pins at TT, a gate lead of 12.4 ps and port-register skew within 31.0 ps
+of the mean. Insertion, skew and slew miss their limits.
 
 Power grid and IR drop
 ----------------------
