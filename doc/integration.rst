@@ -6,10 +6,13 @@ lane and fill pins of its top edge facing that unit. The die is 333.936 x 187.38
 every side for the power ring. The block has one supply, two asynchronous clocks and a reset for each of them. Its
 behaviour at the ports is specified in :doc:`interface`.
 
-The block is not signed off. The views and every figure below come from run F3 (runs/trial9.rst), the frozen RTL
-routed with no ECO, whose work folder is build/runF3 and whose whole sign-off is build/signoff/full2. That sign-off
-gives SIGNOFF OPEN, with the slack, clocks and electrical checks open (see Sign-off below). The views are handed over
-only from a signed-off run, and every figure here will be regenerated from the final run.
+The block is not signed off. The figures below come from run F3 (runs/trial9.rst), the frozen RTL routed with no
+ECO, whose work folder is build/runF3 and whose whole sign-off is build/signoff/full2. That sign-off gives SIGNOFF
+OPEN, with the slack, clocks and electrical checks open (see Sign-off below). The best routed run is now run J
+(runs/trial12.rst), whose whole sign-off gives SIGNOFF FAIL. Its views were built by ``make handoff
+WORK_HOME=build/runJ`` and pass ``make handoff-check``, but the figures of this document have not yet been taken
+from it. The views are handed over only from a signed-off run, and every figure here will be regenerated from the
+final run.
 
 Views
 -----
