@@ -206,3 +206,9 @@ The project's own checks on run J: the scan shift simulation passes every chain 
 clock gate size that the tree uses (it had modelled ``ICGx1`` only); the target check passes 13 of 13; ``make
 clock-tree`` on the final SPEF fails insertion (372.8 ps), skew (68.8 ps at SS, 57.0 ps at FF) and slew at 6
 clock-gate pins (84.8 ps at TT), and the port registers pass (31.0 ps at SS, 19.5 ps at FF).
+
+The ECO's detailed route read guides for every net (1,528,966, against 1,522,689 in the main route) while the
+routed wires were still in place, so it routed the whole design again on top of its own wires, which is where the
+millions of violations come from. The next attempt destroys every wire and keeps the guides that the incremental
+global route leaves, which makes the ECO's detailed route a full route from those guides (about 70 minutes and
+26 GB on this design).
