@@ -66,6 +66,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Run F ended its 30 overflow iterations with three gcell edges one track over, all in one column over the right
 # bank group. The main route hands such local overflow on to the detailed router, but the flow's incremental route
 # that follows it still stops on any overflow.
+# margins of the repair on global-route parasitics (flow/grt_repair.tcl)
+# On run J, the worst data slew grew from 357 ps at global route to 471 ps routed (32%), and wire capacitance
+# of nets over 3 fF by a median of 12 to 15% (1,476 sampled nets, extraction against global route), so slew is
+# repaired to 25% and capacitance to 15% below the limits. Setup ended at -24.5 ps on the incremental routes
+# that repair saw, but read -100.0 ps on a fresh global route of the same database and -82.6 ps routed, so
+# setup is repaired to 40 ps of slack.
+export GRT_SLEW_MARGIN = 25
+export GRT_CAP_MARGIN = 15
+export GRT_SETUP_MARGIN = 40
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # detailed route

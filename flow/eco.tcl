@@ -43,8 +43,10 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # clock pins over the slew limit
-# Repair leaves clock nets alone, so a tree driver whose clock pins see more than 60 ps at SS takes the next size
-# of its own kind. Sign-off holds them to 60 ps at TT, which is lower.
+# Repair leaves clock nets alone, so a tree driver whose clock pins see more than 72 ps at SS takes the next size
+# of its own kind. Sign-off holds them to 60 ps at TT, and the stage loads only SS and FF. On run J's extracted
+# parasitics, clock-pin slew at SS was 1.09 to 1.53 times that at TT (median 1.42, 1,735 drivers), and every driver
+# over 57 ps at TT was over 76 ps at SS. A bound of 60 ps at SS sized 188 drivers and cost 9 ps of setup.
 set sizes {
   BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx24_ASAP7_75t_L
@@ -68,7 +70,7 @@ foreach net [$block getNets] {
   foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
     set worst [expr { max($worst, [get_property $pin slew_max]) }]
   }
-  if { $worst > 60.0 } {
+  if { $worst > 72.0 } {
     $driver swapMaster [[ord::get_db] findMaster $next]
     incr resized
   }
@@ -91,7 +93,7 @@ foreach inst $locked {
   }
 }
 
-# nets whose pins were added, resized or moved lose their wires
+# nets whose pins were added, resized or moved get new global routes
 set touched [dict create]
 foreach inst [$block getInsts] {
   set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
@@ -111,11 +113,30 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [dict size $touched] nets routed again globally"
 global_route -end_incremental
 
+# every wire is routed again from the guides
+# The detailed router reads the guides of every net whether or not it has wires. On run J, with the wires of
+# the untouched nets left in place, it laid new wires over them (5.8 million violations in its first iteration)
+# and stopped on DRT-1231. Destroying every signal wire and keeping the guides routes the design once, from
+# the guides, with the arguments of the detailed route stage.
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets destroyed, guides kept"
+
 set_thread_count $::env(DETAILED_ROUTE_THREADS)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -verbose 1 -drc_report_iter_step 5
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -36,10 +36,12 @@ proc legalize {label} {
 estimate_parasitics -global_routing
 report_stage "before"
 
-repair_design_helper
+# Slew, capacitance and setup are repaired with margins, since the detailed route reads worse than the global
+# route that repair sees (see GRT_SLEW_MARGIN, GRT_CAP_MARGIN and GRT_SETUP_MARGIN in the flow's configuration).
+repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 legalize design
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
 legalize setup
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
