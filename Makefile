@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= build/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 RESULTS = $(WORK_HOME)/results/asap7/perthite_itd/base
 
 # DONT_USE_CELLS goes on the command line because the platform assigns it after the design config.

@@ -78,9 +78,10 @@ export GRT_SETUP_MARGIN = 40
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # detailed route
-# The router's first iteration takes about 45 GB at any thread count, so only one detailed route runs at a time.
-# Its thread count is pinned, because the result depends on it.
-export DETAILED_ROUTE_THREADS = 8
+# Only one detailed route runs at a time: run F3's took about 47 GB at 6 and at 10 threads, run J's 26.4 GB at 8
+# threads (69.5 min, 703% of a core). Its thread count is pinned, because the result depends on it; at 12 it
+# leaves three of the machine's 15 cores free.
+export DETAILED_ROUTE_THREADS = 12
 export PRE_DETAIL_ROUTE_TCL = flow/drt_pre.tcl
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
