@@ -1,5 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_route_before_eco.odb 5_route.sdc
+# constraints from synthesis, with the port budgets taken again from the routed tree below
+# With the routed stage's SDC loaded, whose input delays already name a reference register, sourcing the flow's
+# SDC again named another and the first timing update crashed (ORD-2018, a segmentation fault in
+# enqueueRefPinInputDelays) at both corners. The synthesis SDC names no reference register.
+load_design 5_3_route_before_eco.odb 1_synth.sdc
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
