@@ -136,3 +136,12 @@ the figures of the last recorded whole run (run J, trial 12). Clock figures at g
      - 6 by the router; 0 by sign-off's deck on 130 windows
      - 18,443 cells and 12,449 SRAMs
      - :doc:`trial12`
+   * - trial13 (ECO on run J; run K, the release run, on main's RTL)
+     - run J: ECO routed; run K: see record
+     - run J: -29.0 after the ECO's repair on extracted parasitics; run K: +24.4 at global route, -52.2 routed
+     - run K: 0 at global route, -1.06 routed
+     - run J: +10.0 after the ECO's repair; run K: +8.6 at global route, -8.65 routed
+     - 0 (run K)
+     - run J's ECO: 1 by the router; run K: 5 by the router before its ECO
+     - see record
+     - :doc:`trial13`
