@@ -114,7 +114,7 @@ pins, chains, routing layers and the SLVT share.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (1,586 s for `.ci/run` on a clean checkout of commit 822b4c8 with an empty HOME): `signoff run --only lock,design,bench,coverage,mutants -j 8`, the four-state check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
-| `make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the flow by stage: `cts` builds the clock tree with `flow/clock_tree.py` and repairs against it, `global-route` routes, sizes the tree again on global-route parasitics and repairs (flow/grt_repair.tcl), `route` is the detailed route at a pinned thread count, and `eco` repairs on extracted parasitics with incremental routing |
+| `make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the flow by stage: `cts` builds the clock tree with `flow/clock_tree.py` and repairs against it, `global-route` routes, sizes the tree again on global-route parasitics and repairs (flow/grt_repair.tcl), `route` is the detailed route at a pinned thread count, and `eco` repairs on extracted parasitics, routes the changed nets globally and then routes every net again from its guides |
 | `make clock-tree` | the clock figures on the global-route database by default (`DATABASE=` for another): insertion, skew and gate lead at SS, slew at TT, skew at FF, and `make port-clocks` |
 | `make bench`, `make test-units`, `make xcheck`, `make scan-sim`, `make model`, `make model-faults` | the full-chip testbench, the decoder's unit testbench, the four-state check, the scan shift simulation, the protocol models and their planted faults |
 | `make port-clocks` | clock arrival at the port registers at SS and FF, on the clock-tree database by default |
