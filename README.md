@@ -7,46 +7,49 @@ interface, decoded from a full or quantized record, inverted and written into on
 AHB-Lite slave on its own clock holds the enable, starts invalidate-all and reads the hit and miss counters. The block
 is hardened flat in ASAP7 for 1.1 GHz.
 
-![Run J routed, from the flow's final report](runs/trial12_route.png)
+![Run K routed, from the flow's final report](runs/trial13_route.png)
 
-**Status: not signed off.** RTL freeze is declared at commit a2e992a, and the RTL has changed three times since,
-each for a written reason: review finding R25 in the miss queue; `fill_rsp_ready` from a register, off the reset
-tree, after it missed output setup in run F3; and the AHB slave's power-up state in reset, after gate-level
-simulation failed. Run J (runs/trial12.rst) carries the first two changes and the project's own clock tree
-(`flow/clock_tree.py`, see the specification's Clock distribution). It was routed to GDS and judged by a whole
-sign-off run in both modes with `--record` (runs/signoff.csv): SIGNOFF FAIL at commit b5896dd with the pending list
-of that commit, 22 checks passing. Open are setup at SS (-82.6 ps, 968 endpoints, TNS -25.05 ns; TT and FF meet),
-hold in shift mode on `rst_n` (-40.7 ps at SS, 2 endpoints; func hold meets everywhere), clock-pin slew on 4 pins
-(60.9 ps at TT against 60), data slew on 504 pins at SS, 6 M6 faults at the SRAM-edge straps (one of them a short,
-so LVS fails too) and gate-level simulation, which found the AHB power-up fault that the third RTL change fixes.
-Port-register skew, DRC on sign-off's windows, IR drop, power and equivalence pass. The ECO stage ran its repairs
-but its detailed route stopped (DRT-1231), so run J has no ECO. With the pending list of the following commit every
-failing check of run J is listed. The third RTL change has not been placed or routed.
+**Status: not signed off. Release 1.0 is run K.** RTL freeze is declared at commit a2e992a, and the RTL has changed
+three times since, each for a written reason: review finding R25 in the miss queue; `fill_rsp_ready` from a
+register, off the reset tree, after it missed output setup in run F3; and the AHB slave's power-up state in reset,
+after gate-level simulation failed. Run K (runs/trial13.rst) carries all three, the project's own clock tree
+(`flow/clock_tree.py`, see the specification's Clock distribution), repair at global route with margins, and the
+ECO stage that routes every net again from its guides. It ran as `make signoff` from a clean checkout of commit
+6ea431d in an empty build folder; its ECO stopped on a timing crash, commit b26cb2c changed `flow/eco.tcl` alone, and
+the same checkout resumed at the ECO on that commit. Its whole sign-off in both modes with `--record`
+(runs/signoff.csv) is SIGNOFF FAIL. Gate-level simulation passes now, and the only failing item there is the pending
+row that run J needed (removed since). Open are setup at SS (-127.1 ps, 193 endpoints, TNS -5.50 ns; TT and FF meet),
+hold at FF (-3.6 ps on 1 endpoint), data slew on 70 pins and capacitance on 1 pin at SS, and 1 short in LVS. The
+worst setup, slew and capacitance all come from one cell: the ECO stage applied no dont-use list, so its repairs
+took the platform's barred xp cells, and a weak HB1xp67 drives a 41.8 fF net (the fix is in the commit after the
+release, not yet run). The shift hold on `rst_n` that run J missed is closed, as is gate-level simulation.
+Equivalence, DRC on sign-off's windows, IR drop, power and the mutants pass.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | fails: WNS -82.6 ps, TNS -25.05 ns (968 endpoints) in func at SS, at clock-gate enables; +113.1 ps at TT, +216.7 ps at FF; shift +4.88 ns | run J, sign-off at commit b5896dd (runs/trial12.rst) |
-| Fabric clock `hclk` | 2.0 ns, 60 ps uncertainty | no failing `hclk` endpoint | run F3, sign-off |
-| Hold at FF, 8 ps uncertainty | no violation | func meets at every corner (+1.4 ps at FF, +9.3 ps at SS); shift fails on `rst_n` into the core reset synchronizer, -30.5 ps at FF and -40.7 ps at SS (2 endpoints) | run J, sign-off |
+| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | fails: WNS -127.1 ps, TNS -5.50 ns (193 endpoints) in func at SS, worst through an HB1xp67 that the ECO inserted; +99.2 ps at TT, +184.4 ps at FF; shift +4.88 ns | run K, sign-off (runs/trial13.rst) |
+| Core clock, run J (before the ECO worked) | 909 ps | WNS -82.6 ps, TNS -25.05 ns (968 endpoints) in func at SS, at clock-gate enables | run J, sign-off at commit b5896dd (runs/trial12.rst) |
+| Fabric clock `hclk` | 2.0 ns, 60 ps uncertainty | meets, worst +360.6 ps at SS (to `hrdata[31]`) | run K, sign-off |
+| Hold at FF, 8 ps uncertainty | no violation | fails: -3.6 ps at FF on 1 endpoint (a bank's scan input) in func and shift; +17.4 ps at SS and +9.6 ps at TT; the shift hold on `rst_n` that run J missed by 40.7 ps is closed | run K, sign-off |
 | Lookups per cycle, four lanes on distinct free banks | 4.0 | 4.000 | bench run test=workload |
 | Decoded records per cycle, fill phase, 32-cycle fill latency | at least 0.25 | 0.250 | bench run test=workload |
 | Decoded records per cycle, one lane missing alone, a new ID every cycle | at least 0.25 | 0.250 over 320 records (0.170 on the frozen RTL) | bench run test=workload |
 | Hit latency without contention | at most 7 cycles | 7 | bench run test=workload |
 | Outline | about 1.8:1, 48% starting utilization | core 329.616 x 183.06 um (1.80:1), die 333.936 x 187.38 um, 48.0% at floorplan | run F, scripts/check_targets.py |
 | Signal layers | M1 to M7 | routed on M2 to M7, 1.50 m of wire; 6 M6 faults at SRAM-edge straps left by the router, one a short (routing and LVS fail); 0 DRC on sign-off's 130 sampled windows | run J, sign-off |
-| Static IR drop, 2 mW per SRAM | within 2% per rail | 0.90% (5.7 mV) from the bump sites of the integration notes | run J, sign-off |
+| Static IR drop, 2 mW per SRAM | within 2% per rail | 0.90% (5.65 mV) on VDD and 0.97% (6.09 mV) on VSS from the bump sites of the integration notes | run K, sign-off |
 | Power, sustained workload at SS | none set | 80.2 mW, of which SRAMs 42.3 mW and clock network 7.6 mW | run J, sign-off |
 | SLVT share | at most 35% of cells | 14.7% (18,097 of 123,359) on the final database | run J, scripts/check_targets.py |
 | Scan | 8 balanced chains | 8 chains of 2,593 flops; shift simulation of the final netlist passes every chain | run J, scripts/check_targets.py and `make scan-sim` |
 | Port-register clock skew | within 5% of the period (45.5 ps) of the mean | 36.9 ps worst by sign-off; 31.0 ps at SS and 19.5 ps at FF by the project's check on the routed parasitics (run F3 failed with 71.5 ps) | run J, sign-off and `make port-clocks` |
 | Clock-pin slew at TT | at most 60 ps | fails: 60.9 ps on 4 of 20,745 register pins (run F3: 153.6 ps on 235) | run J, sign-off |
 | Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 372.8 ps, skew 68.8 ps at SS and 57.0 ps at FF, slew 84.8 ps on 6 clock-gate pins at TT; gate lead 12.4 ps (at global route: 366.7, 59.6 and 57.0 ps, 89.3 ps on 2 pins) | run J, `make clock-tree` on the final SPEF (runs/trial12.rst) |
-| Setup and hold at global route, after repair | within about 30 ps, no hold miss | setup -24.5 ps (TNS -0.87 ns), hold +9.0 ps; the routed design reads -82.6 ps | run J, flow/grt_repair.tcl (runs/trial12.rst) |
+| Setup and hold at global route, after repair | within about 30 ps, no hold miss | setup +24.4 ps (margin 40 ps), hold +8.6 ps; routed -52.2 ps before the ECO, +0.8 ps after the ECO's repair on extracted parasitics, -127.1 ps after its route | run K, flow/grt_repair.tcl and flow/eco.tcl (runs/trial13.rst) |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
 | Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 105,038 cells after synthesis by sign-off's count, 123,359 placed after the tree (1,153 cloned clock gates) and repair | run J, sign-off |
-| Gate-level simulation, random power-up states | every bench run passes | fails: the AHB slave holds hreadyout low through a fabric reset from some power-up states (12 of 12 runs on the synthesized netlist, seed 2 on the final one); the RTL fix passes 12 of 12 on its own synthesized netlist | run J, sign-off; the fix by `signoff run --only gatesim` |
+| Gate-level simulation, random power-up states | every bench run passes | passes (24 of 25 items; the 25th is run J's pending row, now removed) | run K, sign-off |
 | Coverage | 90% of lines and branches | 100% of lines and branches, with three written exclusions | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of run J |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of run J |
 
