@@ -109,6 +109,54 @@ stages up to the detailed route are those of commit 6ea431d.
 The detailed route left its 5 violations at the M6 pads of the M5 to M8 supply stacks beside banks 2 to 5, the
 same places as run J. Their cause is below.
 
+The ECO of commit b26cb2c repaired run K on its extracted parasitics to +0.8 ps of setup (0 endpoints) and +10.0 ps
+of hold with 847 buffers, sized 22 clock drivers, routed 1,790 nets again globally and then every net from its
+guides: 69,131 violations in the first iteration, 9 after 20 (7 on M6 at the same supply pads, 2 on M2), 50.5 min
+at 12 threads, peak 31.4 GB.
+
+Sign-off of run K
+-----------------
+
+``signoff run --record`` (build/signoff/final of the release checkout) gives SIGNOFF FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - -127.1 ps (193 endpoints, TNS -5.50 ns)
+     - +99.2 ps
+     - +184.4 ps
+     - +17.4 ps
+     - +9.6 ps
+     - -3.6 ps (1 endpoint)
+   * - shift
+     - +4.88 ns
+     - +4.91 ns
+     - +4.92 ns
+     - +17.4 ps
+     - +9.6 ps
+     - -3.6 ps (1 endpoint)
+
+The worst path runs from ``gen_bank[3].bank.beat1_select[0]`` to ``gen_lane[0].lane_front.rsp_data[384]``::
+
+   6   41.8475    0.6877    0.2639    0.7797 ^ wire40979/Y (HB1xp67_ASAP7_75t_SL)
+                                     -0.1271   slack (VIOLATED)
+
+``wire40979`` is a wire buffer that the ECO inserted as an HB1xp67, a cell that the flow bars (every ``*xp*`` cell).
+The ECO stage never applied the dont-use list, so its repairs took barred cells: the final netlist holds 847
+HB4xp67 hold buffers and this one HB1xp67. The same cell gives the worst data slew (719.3 ps on 70 pins over 320 ps at
+SS) and the one capacitance miss (41.85 fF against 23.04 fF). The next commit applies the list in ``flow/eco.tcl``;
+it has not been run. Gate-level simulation passes on the AHB fix, and the rst_n shift hold of run J is closed. IR
+drop reads 0.90% (5.65 mV) on VDD and 0.97% (6.09 mV) on VSS. LVS finds 1 short (net19308 to net19382).
+``signoff run --release`` ran on the same results (build/signoff/release of the release checkout).
+
 M6 faults beside the SRAMs
 --------------------------
 

@@ -42,9 +42,9 @@ Equivalence, DRC on sign-off's windows, IR drop, power and the mutants pass.
 | Static IR drop, 2 mW per SRAM | within 2% per rail | 0.90% (5.65 mV) on VDD and 0.97% (6.09 mV) on VSS from the bump sites of the integration notes | run K, sign-off |
 | Power, sustained workload at SS | none set | 80.2 mW, of which SRAMs 42.3 mW and clock network 7.6 mW | run J, sign-off |
 | SLVT share | at most 35% of cells | 14.7% (18,097 of 123,359) on the final database | run J, scripts/check_targets.py |
-| Scan | 8 balanced chains | 8 chains of 2,593 flops; shift simulation of the final netlist passes every chain | run J, scripts/check_targets.py and `make scan-sim` |
-| Port-register clock skew | within 5% of the period (45.5 ps) of the mean | 36.9 ps worst by sign-off; 31.0 ps at SS and 19.5 ps at FF by the project's check on the routed parasitics (run F3 failed with 71.5 ps) | run J, sign-off and `make port-clocks` |
-| Clock-pin slew at TT | at most 60 ps | fails: 60.9 ps on 4 of 20,745 register pins (run F3: 153.6 ps on 235) | run J, sign-off |
+| Scan | 8 balanced chains | 8 chains, one of 2,594 flops and seven of 2,593 | run K, chain table of the hand-off views |
+| Port-register clock skew | within 5% of the period (45.5 ps) of the mean | meets by sign-off at every corner; 35.6 ps at SS and 29.4 ps at FF by the project's check on the routed parasitics (run F3 failed with 71.5 ps) | run K, sign-off and `make port-clocks` |
+| Clock-pin slew at TT | at most 60 ps | fails: 81.9 ps on 15 of 20,746 register pins (run J: 60.9 ps on 4) | run K, sign-off |
 | Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 372.8 ps, skew 68.8 ps at SS and 57.0 ps at FF, slew 84.8 ps on 6 clock-gate pins at TT; gate lead 12.4 ps (at global route: 366.7, 59.6 and 57.0 ps, 89.3 ps on 2 pins) | run J, `make clock-tree` on the final SPEF (runs/trial12.rst) |
 | Setup and hold at global route, after repair | within about 30 ps, no hold miss | setup +24.4 ps (margin 40 ps), hold +8.6 ps; routed -52.2 ps before the ECO, +0.8 ps after the ECO's repair on extracted parasitics, -127.1 ps after its route | run K, flow/grt_repair.tcl and flow/eco.tcl (runs/trial13.rst) |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
