@@ -9,7 +9,7 @@ is hardened flat in ASAP7 for 1.1 GHz.
 
 ![Run K routed, from the flow's final report](runs/trial13_route.png)
 
-**Status: not signed off. Release 1.0 is run K.** RTL freeze is declared at commit a2e992a, and the RTL has changed
+**Status: not signed off. Release 1.0 (tag v1.0) is run K.** The release commit carries the flow of commit b26cb2c unchanged, with the records of run K. RTL freeze is declared at commit a2e992a, and the RTL has changed
 three times since, each for a written reason: review finding R25 in the miss queue; `fill_rsp_ready` from a
 register, off the reset tree, after it missed output setup in run F3; and the AHB slave's power-up state in reset,
 after gate-level simulation failed. Run K (runs/trial13.rst) carries all three, the project's own clock tree
@@ -127,12 +127,13 @@ pins, chains, routing layers and the SLVT share.
 
 ## Open items
 
-See `signoff/pending` for each miss with its figure. In short: the recorded sign-off (run F3) misses setup and hold
-in both modes, port-register skew, clock-pin slew at TT and data slew, all from its routed clock tree. Run J, with the
-designed tree, has not been routed in detail or signed off yet. Its tree misses insertion, skew and clock-gate slew at
-global route, and the clock-gate enable paths that cloning lengthens are its worst setup paths (review finding K1).
-The ECO stage was run on run J's routed database and failed in its detailed route (DRT-1231, after millions of
-violations in the first iteration; runs/trial12.rst), so run J's final stage uses the route without it. Four mutants survive with no
-legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106 (the link round trip ends before the
-8 hclk cycles that a core reset lasts), itd_round.sv:100 (two 24-bit significands never reach the second overflow
-step), and itd_missq.sv:1028 and :1041 (a write is held while a replay of its set is pending, so no replay misses).
+See `signoff/pending` for each miss with its figure and cause, from run K. Setup at SS (-127.1 ps), data slew (70
+pins) and capacitance (1 pin) trace to the ECO stage's repairs with barred cells; the fix (the dont-use list in
+`flow/eco.tcl`) comes after the release and has not been run. Clock-pin slew at TT misses on 15 pins (81.9 ps). The
+router leaves faults on M6 beside the SRAMs' centre-facing sides at the pads of the M5 to M8 supply stacks; the cause
+and a grid fix (M5 offset 4.08 um) are in runs/trial13.rst and come after the release, not routed. LVS finds one
+short. The clock tree misses insertion and skew at global route. Four mutants survive with no legal stimulus, for
+the reasons given in doc/design_review.rst: itd_cdc.sv:106, itd_round.sv:100, and itd_missq.sv:1028 and :1041.
+When this README was written, run K's sign-off was still running its routing check, so runs/signoff.csv, the power,
+cell-count and wire figures above are still run J's, and the project's own checks of run K (four-state check, scan
+shift simulation, target check, clock figures) had not run.
