@@ -441,7 +441,9 @@ Power grid and IR drop
 
 The rails are on M1 and M2. Straps on M5 and M6 run across the core and over each SRAM to its M4 supply pins, and a
 dense mesh on M8 and M9, which carry no signals, holds the block's supply pins. M7 is left to signals apart from via
-stacks, and the straps stop short of the top-edge pins. Widths and pitches are given in :doc:`integration` (Power).
+stacks, and the straps stop short of the top-edge pins. Every M5 strap is kept at least 1 um from the sides of every
+SRAM, because wires that leave M4 at a macro climb to M5 and M6 within about a micron of it, where the M6 pads of the
+M5 to M8 via stacks would block them. Widths and pitches are given in :doc:`integration` (Power).
 
 Static drop must stay within 2% on each rail. It is judged with 2 mW for each SRAM (an estimate, because the SRAM model
 has a typical corner only), fed at the bump sites that the integration notes give. The block is flat, and the

@@ -8,6 +8,8 @@ load_design 5_3_route_before_eco.odb 1_synth.sdc
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+# the platform's barred cells, as in every other repair (run K's ECO took 848 of them)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # parasitics of the routed wires
 define_process_corner -ext_model_index 0 X

@@ -14,8 +14,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_ring -grid core -layers {M8 M9} -widths {0.8 0.8} -spacings {0.2} -core_offsets {0.2}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 offset keeps every strap clear of the SRAM pin ends, where pdngen would drop the M4 vias.
-set m5_offset 1.2
+# The M5 offset keeps every strap at least 1 um from the sides of every SRAM (1.6 um here), which also clears the
+# M4 pin ends. At 1.2 um a pair sat on the sides that face the centre column, where wires leaving M4 climb within
+# a micron of the macro, and the M6 pads of its M5 to M8 stacks left run J's six M6 faults there.
+set m5_offset 4.08
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
 
 # decoder straps

@@ -15,6 +15,7 @@ SLVT_SHARE = 0.35
 CHAINS = 8
 SRAM = "fakeram7_64x256"
 SRAM_COUNT = 8
+STRAP_CLEARANCE_UM = 1.0
 
 results = []
 
@@ -151,6 +152,32 @@ def macro_checks(block, legal):
            f"every SRAM's pins face a channel of at least {CHANNEL_UM:g} um shared with the SRAM across it" if not faults else "; ".join(faults[:4]))
 
 
+def strap_checks(block):
+    micron = block.getDbUnitsPerMicron()
+    srams = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == SRAM]
+    straps = [box for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")
+              for swire in net.getSWires() for box in swire.getWires()
+              if not box.isVia() and box.getTechLayer().getName() == "M5"]
+    if not srams or not straps:
+        report("sram_straps", False, f"{len(srams)} SRAMs and {len(straps)} M5 straps found")
+        return
+    closest = None
+    near = set()
+    for sram in srams:
+        for side in (sram.xMin(), sram.xMax()):
+            for strap in straps:
+                if strap.yMin() >= sram.yMax() or strap.yMax() <= sram.yMin():
+                    continue
+                gap = max(strap.xMin() - side, side - strap.xMax(), 0) / micron
+                closest = gap if closest is None else min(closest, gap)
+                if gap < STRAP_CLEARANCE_UM:
+                    near.add((side, strap.xMin(), strap.xMax()))
+    listed = [f"{left / micron:.3f} to {right / micron:.3f} by the side at {side / micron:.3f}" for side, left, right in sorted(near)]
+    report("sram_straps", not near,
+           f"every M5 strap at least {STRAP_CLEARANCE_UM:g} um from the SRAM sides (closest {closest:.3f} um)" if not near
+           else f"{len(near)} M5 straps within {STRAP_CLEARANCE_UM:g} um of an SRAM side, closest {closest:.3f} um: {listed[:4]}")
+
+
 def pin_checks(block):
     micron = block.getDbUnitsPerMicron()
     die = block.getDieArea()
@@ -268,9 +295,17 @@ def main():
         print("usage: openroad -python -exit scripts/check_targets.py RESULTS_DIR FLOW_CONFIG")
         return 2
     folder = Path(sys.argv[1])
+    floorplan_block = []
+
+    def floorplan_design():
+        if not floorplan_block:
+            floorplan_block.append(load(folder / "2_floorplan.odb"))
+        return floorplan_block[0]
+
     steps = [
         ("settings", lambda: settings_checks(settings(sys.argv[2]))),
-        ("floorplan", lambda: floorplan_checks(load(folder / "2_floorplan.odb"))),
+        ("floorplan", lambda: floorplan_checks(floorplan_design())),
+        ("straps", lambda: strap_checks(floorplan_design())),
     ]
     stages = ["6_final.odb", "3_place.odb", "3_3_place_gp.odb"]
     placed = next((folder / name for name in stages if (folder / name).is_file()), folder / stages[-1])
