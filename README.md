@@ -17,7 +17,7 @@ after gate-level simulation failed. Run K (runs/trial13.rst) carries all three, 
 ECO stage that routes every net again from its guides. It ran as `make signoff` from a clean checkout of commit
 6ea431d in an empty build folder; its ECO stopped on a timing crash, commit b26cb2c changed `flow/eco.tcl` alone, and
 the same checkout resumed at the ECO on that commit. Its whole sign-off in both modes with `--record`
-(runs/signoff.csv) is SIGNOFF FAIL. Gate-level simulation passes now, and the only failing item there is the pending
+(runs/signoff.csv) is SIGNOFF FAIL, 21 checks passing. Gate-level simulation passes now, and the only failing item there is the pending
 row that run J needed (removed since). Open are setup at SS (-127.1 ps, 193 endpoints, TNS -5.50 ns; TT and FF meet),
 hold at FF (-3.6 ps on 1 endpoint), data slew on 70 pins and capacitance on 1 pin at SS, and 1 short in LVS. The
 worst setup, slew and capacitance all come from one cell: the ECO stage applied no dont-use list, so its repairs
@@ -38,9 +38,9 @@ Equivalence, DRC on sign-off's windows, IR drop, power and the mutants pass.
 | Decoded records per cycle, one lane missing alone, a new ID every cycle | at least 0.25 | 0.250 over 320 records (0.170 on the frozen RTL) | bench run test=workload |
 | Hit latency without contention | at most 7 cycles | 7 | bench run test=workload |
 | Outline | about 1.8:1, 48% starting utilization | core 329.616 x 183.06 um (1.80:1), die 333.936 x 187.38 um, 48.0% at floorplan | run F, scripts/check_targets.py |
-| Signal layers | M1 to M7 | routed on M2 to M7, 1.50 m of wire; 6 M6 faults at SRAM-edge straps left by the router, one a short (routing and LVS fail); 0 DRC on sign-off's 130 sampled windows | run J, sign-off |
+| Signal layers | M1 to M7 | routed on M2 to M7, 1.51 m of wire; 9 router faults (6 M6 spacing and 1 M6 short at the supply stack pads beside the SRAMs, 2 M2 spacing), so routing and LVS are open; DRC passes on sign-off's sampled windows | run K, sign-off |
 | Static IR drop, 2 mW per SRAM | within 2% per rail | 0.90% (5.65 mV) on VDD and 0.97% (6.09 mV) on VSS from the bump sites of the integration notes | run K, sign-off |
-| Power, sustained workload at SS | none set | 80.2 mW, of which SRAMs 42.3 mW and clock network 7.6 mW | run J, sign-off |
+| Power, sustained workload at SS | none set | 80.4 mW, of which SRAMs 42.3 mW and clock network 7.5 mW | run K, sign-off |
 | SLVT share | at most 35% of cells | 14.7% (18,097 of 123,359) on the final database | run J, scripts/check_targets.py |
 | Scan | 8 balanced chains | 8 chains, one of 2,594 flops and seven of 2,593 | run K, chain table of the hand-off views |
 | Port-register clock skew | within 5% of the period (45.5 ps) of the mean | meets by sign-off at every corner; 35.6 ps at SS and 29.4 ps at FF by the project's check on the routed parasitics (run F3 failed with 71.5 ps) | run K, sign-off and `make port-clocks` |
@@ -48,7 +48,7 @@ Equivalence, DRC on sign-off's windows, IR drop, power and the mutants pass.
 | Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 372.8 ps, skew 68.8 ps at SS and 57.0 ps at FF, slew 84.8 ps on 6 clock-gate pins at TT; gate lead 12.4 ps (at global route: 366.7, 59.6 and 57.0 ps, 89.3 ps on 2 pins) | run J, `make clock-tree` on the final SPEF (runs/trial12.rst) |
 | Setup and hold at global route, after repair | within about 30 ps, no hold miss | setup +24.4 ps (margin 40 ps), hold +8.6 ps; routed -52.2 ps before the ECO, +0.8 ps after the ECO's repair on extracted parasitics, -127.1 ps after its route | run K, flow/grt_repair.tcl and flow/eco.tcl (runs/trial13.rst) |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
-| Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 105,038 cells after synthesis by sign-off's count, 123,359 placed after the tree (1,153 cloned clock gates) and repair | run J, sign-off |
+| Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,904 cells after synthesis by sign-off's count, 125,305 placed after the tree, repair and ECO | run K, sign-off |
 | Gate-level simulation, random power-up states | every bench run passes | passes (24 of 25 items; the 25th is run J's pending row, now removed) | run K, sign-off |
 | Coverage | 90% of lines and branches | 100% of lines and branches, with three written exclusions | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of run J |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of run J |
@@ -134,6 +134,7 @@ router leaves faults on M6 beside the SRAMs' centre-facing sides at the pads of 
 and a grid fix (M5 offset 4.08 um) are in runs/trial13.rst and come after the release, not routed. LVS finds one
 short. The clock tree misses insertion and skew at global route. Four mutants survive with no legal stimulus, for
 the reasons given in doc/design_review.rst: itd_cdc.sv:106, itd_round.sv:100, and itd_missq.sv:1028 and :1041.
-When this README was written, run K's sign-off was still running its routing check, so runs/signoff.csv, the power,
-cell-count and wire figures above are still run J's, and the project's own checks of run K (four-state check, scan
-shift simulation, target check, clock figures) had not run.
+Run K's whole sign-off is SIGNOFF FAIL with 21 checks passing: failed gatesim (only its stale pending row), open
+routing, lvs, slack, clocks and electrical. runs/signoff.csv comes from it. The project's own checks of run K (four-state
+check, scan shift simulation, target check, clock figures) were still running when this was written; the SLVT share
+above is run J's.
