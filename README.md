@@ -41,11 +41,11 @@ Equivalence, DRC on sign-off's windows, IR drop, power and the mutants pass.
 | Signal layers | M1 to M7 | routed on M2 to M7, 1.51 m of wire; 9 router faults (6 M6 spacing and 1 M6 short at the supply stack pads beside the SRAMs, 2 M2 spacing), so routing and LVS are open; DRC passes on sign-off's sampled windows | run K, sign-off |
 | Static IR drop, 2 mW per SRAM | within 2% per rail | 0.90% (5.65 mV) on VDD and 0.97% (6.09 mV) on VSS from the bump sites of the integration notes | run K, sign-off |
 | Power, sustained workload at SS | none set | 80.4 mW, of which SRAMs 42.3 mW and clock network 7.5 mW | run K, sign-off |
-| SLVT share | at most 35% of cells | 14.7% (18,097 of 123,359) on the final database | run J, scripts/check_targets.py |
+| SLVT share | at most 35% of cells | 15.1% (18,936 of 125,305) on the final database | run K, scripts/check_targets.py (13 of 13 pass) |
 | Scan | 8 balanced chains | 8 chains, one of 2,594 flops and seven of 2,593 | run K, chain table of the hand-off views |
 | Port-register clock skew | within 5% of the period (45.5 ps) of the mean | meets by sign-off at every corner; 35.6 ps at SS and 29.4 ps at FF by the project's check on the routed parasitics (run F3 failed with 71.5 ps) | run K, sign-off and `make port-clocks` |
 | Clock-pin slew at TT | at most 60 ps | fails: 81.9 ps on 15 of 20,746 register pins (run J: 60.9 ps on 4) | run K, sign-off |
-| Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 372.8 ps, skew 68.8 ps at SS and 57.0 ps at FF, slew 84.8 ps on 6 clock-gate pins at TT; gate lead 12.4 ps (at global route: 366.7, 59.6 and 57.0 ps, 89.3 ps on 2 pins) | run J, `make clock-tree` on the final SPEF (runs/trial12.rst) |
+| Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 398.8 ps, skew 72.4 ps at SS and 59.1 ps at FF, slew 81.9 ps on 15 pins at TT | run K, `make clock-tree` on the final database |
 | Setup and hold at global route, after repair | within about 30 ps, no hold miss | setup +24.4 ps (margin 40 ps), hold +8.6 ps; routed -52.2 ps before the ECO, +0.8 ps after the ECO's repair on extracted parasitics, -127.1 ps after its route | run K, flow/grt_repair.tcl and flow/eco.tcl (runs/trial13.rst) |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
 | Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,904 cells after synthesis by sign-off's count, 125,305 placed after the tree, repair and ECO | run K, sign-off |
@@ -135,6 +135,6 @@ and a grid fix (M5 offset 4.08 um) are in runs/trial13.rst and come after the re
 short. The clock tree misses insertion and skew at global route. Four mutants survive with no legal stimulus, for
 the reasons given in doc/design_review.rst: itd_cdc.sv:106, itd_round.sv:100, and itd_missq.sv:1028 and :1041.
 Run K's whole sign-off is SIGNOFF FAIL with 21 checks passing: failed gatesim (only its stale pending row), open
-routing, lvs, slack, clocks and electrical. runs/signoff.csv comes from it. The project's own checks of run K (four-state
-check, scan shift simulation, target check, clock figures) were still running when this was written; the SLVT share
-above is run J's.
+routing, lvs, slack, clocks and electrical. runs/signoff.csv comes from it. Of the project's own checks on run K, the four-state check and
+the target check pass, and the clock figures fail as the table gives; the scan shift simulation's verdict line had
+not been read when this was written.
