@@ -86,5 +86,11 @@ export PRE_DETAIL_ROUTE_TCL = flow/drt_pre.tcl
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# ECO on the routed database (flow/eco.tcl)
+# Its repair is followed by a full detailed route from the guides, which moved slack: run K's hold went from
+# +10.0 ps at the end of repair to -3.6 ps routed at FF, so setup and hold are repaired with margin.
+export ECO_SETUP_MARGIN = 15
+export ECO_HOLD_MARGIN = 20
+
 # final
 export PRE_FINAL_REPORT_TCL = flow/final.tcl

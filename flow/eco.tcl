@@ -58,34 +58,51 @@ set sizes {
   BUFx24_ASAP7_75t_L
   ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 }
+# A driver takes one size a round, and the rounds go on until no driver over the bound can grow: on run K, sized
+# one step only, 15 clock pins still read 81.9 ps at TT. A driver over the bound that has no larger size of its
+# own kind, or is of no kind listed, is named in the log.
 set resized 0
-foreach net [$block getNets] {
-  if { [$net getSigType] != "CLOCK" || [$net getFirstOutput] == "NULL" } {
-    continue
-  }
-  set driver [[$net getFirstOutput] getInst]
-  set position [lsearch -exact $sizes [[$driver getMaster] getName]]
-  if { $position < 0 || [lindex $sizes [expr { $position + 1 }]] == "" } {
-    continue
-  }
-  set next [lindex $sizes [expr { $position + 1 }]]
-  if { [string range $next 0 2] != [string range [[$driver getMaster] getName] 0 2] } {
-    continue
-  }
-  set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
-    set worst [expr { max($worst, [get_property $pin slew_max]) }]
-  }
-  if { $worst > 72.0 } {
+for { set round 1 } { $round <= 4 } { incr round } {
+  set grown 0
+  set stuck {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" || [$net getFirstOutput] == "NULL" } {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+      set worst [expr { max($worst, [get_property $pin slew_max]) }]
+    }
+    if { $worst <= 72.0 } {
+      continue
+    }
+    set position [lsearch -exact $sizes $master]
+    set next [lindex $sizes [expr { $position + 1 }]]
+    if { $position < 0 || $next == "" || [string range $next 0 2] != [string range $master 0 2] } {
+      lappend stuck "[$driver getName] ($master, [format %.1f $worst] ps)"
+      continue
+    }
     $driver swapMaster [[ord::get_db] findMaster $next]
-    incr resized
+    incr grown
   }
+  incr resized $grown
+  puts "eco: clock round $round: $grown drivers sized up, [llength $stuck] over 72 ps at SS at their largest size or of no listed kind"
+  if { $grown == 0 } {
+    break
+  }
+}
+foreach entry $stuck {
+  puts "eco: clock driver over 72 ps at SS that can't grow: $entry"
 }
 puts "eco: $resized clock drivers sized up for slew"
 
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# margins for the route that follows: on run K, repair reached +0.8 ps setup and +10.0 ps hold on the extracted
+# parasitics, and the routed database read -3.6 ps hold at FF on one endpoint (a loss of 13.6 ps)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 foreach inst $locked {
   if { [dict exists $before [$inst getName]] \
          && [lindex [dict get $before [$inst getName]] 1] == [[$inst getMaster] getName] } {
