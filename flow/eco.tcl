@@ -137,7 +137,8 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets routed again globally"
-global_route -end_incremental
+# as in flow/grt_repair.tcl, overflow that the incremental route leaves goes on to the detailed router
+global_route -end_incremental -allow_congestion
 
 # every wire is routed again from the guides
 # The detailed router reads the guides of every net whether or not it has wires. On run J, with the wires of

@@ -25,10 +25,27 @@ proc report_stage {label} {
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
+# The incremental route may end with overflow and hand it on to the detailed router, as the main route does: on
+# run L the one after setup repair stopped on GRT-0116. What it leaves is counted from its report.
 proc legalize {label} {
+  set report $::env(REPORTS_DIR)/congestion_grt_repair_$label.rpt
+  file delete $report
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$label.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  set edges 0
+  set overflow 0
+  if { [file exists $report] } {
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if { [regexp {overflow:(\d+)} $line -> count] } {
+        incr edges
+        incr overflow $count
+      }
+    }
+    close $file
+  }
+  puts "grt repair: $edges congested gcell edges, overflow $overflow, after $label"
   estimate_parasitics -global_routing
   report_stage "after $label"
 }
