@@ -26,26 +26,12 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # The incremental route may end with overflow and hand it on to the detailed router, as the main route does: on
-# run L the one after setup repair stopped on GRT-0116. What it leaves is counted from its report.
+# run L the one after setup repair stopped on GRT-0116. It writes no congestion report, so what it leaves shows
+# only as GRT-0115 in the log.
 proc legalize {label} {
-  set report $::env(REPORTS_DIR)/congestion_grt_repair_$label.rpt
-  file delete $report
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  set edges 0
-  set overflow 0
-  if { [file exists $report] } {
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-      if { [regexp {overflow:(\d+)} $line -> count] } {
-        incr edges
-        incr overflow $count
-      }
-    }
-    close $file
-  }
-  puts "grt repair: $edges congested gcell edges, overflow $overflow, after $label"
+  global_route -end_incremental -allow_congestion -verbose
   estimate_parasitics -global_routing
   report_stage "after $label"
 }
