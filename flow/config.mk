@@ -87,10 +87,12 @@ export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ECO on the routed database (flow/eco.tcl)
-# Its repair is followed by a full detailed route from the guides, which moved slack: run K's hold went from
-# +10.0 ps at the end of repair to -3.6 ps routed at FF, so setup and hold are repaired with margin.
+# Its repair is followed by a full detailed route from the guides, which moved slack: run K's setup went from
+# +0.8 ps at the end of repair to -127.1 ps routed, so setup is repaired with margin. A hold margin of 20 ps took
+# 13,129 buffers on run L (14,301 endpoints under it) and their 26,539 nets, routed again incrementally, took
+# detours of up to ten times their span; 10 ps took 847 on run K.
 export ECO_SETUP_MARGIN = 15
-export ECO_HOLD_MARGIN = 20
+export ECO_HOLD_MARGIN = 10
 
 # final
 export PRE_FINAL_REPORT_TCL = flow/final.tcl
