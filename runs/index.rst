@@ -4,7 +4,7 @@ Runs
 Each run of the implementation flow that decided something has a record beside this table. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and the flow's SDC, read with OpenSTA on the named database. Placement
 figures use estimated parasitics and ideal clocks. runs/signoff.csv is written by ``signoff run --record`` and holds
-the figures of the last recorded whole run (run J, trial 12). Clock figures at global route come from
+the figures of the last recorded whole run (see the README). Clock figures at global route come from
 ``make clock-tree``.
 
 .. list-table::
@@ -145,3 +145,12 @@ the figures of the last recorded whole run (run J, trial 12). Clock figures at g
      - run J's ECO: 1 by the router; run K: 5 by the router before its ECO
      - see record
      - :doc:`trial13`
+   * - trial14 (run L, flow after release 1.0; clock study on its placement)
+     - GDS and whole sign-off
+     - +0.57 at global route, -81.3 routed, -515.0 after the ECO (flow's final report, SS)
+     - -3.46 routed
+     - +7.8 at global route, -7.6 routed
+     - 0 at the main global route
+     - 0 by the router before and after the ECO
+     - see record
+     - :doc:`trial14`

@@ -1,0 +1,189 @@
+Trial 14: run L, the flow after release 1.0
+===========================================
+
+Run L is ``make signoff`` from a clean checkout of commit 4ea96c9 in an empty build folder on a new machine. Against
+run K it carries the fixes that came after release 1.0: the ECO applies the dont-use list, the M5 straps keep 1 um
+from every SRAM side (M5 offset 4.08 um), clock drivers in the ECO grow a size a round until none over 72 ps at SS
+can, and the ECO repairs setup and hold with 15 and 20 ps of margin ahead of its route.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis and placement
+     - 20 min; 29,453 um2 at detailed placement (49%)
+   * - tree on placement estimates
+     - leaf drivers' mean arrivals 331.6 to 370.6 ps at SS
+   * - repair after the tree
+     - setup -527.7 ps to -0.23 ps, hold +7.3 ps
+   * - global route
+     - no overflow (M2 43.3% used), 1.78 m
+   * - tree, sized again on global-route parasitics
+     - leaf drivers' mean arrivals 348.4 to 432.1 ps at SS (run K: 336.4 to 404.4), 717 cells resized
+   * - repair on global-route parasitics
+     - setup -223.5 ps to +0.57 ps (margin 40 ps not reached), hold -33.5 ps to +7.8 ps; 1,006 buffers on 524 slew
+       and capacitance nets, 98 buffers, 777 cells resized (613 to a faster Vt), 6 clones, 1,206 hold buffers
+   * - detailed route, 12 threads
+     - 66,148 violations in the first iteration, 0 after 11, 54.8 min, peak 27.9 GB (1,024% of a core)
+   * - routed, extracted, SS
+     - setup -81.3 ps (TNS -3.46 ns), hold -7.6 ps
+
+The first attempt of the repair after global route stopped on GRT-0116: the incremental route after setup repair
+ended with congestion, which the flow's incremental routes did not allow. Commit de65d31 lets them end with overflow
+and hand it to the detailed router, as the main route does (``-allow_congestion``), and the same checkout resumed
+at that step. Its count of congested edges read a report that the incremental route never writes, so it printed 0
+while GRT-0115 warned of congestion after setup and after hold repair. The extent of that congestion was not
+measured. Commit b6d950d removes the count. The detailed route that followed reached 0 violations, so no fault was
+left where the congestion had been.
+
+The tree lost more of its balance at global route than in run K, and setup before repair was 48.8 ps worse. The
+margin of 40 ps that the repair asks for was not reached, so the routed database started the ECO 81.3 ps short.
+
+ECO of run L
+------------
+
+The ECO read -81.3 ps of setup (TNS -3.46 ns) and -7.6 ps of hold on the extracted parasitics. Clock drivers grew in
+three rounds (33, 3 and 1 drivers); ten drivers stayed over 72 ps at SS with no larger size of their kind, all
+inside the tree (``clk_r2_tap0`` at 194.6 ps, ``clk_r8_tap0`` at 122.8 ps, ``clk_root`` at 105.4 ps) or clock gates
+already at ICGx5 (72.2 to 75.9 ps). Setup repair reached -2.1 ps on 18 endpoints with 182 cells resized, 14
+clones and 3 buffers. Hold repair at the margin of 20 ps found 14,301 endpoints under it and inserted 13,129 buffers
+(+3.1% area) and still left ``sched.second_row[115]`` at -8.6 ps (RSZ-0064). The incremental global route then
+routed 26,539 nets again, and the detailed route from the guides reached 0 violations (70,161 in its first
+iteration).
+
+The flow's final report read -515.0 ps of setup (TNS -255.5 ns). The worst path crosses two nets that the ECO
+changed, each with its pins in a small box and its wire many times longer than before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Pins span (um)
+     - Wire before the ECO (um)
+     - Wire after the ECO (um)
+     - Load after the ECO
+   * - ``net38561``
+     - ``rebuffer38562``, BUFx6f, with four loads that the ECO moved onto it
+     - 41 x 7
+     - 32.1
+     - 470.0
+     - 102.0 fF, 723 ps slew at ``place16305/A``
+   * - ``net24336``
+     - ``wire24337``, BUFx6f sized to BUFx12f
+     - 41 x 9
+     - 48.8
+     - 367.6
+     - 67.8 fF, 492 ps slew at a clock-gate enable
+
+Both lie in the upper middle of the core, at y = 149 to 178 um between x = 121 and 186 um. The detailed router keeps
+to the guides, so the detours come from the incremental global route, which routed the 26,539 changed nets in what
+room the unchanged nets' guides left; it ended without overflow and without a warning. The guides themselves were
+not read. The ECO's repair could not see the detours, because a net that repair makes has no parasitics (EST-0027,
+wire load models) until it is routed.
+
+A global route estimate does not stand in for extraction here. With every net of the routed database routed
+incrementally from its guides, global-route parasitics read -26.6 ps of setup (TNS -0.45 ns) and -26.4 ps of hold,
+against -81.3 ps and -7.6 ps extracted.
+
+Commit 6523f0c sets the ECO's hold margin back to 10 ps, which took 847 buffers on run K.
+
+Clock tree at global route, on run L's placement
+------------------------------------------------
+
+The tree of ``flow/clock_tree.py`` meets its table on placement estimates and loses it at global route. A per-level
+breakdown of run L's tree before and after global routing puts the loss on the few tree nets whose loads lie across
+an SRAM from their driver. The router takes them around the macro, to about twice their straight length, so their
+wire delay is about three times the placement estimate. Every other tree net gains 0.8 to 3.4 ps. The root and arms
+also cross SRAMs, but run straight on M6 and M7 and do not grow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Crosses an SRAM
+     - Nets
+     - Worst wire, placement (ps)
+     - Worst wire, global route (ps)
+     - Gain, mean and max (ps)
+     - Worst slew at global route (ps)
+   * - group
+     - yes
+     - 2
+     - 17.8
+     - 41.8
+     - +23.9, +40.5
+     - 195.2
+   * - tap
+     - yes
+     - 4
+     - 14.5
+     - 30.0
+     - +15.5, +46.3
+     - 198.5
+   * - branch
+     - yes
+     - 3
+     - 5.8
+     - 12.7
+     - +7.0, +18.5
+     - 96.4
+   * - tap, branch, gate and leaf
+     - no
+     - 1,758
+     -
+     -
+     - +0.8 to +3.4
+     - under 80
+
+Region 2, which straddles the column of banks 4 and 5, is the late end: its tap stage takes 122 to 129 ps against
+about 65 ps elsewhere. The resize at global route then sized group 0 up, which made regions 0 and 1 the earliest and
+spread the leaf drivers from 348.4 to 432.1 ps. Within a region, small clock-gate clones with one to three registers
+arrive about 20 ps ahead of full gates.
+
+Two changes were tried on copies of run L's tree (placement, global route and the resize at global route, without
+the repair of ``flow/cts.tcl``), and both were worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Insertion SS (ps)
+     - Skew SS, FF (ps)
+     - Gate lead (ps)
+     - Slew TT (ps)
+     - Port skew SS, FF (ps)
+   * - run L's tree, own global route, resized
+     - 373.0
+     - 77.2, 70.8
+     - 15.5
+     - 82.3 (10 pins)
+     - 29.3, 18.2
+   * - tap and branch nets kept to one side of each SRAM, taps balanced singly, resized
+     - 420.4
+     - 119.6, 99.7
+     - 15.2
+     - 65.5 (6 pins)
+     - 55.5 (fails), 42.2
+   * - as above, and a repeater beside the group buffer for each tap across an SRAM, resized
+     - 387.5
+     - 105.2, 81.2
+     - 13.8
+     - 62.5 (7 pins)
+     - 58.6 (fails), 45.9 (fails)
+
+The first moved the crossing up to group 0's net, which then fed taps on both sides of two SRAM columns (59.7 ps of
+wire, 316.8 ps of slew). The second shortened the group nets, but each crossing leg still routed at about twice its
+span (108 um of span, 223 um routed on M4 to M7). Neither change is in the flow. What remains untried is a tree
+whose lower levels never cross an SRAM: regions cut along the bank channels, each fed from an arm or group that runs
+over the SRAMs on M6 and M7 as the arms do, or a layer range of M6 and M7 for every net that crosses a macro.
+
+Sign-off of run L
+-----------------
+
+``signoff run --record`` on run L (build/signoff/final of its checkout) was still running when this record was first
+written. LVS finds no short and no open, so the pending row for LVS fails as stale.
