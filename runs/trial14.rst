@@ -185,5 +185,37 @@ over the SRAMs on M6 and M7 as the arms do, or a layer range of M6 and M7 for ev
 Sign-off of run L
 -----------------
 
-``signoff run --record`` on run L (build/signoff/final of its checkout) was still running when this record was first
-written. LVS finds no short and no open, so the pending row for LVS fails as stale.
+``signoff run --record`` on run L (build/signoff/final of its checkout, 83 min beside the ECO route of run L2) gives
+SIGNOFF FAIL, 23 checks passing. Routing and LVS fail only on their pending rows, which nothing fails under any
+more: the router and LVS leave no fault, so the M5 offset cleared the M6 faults of runs J and K. IR drop reads 0.63%
+(3.99 mV) on VDD and 0.78% (4.90 mV) on VSS, against 0.90% and 0.97% in run K. DRC passes on sign-off's windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - func setup
+     - -515.0 ps (1,022 endpoints)
+     - -293.6 ps (679)
+     - -173.5 ps (366)
+   * - func hold
+     - -232.5 ps (482)
+     - -241.4 ps (731)
+     - -248.5 ps (1,125)
+   * - port-register skew, ``clk``
+     - 267.5 ps (222 of 2,496)
+     - 247.9 ps (151)
+     - 236.1 ps (112)
+   * - data slew
+     - 985.8 ps (141 pins)
+     - 966.1 ps (96)
+     - 967.4 ps (98)
+
+Clock-pin slew at TT reads 104.1 ps on 7 pins; capacitance passes. The worst hold runs between two registers of
+``sched.lane_issue[3]`` whose clocks part at ``clk_group0``, and the capture clock arrives 329.7 ps later at
+``clk_r3_branch8`` than at its tap ``clk_r3_tap1``. The ECO sized that tap from BUFx8 to BUFx24 in three rounds, so
+its net was routed again incrementally: 158.6 um of wire before the ECO, 484.1 um after. The clock nets took the same
+detours as the data nets. Power reads 81.2 mW.
