@@ -219,3 +219,69 @@ Clock-pin slew at TT reads 104.1 ps on 7 pins; capacitance passes. The worst hol
 ``clk_r3_branch8`` than at its tap ``clk_r3_tap1``. The ECO sized that tap from BUFx8 to BUFx24 in three rounds, so
 its net was routed again incrementally: 158.6 um of wire before the ECO, 484.1 um after. The clock nets took the same
 detours as the data nets. Power reads 81.2 mW.
+
+Run L2: the ECO again at 10 ps of hold margin
+---------------------------------------------
+
+Run L2 is the ECO of commit 6523f0c on run L's routed database (a copy of run L's results in its own build folder),
+followed by the final stage, GDS (``do-gds``) and ``signoff run --record``. Its stages up to the detailed route are
+run L's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - clock drivers
+     - 37 sized up, as in run L
+   * - setup repair on extracted parasitics
+     - -81.3 ps to -2.1 ps on 18 endpoints (margin 15 ps), as in run L
+   * - hold repair, 10 ps margin
+     - 498 endpoints under the margin, 597 buffers, +10.0 ps
+   * - global route
+     - 1,600 nets routed again incrementally, then the wires of 124,863 nets destroyed
+   * - detailed route, 12 threads
+     - 66,821 violations in the first iteration, 0 at the end, 42.0 min, peak 31.1 GB
+
+Sign-off (build/signoff/final of run L2's checkout), in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - -103.7 ps (206 endpoints, TNS -5.73 ns)
+     - +126.6 ps
+     - +234.3 ps
+     - -25.2 ps (3 endpoints)
+     - -16.2 ps (3)
+     - -12.3 ps (9)
+   * - shift
+     - +4.88 ns
+     - +4.91 ns
+     - +4.92 ns
+     - -25.2 ps (3)
+     - -16.2 ps (3)
+     - -12.3 ps (9)
+
+The worst setup path ends at a lane's clock-gate enable (``gen_bank[5].bank.beat0_select[1]`` to
+``gen_lane[1].lane_front.hold_gate.icg_clone1166/ENA``), and the worst hold is a scan input inside bank 3
+(``beat_data[168]`` to ``beat_data[223]/SI``). Data slew misses on 12 pins at SS (worst ``place22848/A``, 361.1 ps)
+and on 2 and 3 pins at TT and FF. LVS passes, with no short and no open. Run L2's ECO still sized 37 clock drivers
+and routed their nets again incrementally; the clock figures of run L2 are in the README.
+
+The ECO's repair reached -2.1 ps of setup and +10.0 ps of hold, and the route from the guides moved them to -103.7 ps
+and -25.2 ps. With the guides of the routed database alone, global-route parasitics read 55 ps better than
+extraction (above), so the ECO cannot judge its own result before its route. What is left for the next run:
+
+- every net that the ECO changes gets its detour checked after the incremental route (guide length against the pins'
+  span), and a net that detours is routed again or its change undone;
+- a full global route in place of the incremental one, since every wire is routed again anyway;
+- clock drivers sized on the tree's own figures before the route, not in the ECO, whose incremental route can detour
+  them (run L's ``clk_r3_tap1``).

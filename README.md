@@ -9,37 +9,32 @@ is hardened flat in ASAP7 for 1.1 GHz.
 
 ![Run K routed, from the flow's final report](runs/trial13_route.png)
 
-**Status: not signed off. Release 1.0 (tag v1.0) is run K.** The release commit carries the flow of commit b26cb2c unchanged, with the records of run K. RTL freeze is declared at commit a2e992a, and the RTL has changed
-three times since, each for a written reason: review finding R25 in the miss queue; `fill_rsp_ready` from a
-register, off the reset tree, after it missed output setup in run F3; and the AHB slave's power-up state in reset,
-after gate-level simulation failed. Run K (runs/trial13.rst) carries all three, the project's own clock tree
-(`flow/clock_tree.py`, see the specification's Clock distribution), repair at global route with margins, and the
-ECO stage that routes every net again from its guides. It ran as `make signoff` from a clean checkout of commit
-6ea431d in an empty build folder; its ECO stopped on a timing crash, commit b26cb2c changed `flow/eco.tcl` alone, and
-the same checkout resumed at the ECO on that commit. Its whole sign-off in both modes with `--record`
-(runs/signoff.csv) is SIGNOFF FAIL, 21 checks passing. Gate-level simulation passes now, and the only failing item there is the pending
-row that run J needed (removed since). Open are setup at SS (-127.1 ps, 193 endpoints, TNS -5.50 ns; TT and FF meet),
-hold at FF (-3.6 ps on 1 endpoint), data slew on 70 pins and capacitance on 1 pin at SS, and 1 short in LVS. The
-worst setup, slew and capacitance all come from one cell: the ECO stage applied no dont-use list, so its repairs
-took the platform's barred xp cells, and a weak HB1xp67 drives a 41.8 fF net (the fix is in the commit after the
-release, not yet run). The shift hold on `rst_n` that run J missed is closed, as is gate-level simulation.
-Equivalence, DRC on sign-off's windows, IR drop, power and the mutants pass.
+**Status: not signed off.** Release 1.0 (tag v1.0) is run K. Since the release, run L (`make signoff` from a clean
+checkout of commit 4ea96c9 in an empty build folder, resumed once at the repair after global route on commit de65d31)
+carries the M5 offset that clears the SRAM sides, the ECO's dont-use list, clock-driver sizing in rounds and ECO
+margins. Its router and LVS leave no fault, and IR drop falls to 0.63% and 0.78%. Its ECO, at 20 ps of hold margin,
+inserted 13,129 hold buffers, and the nets it changed took detours in their incremental global route, so its sign-off
+reads -515.0 ps of setup. Run L2 repeats the ECO on run L's routed database at 10 ps (commit 6523f0c) and is the best
+run so far: func setup -103.7 ps at SS (206 endpoints, TNS -5.73 ns), +126.6 ps at TT and +234.3 ps at FF; hold
+-25.2 ps at SS, -16.2 ps at TT and -12.3 ps at FF on 3 to 9 scan inputs; data slew over the limit on 12 pins at SS;
+routing, LVS, DRC on sign-off's windows, IR drop, equivalence, gate-level simulation and the mutants pass. The records
+are runs/trial13.rst (run K) and runs/trial14.rst (runs L and L2); signoff/pending holds each miss with its cause.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | fails: WNS -127.1 ps, TNS -5.50 ns (193 endpoints) in func at SS, worst through an HB1xp67 that the ECO inserted; +99.2 ps at TT, +184.4 ps at FF; shift +4.88 ns | run K, sign-off (runs/trial13.rst) |
+| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | fails: WNS -103.7 ps, TNS -5.73 ns (206 endpoints) in func at SS, worst at a lane's clock-gate enable; +126.6 ps at TT, +234.3 ps at FF; shift +4.88 ns | run L2, sign-off (runs/trial14.rst) |
 | Core clock, run J (before the ECO worked) | 909 ps | WNS -82.6 ps, TNS -25.05 ns (968 endpoints) in func at SS, at clock-gate enables | run J, sign-off at commit b5896dd (runs/trial12.rst) |
 | Fabric clock `hclk` | 2.0 ns, 60 ps uncertainty | meets, worst +360.6 ps at SS (to `hrdata[31]`) | run K, sign-off |
-| Hold at FF, 8 ps uncertainty | no violation | fails: -3.6 ps at FF on 1 endpoint (a bank's scan input) in func and shift; +17.4 ps at SS and +9.6 ps at TT; the shift hold on `rst_n` that run J missed by 40.7 ps is closed | run K, sign-off |
+| Hold at FF, 8 ps uncertainty | no violation | fails: -12.3 ps at FF on 9 endpoints, -25.2 ps at SS and -16.2 ps at TT on 3, scan inputs in bank 3, in func and shift | run L2, sign-off |
 | Lookups per cycle, four lanes on distinct free banks | 4.0 | 4.000 | bench run test=workload |
 | Decoded records per cycle, fill phase, 32-cycle fill latency | at least 0.25 | 0.250 | bench run test=workload |
 | Decoded records per cycle, one lane missing alone, a new ID every cycle | at least 0.25 | 0.250 over 320 records (0.170 on the frozen RTL) | bench run test=workload |
 | Hit latency without contention | at most 7 cycles | 7 | bench run test=workload |
 | Outline | about 1.8:1, 48% starting utilization | core 329.616 x 183.06 um (1.80:1), die 333.936 x 187.38 um, 48.0% at floorplan | run F, scripts/check_targets.py |
-| Signal layers | M1 to M7 | routed on M2 to M7, 1.51 m of wire; 9 router faults (6 M6 spacing and 1 M6 short at the supply stack pads beside the SRAMs, 2 M2 spacing), so routing and LVS are open; DRC passes on sign-off's sampled windows | run K, sign-off |
-| Static IR drop, 2 mW per SRAM | within 2% per rail | 0.90% (5.65 mV) on VDD and 0.97% (6.09 mV) on VSS from the bump sites of the integration notes | run K, sign-off |
+| Signal layers | M1 to M7 | routed on M2 to M7 with no router fault before or after the ECO; routing and LVS pass; DRC passes on sign-off's sampled windows | runs L and L2, sign-off |
+| Static IR drop, 2 mW per SRAM | within 2% per rail | 0.63% (3.99 mV) on VDD and 0.78% (4.90 mV) on VSS from the bump sites of the integration notes (run K, before the M5 offset: 0.90% and 0.97%) | run L, sign-off |
 | Power, sustained workload at SS | none set | 80.4 mW, of which SRAMs 42.3 mW and clock network 7.5 mW | run K, sign-off |
 | SLVT share | at most 35% of cells | 15.1% (18,936 of 125,305) on the final database | run K, scripts/check_targets.py (13 of 13 pass) |
 | Scan | 8 balanced chains | 8 chains, one of 2,594 flops and seven of 2,593 | run K, chain table of the hand-off views |
@@ -127,14 +122,16 @@ pins, chains, routing layers and the SLVT share.
 
 ## Open items
 
-See `signoff/pending` for each miss with its figure and cause, from run K. Setup at SS (-127.1 ps), data slew (70
-pins) and capacitance (1 pin) trace to the ECO stage's repairs with barred cells; the fix (the dont-use list in
-`flow/eco.tcl`) comes after the release and has not been run. Clock-pin slew at TT misses on 15 pins (81.9 ps). The
-router leaves faults on M6 beside the SRAMs' centre-facing sides at the pads of the M5 to M8 supply stacks; the cause
-and a grid fix (M5 offset 4.08 um) are in runs/trial13.rst and come after the release, not routed. LVS finds one
-short. The clock tree misses insertion and skew at global route. Four mutants survive with no legal stimulus, for
-the reasons given in doc/design_review.rst: itd_cdc.sv:106, itd_round.sv:100, and itd_missq.sv:1028 and :1041.
-Run K's whole sign-off is SIGNOFF FAIL with 21 checks passing: failed gatesim (only its stale pending row), open
-routing, lvs, slack, clocks and electrical. runs/signoff.csv comes from it. Of the project's own checks on run K, the four-state check and
-the target check pass, and the clock figures fail as the table gives; the scan shift simulation's verdict line had
-not been read when this was written.
+See `signoff/pending` for each miss with its figure and cause, from runs L and L2. Setup at SS (-103.7 ps), hold
+(-25.2 ps at SS, -12.3 ps at FF) and data slew (12 pins) are what the ECO's route from the guides leaves after its
+repair had reached -2.1 ps and +10.0 ps; runs/trial14.rst gives the changes that the next run needs (a detour check
+on every changed net, or a full global route, and clock drivers sized before the ECO). Clock-pin slew and
+port-register skew missed in run L (104.1 ps on 7 pins, 267.5 ps). The clock tree misses insertion and skew at global
+route: it loses its balance on the tree nets that cross an SRAM, and two changes that kept taps and branches off the
+SRAMs made it worse (runs/trial14.rst). Four mutants survive with no legal stimulus, for the reasons given in
+doc/design_review.rst: itd_cdc.sv:106, itd_round.sv:100, and itd_missq.sv:1028 and :1041. Run L's whole sign-off is
+SIGNOFF FAIL with 23 checks passing (routing and LVS failed only on their pending rows, removed since; open slack,
+clocks and electrical). Of the project's own checks on run L, the scan shift simulation, the four-state check and the
+target check pass (SLVT 13.6%, 18,552 of 136,610 cells), and the clock figures fail (insertion 657.6 ps, skew
+323.8 ps). Run K's scan shift simulation and release bars were not read. runs/signoff.csv comes from run L2's sign-off
+where its checkout wrote one, else from run L.
