@@ -285,3 +285,7 @@ extraction (above), so the ECO cannot judge its own result before its route. Wha
 - a full global route in place of the incremental one, since every wire is routed again anyway;
 - clock drivers sized on the tree's own figures before the route, not in the ECO, whose incremental route can detour
   them (run L's ``clk_r3_tap1``).
+
+.. image:: trial14_route.png
+
+Run L2 routed, from the flow's final report.

@@ -7,7 +7,7 @@ interface, decoded from a full or quantized record, inverted and written into on
 AHB-Lite slave on its own clock holds the enable, starts invalidate-all and reads the hit and miss counters. The block
 is hardened flat in ASAP7 for 1.1 GHz.
 
-![Run K routed, from the flow's final report](runs/trial13_route.png)
+![Run L2 routed, from the flow's final report](runs/trial14_route.png)
 
 **Status: not signed off.** Release 1.0 (tag v1.0) is run K. Since the release, run L (`make signoff` from a clean
 checkout of commit 4ea96c9 in an empty build folder, resumed once at the repair after global route on commit de65d31)
@@ -133,5 +133,5 @@ doc/design_review.rst: itd_cdc.sv:106, itd_round.sv:100, and itd_missq.sv:1028 a
 SIGNOFF FAIL with 23 checks passing (routing and LVS failed only on their pending rows, removed since; open slack,
 clocks and electrical). Of the project's own checks on run L, the scan shift simulation, the four-state check and the
 target check pass (SLVT 13.6%, 18,552 of 136,610 cells), and the clock figures fail (insertion 657.6 ps, skew
-323.8 ps). Run K's scan shift simulation and release bars were not read. runs/signoff.csv comes from run L2's sign-off
-where its checkout wrote one, else from run L.
+323.8 ps). Run K's scan shift simulation and release bars were not read. runs/signoff.csv comes from run L's
+sign-off.
