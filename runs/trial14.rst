@@ -273,8 +273,8 @@ Sign-off (build/signoff/final of run L2's checkout), in both modes:
 The worst setup path ends at a lane's clock-gate enable (``gen_bank[5].bank.beat0_select[1]`` to
 ``gen_lane[1].lane_front.hold_gate.icg_clone1166/ENA``), and the worst hold is a scan input inside bank 3
 (``beat_data[168]`` to ``beat_data[223]/SI``). Data slew misses on 12 pins at SS (worst ``place22848/A``, 361.1 ps)
-and on 2 and 3 pins at TT and FF. LVS passes, with no short and no open. Run L2's ECO still sized 37 clock drivers
-and routed their nets again incrementally; the clock figures of run L2 are in the README.
+and on 2 and 3 pins at TT and FF. LVS passes, with no short and no open. Sign-off's clocks check passes: clock-pin slew at TT and
+port-register skew meet at every corner, and only the stale pending row of run L failed there.
 
 The ECO's repair reached -2.1 ps of setup and +10.0 ps of hold, and the route from the guides moved them to -103.7 ps
 and -25.2 ps. With the guides of the routed database alone, global-route parasitics read 55 ps better than

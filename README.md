@@ -17,7 +17,7 @@ inserted 13,129 hold buffers, and the nets it changed took detours in their incr
 reads -515.0 ps of setup. Run L2 repeats the ECO on run L's routed database at 10 ps (commit 6523f0c) and is the best
 run so far: func setup -103.7 ps at SS (206 endpoints, TNS -5.73 ns), +126.6 ps at TT and +234.3 ps at FF; hold
 -25.2 ps at SS, -16.2 ps at TT and -12.3 ps at FF on 3 to 9 scan inputs; data slew over the limit on 12 pins at SS;
-routing, LVS, DRC on sign-off's windows, IR drop, equivalence, gate-level simulation and the mutants pass. The records
+clock-pin slew and port-register skew, routing, LVS, DRC on sign-off's windows, IR drop, equivalence, gate-level simulation and the mutants pass. The records
 are runs/trial13.rst (run K) and runs/trial14.rst (runs L and L2); signoff/pending holds each miss with its cause.
 
 ## Targets and results
@@ -38,8 +38,8 @@ are runs/trial13.rst (run K) and runs/trial14.rst (runs L and L2); signoff/pendi
 | Power, sustained workload at SS | none set | 80.4 mW, of which SRAMs 42.3 mW and clock network 7.5 mW | run K, sign-off |
 | SLVT share | at most 35% of cells | 15.1% (18,936 of 125,305) on the final database | run K, scripts/check_targets.py (13 of 13 pass) |
 | Scan | 8 balanced chains | 8 chains, one of 2,594 flops and seven of 2,593 | run K, chain table of the hand-off views |
-| Port-register clock skew | within 5% of the period (45.5 ps) of the mean | meets by sign-off at every corner; 35.6 ps at SS and 29.4 ps at FF by the project's check on the routed parasitics (run F3 failed with 71.5 ps) | run K, sign-off and `make port-clocks` |
-| Clock-pin slew at TT | at most 60 ps | fails: 81.9 ps on 15 of 20,746 register pins (run J: 60.9 ps on 4) | run K, sign-off |
+| Port-register clock skew | within 5% of the period (45.5 ps) of the mean | meets by sign-off at every corner (run L: 267.5 ps after its ECO's detours) | run L2, sign-off |
+| Clock-pin slew at TT | at most 60 ps | meets by sign-off on every register pin (run L, before the ECO's hold margin went back to 10 ps: 104.1 ps on 7 pins) | run L2, sign-off |
 | Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 398.8 ps, skew 72.4 ps at SS and 59.1 ps at FF, slew 81.9 ps on 15 pins at TT | run K, `make clock-tree` on the final database |
 | Setup and hold at global route, after repair | within about 30 ps, no hold miss | setup +24.4 ps (margin 40 ps), hold +8.6 ps; routed -52.2 ps before the ECO, +0.8 ps after the ECO's repair on extracted parasitics, -127.1 ps after its route | run K, flow/grt_repair.tcl and flow/eco.tcl (runs/trial13.rst) |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
@@ -126,7 +126,7 @@ See `signoff/pending` for each miss with its figure and cause, from runs L and L
 (-25.2 ps at SS, -12.3 ps at FF) and data slew (12 pins) are what the ECO's route from the guides leaves after its
 repair had reached -2.1 ps and +10.0 ps; runs/trial14.rst gives the changes that the next run needs (a detour check
 on every changed net, or a full global route, and clock drivers sized before the ECO). Clock-pin slew and
-port-register skew missed in run L (104.1 ps on 7 pins, 267.5 ps). The clock tree misses insertion and skew at global
+port-register skew meet in run L2 (sign-off's clocks check passes; they missed in run L). The clock tree misses insertion and skew at global
 route: it loses its balance on the tree nets that cross an SRAM, and two changes that kept taps and branches off the
 SRAMs made it worse (runs/trial14.rst). Four mutants survive with no legal stimulus, for the reasons given in
 doc/design_review.rst: itd_cdc.sv:106, itd_round.sv:100, and itd_missq.sv:1028 and :1041. Run L's whole sign-off is
