@@ -243,7 +243,8 @@ run L's.
    * - detailed route, 12 threads
      - 66,821 violations in the first iteration, 0 at the end, 42.0 min, peak 31.1 GB
 
-Sign-off (build/signoff/final of run L2's checkout), in both modes:
+Sign-off (build/signoff/final of run L2's checkout) gives SIGNOFF FAIL with 25 checks passing: clocks failed only on
+run L's pending row, and slack and electrical are open. In both modes:
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +274,8 @@ Sign-off (build/signoff/final of run L2's checkout), in both modes:
 The worst setup path ends at a lane's clock-gate enable (``gen_bank[5].bank.beat0_select[1]`` to
 ``gen_lane[1].lane_front.hold_gate.icg_clone1166/ENA``), and the worst hold is a scan input inside bank 3
 (``beat_data[168]`` to ``beat_data[223]/SI``). Data slew misses on 12 pins at SS (worst ``place22848/A``, 361.1 ps)
-and on 2 and 3 pins at TT and FF. LVS passes, with no short and no open. Sign-off's clocks check passes: clock-pin slew at TT and
+and on 2 and 3 pins at TT and FF. LVS and routing pass, with no short, open or router fault. IR drop reads 0.64% (4.04 mV) on VDD and
+0.78% (4.90 mV) on VSS, power 80.4 mW. Sign-off's clocks check passes: clock-pin slew at TT and
 port-register skew meet at every corner, and only the stale pending row of run L failed there.
 
 The ECO's repair reached -2.1 ps of setup and +10.0 ps of hold, and the route from the guides moved them to -103.7 ps

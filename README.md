@@ -133,5 +133,8 @@ doc/design_review.rst: itd_cdc.sv:106, itd_round.sv:100, and itd_missq.sv:1028 a
 SIGNOFF FAIL with 23 checks passing (routing and LVS failed only on their pending rows, removed since; open slack,
 clocks and electrical). Of the project's own checks on run L, the scan shift simulation, the four-state check and the
 target check pass (SLVT 13.6%, 18,552 of 136,610 cells), and the clock figures fail (insertion 657.6 ps, skew
-323.8 ps). Run K's scan shift simulation and release bars were not read. runs/signoff.csv comes from run L's
-sign-off.
+323.8 ps). Run K's scan shift simulation and release bars were not read. Run L2's whole sign-off is
+SIGNOFF FAIL with 25 checks passing: clocks failed only on run L's pending row (removed since), and slack and
+electrical are open. runs/signoff.csv comes from run L2's sign-off: power 80.4 mW (SRAMs 42.3 mW, clock 7.5 mW), IR
+0.64% (4.04 mV) on VDD and 0.78% (4.90 mV) on VSS, 124,078 placed cells, 1.51 m of wire, clock-pin slew 58.7 ps at
+TT, port-register skew 30.8 ps. Run L2's own checks were still running when this was written.
