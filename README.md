@@ -36,11 +36,11 @@ are runs/trial13.rst (run K) and runs/trial14.rst (runs L and L2); signoff/pendi
 | Signal layers | M1 to M7 | routed on M2 to M7 with no router fault before or after the ECO; routing and LVS pass; DRC passes on sign-off's sampled windows | runs L and L2, sign-off |
 | Static IR drop, 2 mW per SRAM | within 2% per rail | 0.63% (3.99 mV) on VDD and 0.78% (4.90 mV) on VSS from the bump sites of the integration notes (run K, before the M5 offset: 0.90% and 0.97%) | run L, sign-off |
 | Power, sustained workload at SS | none set | 80.4 mW, of which SRAMs 42.3 mW and clock network 7.5 mW | run K, sign-off |
-| SLVT share | at most 35% of cells | 15.1% (18,936 of 125,305) on the final database | run K, scripts/check_targets.py (13 of 13 pass) |
+| SLVT share | at most 35% of cells | 15.0% (18,552 of 124,078) on the final database | run L2, scripts/check_targets.py |
 | Scan | 8 balanced chains | 8 chains, one of 2,594 flops and seven of 2,593 | run K, chain table of the hand-off views |
 | Port-register clock skew | within 5% of the period (45.5 ps) of the mean | meets by sign-off at every corner (run L: 267.5 ps after its ECO's detours) | run L2, sign-off |
 | Clock-pin slew at TT | at most 60 ps | meets by sign-off on every register pin (run L, before the ECO's hold margin went back to 10 ps: 104.1 ps on 7 pins) | run L2, sign-off |
-| Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 398.8 ps, skew 72.4 ps at SS and 59.1 ps at FF, slew 81.9 ps on 15 pins at TT | run K, `make clock-tree` on the final database |
+| Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 391.0 ps, skew 60.4 ps at SS (41.0 ps at FF passes), slew 78.7 ps on 2 clock-gate pins at TT; gate lead 12.6 ps passes | run L2, `make clock-tree` on the final database |
 | Setup and hold at global route, after repair | within about 30 ps, no hold miss | setup +24.4 ps (margin 40 ps), hold +8.6 ps; routed -52.2 ps before the ECO, +0.8 ps after the ECO's repair on extracted parasitics, -127.1 ps after its route | run K, flow/grt_repair.tcl and flow/eco.tcl (runs/trial13.rst) |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
 | Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,904 cells after synthesis by sign-off's count, 125,305 placed after the tree, repair and ECO | run K, sign-off |
@@ -137,4 +137,7 @@ target check pass (SLVT 13.6%, 18,552 of 136,610 cells), and the clock figures f
 SIGNOFF FAIL with 25 checks passing: clocks failed only on run L's pending row (removed since), and slack and
 electrical are open. runs/signoff.csv comes from run L2's sign-off: power 80.4 mW (SRAMs 42.3 mW, clock 7.5 mW), IR
 0.64% (4.04 mV) on VDD and 0.78% (4.90 mV) on VSS, 124,078 placed cells, 1.51 m of wire, clock-pin slew 58.7 ps at
-TT, port-register skew 30.8 ps. Run L2's own checks were still running when this was written.
+TT, port-register skew 30.8 ps. Of run L2's own checks, the scan shift
+simulation (8 chains, 2,593 and 2,594 flops), the four-state check and the target check (14 items, SLVT 15.0%, 18,552
+of 124,078 cells) pass, and the clock figures fail: insertion 391.0 ps and skew 60.4 ps at SS, 41.0 ps at FF, and
+78.7 ps of slew at TT on 2 clock-gate clock pins (`make clock-tree` on its final database).
