@@ -61,7 +61,7 @@ $(RESULTS)/5_3_route_before_eco.odb: $(RESULTS)/5_1_grt.odb
 # scripted ECO on the routed database, then the final stage and GDS
 eco: $(RESULTS)/5_4_eco.odb
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_route_before_eco.odb flow/eco.tcl
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_route_before_eco.odb flow/eco.tcl flow/vt_swap.tcl
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 

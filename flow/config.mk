@@ -93,6 +93,17 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # detours of up to ten times their span; 10 ps took 847 on run K.
 export ECO_SETUP_MARGIN = 15
 export ECO_HOLD_MARGIN = 10
+# threshold swaps after the ECO's route (flow/vt_swap.tcl): setup at SS repaired to VT_SETUP_MARGIN and hold at
+# both corners to VT_HOLD_MARGIN; a swap for setup is undone where a pin of its cell falls under VT_HOLD_FLOOR of
+# hold, one for hold where a pin falls under VT_SETUP_FLOOR of setup. SLVT stays under VT_SLVT_CAP of all cells
+# (the specification allows 35%). VT_SLEW_LIMIT is the Liberty's max_transition on the cells' input pins (ps).
+export VT_SWAP_TCL = flow/vt_swap.tcl
+export VT_SETUP_MARGIN = 10
+export VT_HOLD_MARGIN = 3
+export VT_HOLD_FLOOR = 3
+export VT_SETUP_FLOOR = 20
+export VT_SLVT_CAP = 0.30
+export VT_SLEW_LIMIT = 320
 
 # final
 export PRE_FINAL_REPORT_TCL = flow/final.tcl

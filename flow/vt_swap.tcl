@@ -1,0 +1,355 @@
+# Threshold-voltage swaps on the routed database, with no change to placement or wiring
+#
+# ASAP7's LVT, RVT and SLVT cells of one name share their outline, pins and obstructions; they differ only in the
+# threshold implant layers. Swapping between them therefore leaves every wire valid, and the extracted parasitics
+# stay those of the route. The passes below run after the ECO's detailed route, on its own extraction, so that what
+# they repair is what sign-off reads: setup at SS by faster cells, then hold at both corners by slower ones, then
+# data slew at SS by faster drivers.
+#
+# Each swap is checked against the other side: a swap for setup is undone where it leaves a pin of its cell under
+# the hold floor at either corner, and a swap for hold where it leaves a pin under the setup floor at SS. Clock-tree
+# cells (every driver of a clock net, clock gates included) are never swapped, so the tree's balance stays as
+# routed. SLVT is held under VT_SLVT_CAP of all cells.
+#
+# vt_swap_run is called by flow/eco.tcl with the slow and fast corners loaded and the route's parasitics read.
+
+namespace eval vt_swap {
+  variable suffixes {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
+  variable clock_insts {}
+  variable swapped 0
+  variable undone 0
+}
+
+# the name of a master at the next faster (step 1) or slower (step -1) threshold, or "" at the end of the range
+proc vt_swap::neighbour {master step} {
+  variable suffixes
+  for { set i 0 } { $i < [llength $suffixes] } { incr i } {
+    set suffix [lindex $suffixes $i]
+    if { [string match "*$suffix" $master] } {
+      set j [expr { $i + $step }]
+      if { $j < 0 || $j >= [llength $suffixes] } {
+        return ""
+      }
+      return "[string range $master 0 end-[string length $suffix]][lindex $suffixes $j]"
+    }
+  }
+  return ""
+}
+
+# true where two masters have the same outline and the same pin shapes on every layer
+proc vt_swap::same_layout {a b} {
+  if { [$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight] } {
+    return 0
+  }
+  foreach mterm [$a getMTerms] {
+    set other [$b findMTerm [$mterm getName]]
+    if { $other == "NULL" } {
+      return 0
+    }
+    set shapes_a {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes_a [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set shapes_b {}
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes_b [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if { [lsort $shapes_a] != [lsort $shapes_b] } {
+      return 0
+    }
+  }
+  return [expr { [llength [$a getMTerms]] == [llength [$b getMTerms]] }]
+}
+
+proc vt_swap::slvt_count {} {
+  set count 0
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isFiller] || [$master getType] != "CORE" } {
+      continue
+    }
+    incr total
+    if { [string match "*_ASAP7_75t_SL" [$master getName]] } {
+      incr count
+    }
+  }
+  return [list $count $total]
+}
+
+# instances that drive a clock net, or take a clock at a pin other than a register's clock input
+proc vt_swap::find_clock_insts {} {
+  variable clock_insts
+  set clock_insts [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        dict set clock_insts [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  return [dict size $clock_insts]
+}
+
+# a cell that may be swapped: a standard cell outside the clock tree whose twin at the step has its layout
+proc vt_swap::twin {sta_inst step} {
+  variable clock_insts
+  set inst [sta::sta_to_db_inst $sta_inst]
+  if { $inst == "NULL" || [dict exists $clock_insts [$inst getName]] } {
+    return ""
+  }
+  set master [$inst getMaster]
+  if { [$master getType] != "CORE" || [$master isFiller] } {
+    return ""
+  }
+  set name [vt_swap::neighbour [$master getName] $step]
+  if { $name == "" } {
+    return ""
+  }
+  set other [[ord::get_db] findMaster $name]
+  if { $other == "NULL" || ![vt_swap::same_layout $master $other] } {
+    return ""
+  }
+  return $name
+}
+
+# cells are handled as timing objects: instance names hold brackets, which a name pattern would read as a class
+proc vt_swap::swap {inst master_name {count 1}} {
+  variable swapped
+  variable undone
+  set libcell [get_lib_cells -quiet */$master_name]
+  if { [llength $libcell] == 0 } {
+    error "vt swap: no Liberty cell for $master_name"
+  }
+  replace_cell $inst [lindex $libcell 0]
+  if { $count } {
+    incr swapped
+  } else {
+    incr undone
+  }
+}
+
+# the worst slack over a cell's pins, max (setup) or min (hold), over the loaded corners; clock pins, whose slack
+# stands for the clock paths through them, are left out
+proc vt_swap::cell_slack {inst kind} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst] {
+    if { [get_property $pin is_register_clock] } {
+      continue
+    }
+    set slack [get_property $pin slack_$kind]
+    if { $slack != "" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# the data-path cells of the worst paths, by endpoint, under a slack
+proc vt_swap::path_cells {kind corner slack_max count} {
+  set cells [dict create]
+  set ends [find_timing_paths -path_delay $kind -corner $corner -group_path_count $count -endpoint_path_count 1 \
+              -slack_max $slack_max -sort_by_slack]
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      set inst [$pin instance]
+      dict set cells [get_full_name $inst] $inst
+    }
+  }
+  return [list [llength $ends] $cells]
+}
+
+proc vt_swap::report {label} {
+  puts "vt swap: $label"
+  foreach corner {slow fast} {
+    puts "vt swap: $label: $corner setup [format %.1f [worst_slack -max -corner $corner]] ps,\
+          TNS [format %.1f [total_negative_slack -max -corner $corner]] ps, hold [format %.1f [worst_slack -min -corner $corner]] ps"
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# setup at SS: cells on the worst paths one step faster, undone where a pin falls under the hold floor
+proc vt_swap::setup_pass {margin hold_floor cap rounds} {
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    lassign [vt_swap::path_cells max slow $margin 2000] ends cells
+    if { $ends == 0 } {
+      puts "vt swap: setup round $round: no endpoint under $margin ps"
+      break
+    }
+    lassign [vt_swap::slvt_count] slvt total
+    set limit [expr { int($cap * $total) }]
+    set done {}
+    dict for {inst_name inst} $cells {
+      set name [vt_swap::twin $inst 1]
+      if { $name == "" } {
+        continue
+      }
+      if { [string match "*_ASAP7_75t_SL" $name] } {
+        if { $slvt >= $limit } {
+          continue
+        }
+        incr slvt
+      }
+      set hold_before [vt_swap::cell_slack $inst min]
+      set old [get_property $inst ref_name]
+      vt_swap::swap $inst $name
+      lappend done [list $inst $old $hold_before]
+    }
+    set undone 0
+    foreach entry $done {
+      lassign $entry inst old hold_before
+      set hold_after [vt_swap::cell_slack $inst min]
+      if { $hold_after < $hold_floor && $hold_after < $hold_before } {
+        vt_swap::swap $inst $old 0
+        incr undone
+      }
+    }
+    puts "vt swap: setup round $round: $ends endpoints under $margin ps, [dict size $cells] cells on their paths,\
+          [llength $done] swapped faster, $undone undone for hold; SLVT $slvt of $total"
+    if { [llength $done] == $undone } {
+      break
+    }
+  }
+}
+
+# hold at both corners: cells on the worst paths one step slower, undone where a pin falls under the setup floor
+proc vt_swap::hold_pass {margin setup_floor rounds} {
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set cells [dict create]
+    set ends 0
+    foreach corner {fast slow} {
+      lassign [vt_swap::path_cells min $corner $margin 2000] n found
+      incr ends $n
+      set cells [dict merge $cells $found]
+    }
+    if { $ends == 0 } {
+      puts "vt swap: hold round $round: no endpoint under $margin ps"
+      break
+    }
+    set done {}
+    dict for {inst_name inst} $cells {
+      set name [vt_swap::twin $inst -1]
+      if { $name == "" } {
+        continue
+      }
+      set setup_before [vt_swap::cell_slack $inst max]
+      if { $setup_before < $setup_floor } {
+        continue
+      }
+      set old [get_property $inst ref_name]
+      vt_swap::swap $inst $name
+      lappend done [list $inst $old]
+    }
+    set undone 0
+    foreach entry $done {
+      lassign $entry inst old
+      if { [vt_swap::cell_slack $inst max] < $setup_floor } {
+        vt_swap::swap $inst $old 0
+        incr undone
+      }
+    }
+    puts "vt swap: hold round $round: $ends endpoint paths under $margin ps, [dict size $cells] cells on them,\
+          [llength $done] swapped slower, $undone undone for setup"
+    if { [llength $done] == $undone } {
+      break
+    }
+  }
+}
+
+# data slew at SS: the driver of each input pin over its limit one step faster
+proc vt_swap::slew_pass {hold_floor cap rounds} {
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set drivers [dict create]
+    set pins 0
+    foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+      set slew [get_property $pin slew_max]
+      if { $slew != "" && $slew > $::env(VT_SLEW_LIMIT) } {
+        incr pins
+        set net [get_nets -quiet -of_objects $pin]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+          if { [get_property $driver is_port] } {
+            continue
+          }
+          set inst [$driver instance]
+          dict set drivers [get_full_name $inst] $inst
+        }
+      }
+    }
+    if { $pins == 0 } {
+      puts "vt swap: slew round $round: no input pin over its limit"
+      break
+    }
+    lassign [vt_swap::slvt_count] slvt total
+    set limit [expr { int($cap * $total) }]
+    set swapped 0
+    set undone 0
+    dict for {inst_name inst} $drivers {
+      set name [vt_swap::twin $inst 1]
+      if { $name == "" || ([string match "*_ASAP7_75t_SL" $name] && $slvt >= $limit) } {
+        continue
+      }
+      set hold_before [vt_swap::cell_slack $inst min]
+      set old [get_property $inst ref_name]
+      vt_swap::swap $inst $name
+      set hold_after [vt_swap::cell_slack $inst min]
+      if { $hold_after < $hold_floor && $hold_after < $hold_before } {
+        vt_swap::swap $inst $old 0
+        incr undone
+        continue
+      }
+      incr swapped
+      if { [string match "*_ASAP7_75t_SL" $name] } {
+        incr slvt
+      }
+    }
+    puts "vt swap: slew round $round: $pins pins over their limit, [dict size $drivers] drivers, $swapped swapped\
+          faster, $undone undone for hold"
+    if { $swapped == 0 } {
+      break
+    }
+  }
+}
+
+# every instance keeps its place, orientation and outline
+proc vt_swap::geometry {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    dict set state [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$master getWidth] [$master getHeight]]
+  }
+  return $state
+}
+
+proc vt_swap_run {} {
+  set before [vt_swap::geometry]
+  puts "vt swap: [vt_swap::find_clock_insts] clock-tree cells left as they are"
+  vt_swap::report "before"
+  vt_swap::setup_pass $::env(VT_SETUP_MARGIN) $::env(VT_HOLD_FLOOR) $::env(VT_SLVT_CAP) 6
+  vt_swap::report "after setup"
+  vt_swap::hold_pass $::env(VT_HOLD_MARGIN) $::env(VT_SETUP_FLOOR) 6
+  vt_swap::report "after hold"
+  vt_swap::slew_pass $::env(VT_HOLD_FLOOR) $::env(VT_SLVT_CAP) 3
+  vt_swap::report "after slew"
+  set after [vt_swap::geometry]
+  set moved 0
+  dict for {name state} $before {
+    if { ![dict exists $after $name] || [dict get $after $name] != $state } {
+      incr moved
+    }
+  }
+  if { $moved != 0 || [dict size $after] != [dict size $before] } {
+    error "vt swap: $moved instances changed place or outline, [dict size $before] before and [dict size $after] after"
+  }
+  lassign [vt_swap::slvt_count] slvt total
+  puts "vt swap: $::vt_swap::swapped swaps, $::vt_swap::undone of them undone, no instance moved; SLVT [format %.1f [expr { 100.0 * $slvt / $total }]]% ($slvt of $total)"
+}
