@@ -170,6 +170,7 @@ write_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
 }
+set ::env(VT_SPEF) $::env(RESULTS_DIR)/5_4_eco_routed.spef
 source $::env(VT_SWAP_TCL)
 vt_swap_run
 

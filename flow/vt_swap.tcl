@@ -11,13 +11,15 @@
 # cells (every driver of a clock net, clock gates included) are never swapped, so the tree's balance stays as
 # routed. SLVT is held under VT_SLVT_CAP of all cells.
 #
-# vt_swap_run is called by flow/eco.tcl with the slow and fast corners loaded and the route's parasitics read.
+# vt_swap_run is called by flow/eco.tcl with the slow and fast corners loaded and the route's parasitics read from
+# the SPEF named by VT_SPEF.
 
 namespace eval vt_swap {
   variable suffixes {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
   variable clock_insts {}
   variable swapped 0
   variable undone 0
+  variable original [dict create]
 }
 
 # the name of a master at the next faster (step 1) or slower (step -1) threshold, or "" at the end of the range
@@ -124,6 +126,10 @@ proc vt_swap::twin {sta_inst step} {
 proc vt_swap::swap {inst master_name {count 1}} {
   variable swapped
   variable undone
+  variable original
+  if { ![dict exists $original [get_full_name $inst]] } {
+    dict set original [get_full_name $inst] [list $inst [get_property $inst ref_name]]
+  }
   set libcell [get_lib_cells -quiet */$master_name]
   if { [llength $libcell] == 0 } {
     error "vt swap: no Liberty cell for $master_name"
@@ -178,6 +184,31 @@ proc vt_swap::report {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# parasitics read again after a batch of swaps
+# A swap through the timing engine can drop the parasitics of the nets on the cell's pins: on placement estimates,
+# slack read after 260 swaps differed from slack read after estimating again by up to 68 ps. Every decision is
+# therefore taken on parasitics read afresh: the stage's own SPEF at both corners (VT_SPEF), or placement estimates
+# where none is given.
+proc vt_swap::refresh {} {
+  if { [info exists ::env(VT_SPEF)] && $::env(VT_SPEF) != "" } {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(VT_SPEF)
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# swaps in one batch, then parasitics read again; each entry is {instance master}
+proc vt_swap::apply {entries {count 1}} {
+  foreach entry $entries {
+    vt_swap::swap {*}$entry $count
+  }
+  if { [llength $entries] > 0 } {
+    vt_swap::refresh
+  }
+}
+
 # setup at SS: cells on the worst paths one step faster, undone where a pin falls under the hold floor
 proc vt_swap::setup_pass {margin hold_floor cap rounds} {
   for { set round 1 } { $round <= $rounds } { incr round } {
@@ -188,7 +219,9 @@ proc vt_swap::setup_pass {margin hold_floor cap rounds} {
     }
     lassign [vt_swap::slvt_count] slvt total
     set limit [expr { int($cap * $total) }]
-    set done {}
+    set batch {}
+    set undo {}
+    set hold_before [dict create]
     dict for {inst_name inst} $cells {
       set name [vt_swap::twin $inst 1]
       if { $name == "" } {
@@ -200,23 +233,25 @@ proc vt_swap::setup_pass {margin hold_floor cap rounds} {
         }
         incr slvt
       }
-      set hold_before [vt_swap::cell_slack $inst min]
-      set old [get_property $inst ref_name]
-      vt_swap::swap $inst $name
-      lappend done [list $inst $old $hold_before]
+      dict set hold_before $inst_name [vt_swap::cell_slack $inst min]
+      lappend batch [list $inst $name]
+      lappend undo [list $inst [get_property $inst ref_name]]
     }
-    set undone 0
-    foreach entry $done {
-      lassign $entry inst old hold_before
-      set hold_after [vt_swap::cell_slack $inst min]
-      if { $hold_after < $hold_floor && $hold_after < $hold_before } {
-        vt_swap::swap $inst $old 0
-        incr undone
+    vt_swap::apply $batch
+    set back {}
+    foreach entry $undo {
+      set inst [lindex $entry 0]
+      set before [dict get $hold_before [get_full_name $inst]]
+      set after [vt_swap::cell_slack $inst min]
+      if { $after < $hold_floor && $after < $before } {
+        lappend back $entry
       }
     }
+    vt_swap::apply $back 0
+    lassign [vt_swap::slvt_count] slvt total
     puts "vt swap: setup round $round: $ends endpoints under $margin ps, [dict size $cells] cells on their paths,\
-          [llength $done] swapped faster, $undone undone for hold; SLVT $slvt of $total"
-    if { [llength $done] == $undone } {
+          [llength $batch] swapped faster, [llength $back] undone for hold; SLVT $slvt of $total"
+    if { [llength $batch] == [llength $back] } {
       break
     }
   }
@@ -236,37 +271,34 @@ proc vt_swap::hold_pass {margin setup_floor rounds} {
       puts "vt swap: hold round $round: no endpoint under $margin ps"
       break
     }
-    set done {}
+    set batch {}
+    set undo {}
     dict for {inst_name inst} $cells {
       set name [vt_swap::twin $inst -1]
-      if { $name == "" } {
+      if { $name == "" || [vt_swap::cell_slack $inst max] < $setup_floor } {
         continue
       }
-      set setup_before [vt_swap::cell_slack $inst max]
-      if { $setup_before < $setup_floor } {
-        continue
-      }
-      set old [get_property $inst ref_name]
-      vt_swap::swap $inst $name
-      lappend done [list $inst $old]
+      lappend batch [list $inst $name]
+      lappend undo [list $inst [get_property $inst ref_name]]
     }
-    set undone 0
-    foreach entry $done {
-      lassign $entry inst old
-      if { [vt_swap::cell_slack $inst max] < $setup_floor } {
-        vt_swap::swap $inst $old 0
-        incr undone
+    vt_swap::apply $batch
+    set back {}
+    foreach entry $undo {
+      if { [vt_swap::cell_slack [lindex $entry 0] max] < $setup_floor } {
+        lappend back $entry
       }
     }
+    vt_swap::apply $back 0
     puts "vt swap: hold round $round: $ends endpoint paths under $margin ps, [dict size $cells] cells on them,\
-          [llength $done] swapped slower, $undone undone for setup"
-    if { [llength $done] == $undone } {
+          [llength $batch] swapped slower, [llength $back] undone for setup"
+    if { [llength $batch] == [llength $back] } {
       break
     }
   }
 }
 
-# data slew at SS: the driver of each input pin over its limit one step faster
+# data slew at SS: the driver of each input pin over the limit one step faster, undone where a pin of the driver
+# falls under the hold floor
 proc vt_swap::slew_pass {hold_floor cap rounds} {
   for { set round 1 } { $round <= $rounds } { incr round } {
     set drivers [dict create]
@@ -286,35 +318,43 @@ proc vt_swap::slew_pass {hold_floor cap rounds} {
       }
     }
     if { $pins == 0 } {
-      puts "vt swap: slew round $round: no input pin over its limit"
+      puts "vt swap: slew round $round: no input pin over the limit"
       break
     }
     lassign [vt_swap::slvt_count] slvt total
     set limit [expr { int($cap * $total) }]
-    set swapped 0
-    set undone 0
+    set batch {}
+    set undo {}
+    set hold_before [dict create]
     dict for {inst_name inst} $drivers {
       set name [vt_swap::twin $inst 1]
-      if { $name == "" || ([string match "*_ASAP7_75t_SL" $name] && $slvt >= $limit) } {
+      if { $name == "" } {
         continue
       }
-      set hold_before [vt_swap::cell_slack $inst min]
-      set old [get_property $inst ref_name]
-      vt_swap::swap $inst $name
-      set hold_after [vt_swap::cell_slack $inst min]
-      if { $hold_after < $hold_floor && $hold_after < $hold_before } {
-        vt_swap::swap $inst $old 0
-        incr undone
-        continue
-      }
-      incr swapped
       if { [string match "*_ASAP7_75t_SL" $name] } {
+        if { $slvt >= $limit } {
+          continue
+        }
         incr slvt
       }
+      dict set hold_before $inst_name [vt_swap::cell_slack $inst min]
+      lappend batch [list $inst $name]
+      lappend undo [list $inst [get_property $inst ref_name]]
     }
-    puts "vt swap: slew round $round: $pins pins over their limit, [dict size $drivers] drivers, $swapped swapped\
-          faster, $undone undone for hold"
-    if { $swapped == 0 } {
+    vt_swap::apply $batch
+    set back {}
+    foreach entry $undo {
+      set inst [lindex $entry 0]
+      set before [dict get $hold_before [get_full_name $inst]]
+      set after [vt_swap::cell_slack $inst min]
+      if { $after < $hold_floor && $after < $before } {
+        lappend back $entry
+      }
+    }
+    vt_swap::apply $back 0
+    puts "vt swap: slew round $round: $pins pins over the limit, [dict size $drivers] drivers,\
+          [llength $batch] swapped faster, [llength $back] undone for hold"
+    if { [llength $batch] == [llength $back] } {
       break
     }
   }
@@ -330,16 +370,36 @@ proc vt_swap::geometry {} {
   return $state
 }
 
+# worst setup at SS and worst hold over both corners
+proc vt_swap::worst {} {
+  return [list [worst_slack -max -corner slow] [expr { min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) }]]
+}
+
 proc vt_swap_run {} {
   set before [vt_swap::geometry]
   puts "vt swap: [vt_swap::find_clock_insts] clock-tree cells left as they are"
   vt_swap::report "before"
-  vt_swap::setup_pass $::env(VT_SETUP_MARGIN) $::env(VT_HOLD_FLOOR) $::env(VT_SLVT_CAP) 6
+  lassign [vt_swap::worst] setup_start hold_start
+  vt_swap::setup_pass $::env(VT_SETUP_MARGIN) $::env(VT_HOLD_FLOOR) $::env(VT_SLVT_CAP) 4
   vt_swap::report "after setup"
-  vt_swap::hold_pass $::env(VT_HOLD_MARGIN) $::env(VT_SETUP_FLOOR) 6
+  vt_swap::hold_pass $::env(VT_HOLD_MARGIN) $::env(VT_SETUP_FLOOR) 4
   vt_swap::report "after hold"
-  vt_swap::slew_pass $::env(VT_HOLD_FLOOR) $::env(VT_SLVT_CAP) 3
+  vt_swap::slew_pass $::env(VT_HOLD_FLOOR) $::env(VT_SLVT_CAP) 2
   vt_swap::report "after slew"
+  # the passes are kept only where they leave setup and hold no worse than they found them
+  lassign [vt_swap::worst] setup_end hold_end
+  if { $setup_end < $setup_start - 1.0 || ($hold_end < 0 && $hold_end < $hold_start - 1.0) } {
+    set restore {}
+    foreach entry [dict values $::vt_swap::original] {
+      if { [get_property [lindex $entry 0] ref_name] != [lindex $entry 1] } {
+        lappend restore $entry
+      }
+    }
+    vt_swap::apply $restore 0
+    puts "vt swap: setup [format %.1f $setup_end] ps and hold [format %.1f $hold_end] ps against\
+          [format %.1f $setup_start] and [format %.1f $hold_start] before, so all [llength $restore] swaps are undone"
+    vt_swap::report "restored"
+  }
   set after [vt_swap::geometry]
   set moved 0
   dict for {name state} $before {
