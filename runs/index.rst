@@ -154,3 +154,13 @@ the figures of the last recorded whole run (see the README). Clock figures at gl
      - 0 by the router before and after the ECO
      - see record
      - :doc:`trial14`
+   * - trial15 (run M, threshold swaps after the ECO's route)
+     - GDS and whole sign-off
+     - +0.57 at global route, -81.3 routed, -103.7 after the ECO's route, -17.1 after the threshold passes (the ECO
+       stage's extraction, SS)
+     - -5.73 after the ECO's route, -0.05 after the threshold passes
+     - -5.5 at SS and -6.1 at FF after the threshold passes
+     - 0 at the main global route
+     - 0 by the router before and after the ECO
+     - see record
+     - :doc:`trial15`

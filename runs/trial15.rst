@@ -1,0 +1,74 @@
+Trial 15: threshold swaps after the ECO's route, and run M
+===========================================================
+
+Run L2 showed that the ECO's route from the guides moves slack after its repair: the repair reached -2.1 ps of
+setup and +10.0 ps of hold on extracted parasitics, and sign-off read -103.7 ps and -25.2 ps on the new route
+(runs/trial14.rst). Any repair that changes a net has to be routed again, and the route moves the slack again.
+
+ASAP7's LVT, RVT and SLVT cells of one name have the same outline, pins and obstructions in their LEF views; they
+differ only in the threshold implant layers of the obstructions (a diff of the three LEF files with the suffixes
+removed shows nothing else). A swap between them therefore leaves every wire where it is, and the extraction of the
+route stays valid. ``flow/vt_swap.tcl`` runs inside the ECO stage after its detailed route, on a new extraction:
+
+- setup at SS: every cell on the paths to the endpoints under 10 ps takes the next faster threshold (RVT to LVT, LVT
+  to SLVT), in rounds; a swap is undone where a pin of its cell is then under 3 ps of hold at either corner and worse
+  than before;
+- hold at SS and FF: every cell on the paths to the endpoints under 3 ps takes the next slower threshold where its
+  pins have at least 20 ps of setup, undone where they then have less;
+- data slew at SS: the driver of every input pin over 320 ps (the Liberty's max_transition) takes the next faster
+  threshold, undone as for setup;
+- clock-tree cells (every driver of a clock net, clock gates among them) are never swapped, SLVT stays under 30% of
+  the cells (the specification allows 35%), and if the passes leave setup or hold worse than they found them, every
+  swap is undone;
+- the stage fails if any instance changed place, orientation or outline.
+
+Swapping through the timing engine can drop the parasitics of the cell's nets. On run M's tree database with
+placement estimates, slack read +14.7 ps after 260 swaps where estimating again read -68.0 ps. Every batch of swaps
+is therefore followed by reading the stage's SPEF again at both corners, and every decision is taken on that state.
+With that change, the same database went from -0.2 ps to +14.7 ps of setup at SS with 238 swaps, and hold at FF from
++7.3 ps to +5.3 ps, equal to what estimating again read. The check that no cell moved failed, as it should, on a copy
+in which one cell was moved by a site during the passes.
+
+On run M's routed database before its ECO (a copy in a scratch folder, on the ECO stage's own extraction), the same
+passes took setup at SS from -81.3 ps to -30.9 ps (TNS -3.46 ns to -0.97 ns), hold from -5.4 ps to +10.6 ps at SS and
+from -7.6 ps to +1.5 ps at FF, and data slew from 33 pins over the limit to 17, with 657 swaps in 27.6 minutes. The
+worst path left ran from ``missq.rp_valid[3]`` to ``gen_lane[3].lane_front.reissue_slot[0]`` with every cell already
+at SLVT, through an OA211x2 of 209 ps, and with its launch clock 67 ps later than its capture clock.
+
+Run M
+-----
+
+Run M is ``make signoff`` from a clean checkout of commit 2fa76c2 in an empty build folder (/work/relM). The
+checkout was moved forward to commit 1b0097c and then 1f2e3f5 while it placed and built the tree, before the ECO
+stage started. Those commits change only ``flow/eco.tcl``, ``flow/vt_swap.tcl``, the ECO's variables in
+``flow/config.mk`` and one prerequisite in the Makefile, so every stage before the ECO ran on the same inputs as at
+1f2e3f5. The running make had read the old Makefile, whose ECO target lacks the new prerequisite, which changes
+nothing for a first build.
+
+Every stage up to the ECO's detailed route repeated runs L and L2 figure for figure: leaf drivers at 331.6 to
+370.6 ps after the tree and 348.4 to 432.1 ps after its resize at global route, setup -223.5 ps to +0.57 ps and hold
+-33.5 ps to +7.8 ps in the repair after global route, 66,148 violations in the first iteration of the detailed route
+and 0 at the end (51.0 min, peak 27.7 GB), -81.3 ps and -7.6 ps routed, 37 clock drivers, 597 hold buffers and 1,600
+nets in the ECO, and 66,821 violations in the first iteration of its route and 0 at the end (49.1 min, peak 30.7 GB,
+with the scratch trial above beside it). The ECO stage's new extraction read -103.7 ps of setup at SS (TNS
+-5.73 ns), -25.2 ps of hold at SS and -12.3 ps at FF, which are the figures of run L2's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold pass
+     - Result
+   * - setup at SS, 4 rounds
+     - 276, 44, 16 and 16 endpoints under 10 ps; 493 cells faster, none undone; WNS -103.7 ps to -17.1 ps, TNS
+       -5.73 ns to -50.2 ps
+   * - hold at SS and FF, 3 rounds
+     - 28, 4 and 3 endpoint paths under 3 ps; 55 cells slower, 6 undone for setup; hold -25.2 ps to -5.5 ps at SS
+       and -12.3 ps to -6.1 ps at FF
+   * - data slew at SS, 2 rounds
+     - 11 pins over 320 ps, then 3; 5 drivers faster
+   * - in all
+     - 553 swaps, 6 undone, no cell moved; SLVT 15.2% (18,824 of 123,997 cells); 28 minutes with the extraction
+
+The stages took 21 minutes to placement, 24 for the tree and its repair, 36 for global route, 25 for the tree's resize
+at global route, 23 for the repair after it, 57 for the detailed route, 63 for the ECO's repair and route, and 28 for
+the threshold passes.
