@@ -61,13 +61,20 @@ $(RESULTS)/5_3_route_before_eco.odb: $(RESULTS)/5_1_grt.odb
 # scripted ECO on the routed database, then the final stage and GDS
 eco: $(RESULTS)/5_4_eco.odb
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_route_before_eco.odb flow/eco.tcl flow/vt_swap.tcl
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_route_before_eco.odb flow/eco.tcl
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
+# threshold swaps on the ECO's route: decided on an extraction, applied in a session that never extracted
+vt: $(RESULTS)/5_5_vt.odb
+
+$(RESULTS)/5_5_vt.odb: $(RESULTS)/5_4_eco.odb flow/vt_swap.tcl flow/vt_apply.tcl
+	$(ORFS) run RUN_SCRIPT=flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt_swap
+	$(ORFS) run RUN_SCRIPT=flow/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
+	cp $(RESULTS)/5_5_vt.odb $(RESULTS)/5_route.odb
 
 final: $(RESULTS)/6_final.odb
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb flow/final.tcl
+$(RESULTS)/6_final.odb: $(RESULTS)/5_5_vt.odb flow/final.tcl
 	$(ORFS) do-finish
 
 gds: $(RESULTS)/6_final.gds
@@ -76,7 +83,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
 	$(ORFS) gds
 
-.PHONY: cts global-route route eco final gds
+.PHONY: cts global-route route eco vt final gds
 
 clean-flow:
 	rm -rf $(WORK_HOME)

@@ -93,8 +93,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # detours of up to ten times their span; 10 ps took 847 on run K.
 export ECO_SETUP_MARGIN = 15
 export ECO_HOLD_MARGIN = 10
-# threshold swaps after the ECO's route (flow/vt_swap.tcl): setup at SS repaired to VT_SETUP_MARGIN and hold at
-# both corners to VT_HOLD_MARGIN; a swap for setup is undone where a pin of its cell falls under VT_HOLD_FLOOR of
+# threshold swaps after the ECO's route (flow/vt_swap.tcl, applied by flow/vt_apply.tcl): setup at SS to VT_SETUP_MARGIN,
+# hold at both corners to VT_HOLD_MARGIN. A swap for setup is undone where a pin of its cell falls under VT_HOLD_FLOOR of
 # hold, one for hold where a pin falls under VT_SETUP_FLOOR of setup. SLVT stays under VT_SLVT_CAP of all cells
 # (the specification allows 35%). VT_SLEW_LIMIT is the Liberty's max_transition on the cells' input pins (ps).
 export VT_SWAP_TCL = flow/vt_swap.tcl

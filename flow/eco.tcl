@@ -161,19 +161,6 @@ puts "eco: wires of $destroyed nets destroyed, guides kept"
 set_thread_count $::env(DETAILED_ROUTE_THREADS)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -verbose 1 -drc_report_iter_step 5
-# threshold swaps on the route's own extraction, which change no wire (flow/vt_swap.tcl)
-# The route from the guides moves slack: on run L2 the repair above reached -2.1 ps of setup and +10.0 ps of hold,
-# and the routed database read -103.7 ps and -25.2 ps at sign-off. Swaps between thresholds of one cell keep its
-# outline and pins, so they repair the route as routed.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
-}
-set ::env(VT_SPEF) $::env(RESULTS_DIR)/5_4_eco_routed.spef
-source $::env(VT_SWAP_TCL)
-vt_swap_run
-
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

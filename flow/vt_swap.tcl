@@ -11,9 +11,10 @@
 # cells (every driver of a clock net, clock gates included) are never swapped, so the tree's balance stays as
 # routed. SLVT is held under VT_SLVT_CAP of all cells.
 #
-# vt_swap_run is called by flow/eco.tcl with the slow and fast corners loaded and the route's parasitics read from
-# the SPEF named by VT_SPEF.
-
+# This session only decides: it writes the swaps to 5_5_vt_swaps.tsv, and flow/vt_apply.tcl applies them to the
+# routed database in a session of its own. Extraction orders the wires of the database it reads (on run M's routed
+# database the DEF fell from 198 MB to 107 MB), and a routed database saved after it broke DRC and LVS at sign-off
+# (runs/trial15.rst), so no database is written here.
 namespace eval vt_swap {
   variable suffixes {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
   variable clock_insts {}
@@ -412,4 +413,35 @@ proc vt_swap_run {} {
   }
   lassign [vt_swap::slvt_count] slvt total
   puts "vt swap: $::vt_swap::swapped swaps, $::vt_swap::undone of them undone, no instance moved; SLVT [format %.1f [expr { 100.0 * $slvt / $total }]]% ($slvt of $total)"
+}
+
+# the stage, unless flow/vt_apply.tcl sources this file for its checks
+if { ![info exists ::vt_swap_library] } {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 5_4_eco.odb 1_synth.sdc
+
+  set ::clock_tree_built 1
+  source $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set ::env(VT_SPEF) $::env(RESULTS_DIR)/5_5_vt.spef
+  write_spef $::env(VT_SPEF)
+  vt_swap::refresh
+
+  vt_swap_run
+
+  set list [open $::env(RESULTS_DIR)/5_5_vt_swaps.tsv w]
+  set count 0
+  foreach entry [dict values $::vt_swap::original] {
+    lassign $entry inst master
+    set now [get_property $inst ref_name]
+    if { $now != $master } {
+      puts $list "[[sta::sta_to_db_inst $inst] getName]\t$master\t$now"
+      incr count
+    }
+  }
+  close $list
+  puts "vt swap: $count cells in 5_5_vt_swaps.tsv"
 }
