@@ -6,21 +6,20 @@ lane and fill pins of its top edge facing that unit. The die is 333.936 x 187.38
 every side for the power ring. The block has one supply, two asynchronous clocks and a reset for each of them. Its
 behaviour at the ports is specified in :doc:`interface`.
 
-The block is not signed off. The figures below come from run K (runs/trial13.rst), the release run, which
-``make signoff`` made from a clean checkout in an empty build folder, so its work folder is that checkout's
-build/flow. The views, their read-back, the clock arrival at the port registers and the scan chains are those of
-run K. The figures that only a whole sign-off run gives (slack, clock-pin slew, electrical checks, power, IR drop,
-DRC, LVS and the verdict) are not yet taken from run K. Where they appear they are still those of run F3
-(runs/trial9.rst), the frozen RTL routed with no ECO, whose whole sign-off (build/signoff/full2) gives SIGNOFF OPEN,
-and each such place says so. The views are handed over only from a signed-off run, and every figure here will be
-regenerated from the final run.
+The block is not signed off. The figures below come from run M (runs/trial15.rst), which ``make signoff`` made
+from a clean checkout in an empty build folder, so its work folder is that checkout's build/flow. The views, their
+read-back, the clock arrival at the port registers and the scan chains are those of run M. Run M's GDS fails DRC and
+LVS, because its ECO stage saved the database after extracting it, which rewrites the wires. The flow no longer does
+so, and run N repeats run M's last stages with the fix. Until a whole sign-off of a clean layout is read into this
+document, the Power and Sign-off sections give that of run F3, and each says so. The views are handed over only from
+a signed-off run, and every figure here will be regenerated from the final run.
 
 Views
 -----
 
 ``make handoff WORK_HOME=<run>`` writes the views into ``build/handoff/`` from the final database of the run in
 ``<run>``. It needs ``6_final.odb``, ``6_final.gds`` and ``scan_chains.tsv`` in the run's results folder, stops with
-a message when one is missing, and never starts the flow. It took 3 minutes 19 seconds on run K, with up to four
+a message when one is missing, and never starts the flow. It took 3 minutes 19 seconds on run M, with up to four
 openroad sessions of one thread at a time. ``SOURCE`` holds the checksums of the run's files and ``SHA256SUMS`` those
 of the views.
 
@@ -30,22 +29,22 @@ of the views.
 
    * - File
      - Contents
-     - Size, run K
+     - Size, run M
    * - ``perthite_itd.gds``
      - The layout as streamed by the flow. The SRAMs are black boxes.
-     - 224 MB
+     - 205 MB
    * - ``perthite_itd.lef``
      - Abstract: outline, signal pins, ``VDD`` and ``VSS`` on M9, and obstructions on M1 to M9.
      - 404 kB
    * - ``perthite_itd.v``
      - Gate-level netlist for timing and simulation, without supply pins and without fill, decap and tap cells.
-     - 20.3 MB
+     - 20.2 MB
    * - ``perthite_itd_pg.v``
      - Netlist with supply pins and every cell, for LVS.
-     - 37.0 MB
+     - 36.9 MB
    * - ``perthite_itd_ss.spef``, ``perthite_itd_ff.spef``
      - Parasitics of the final layout for the slow and the fast corner.
-     - 284 MB each
+     - 282 MB each
    * - ``perthite_itd_ss.lib``, ``perthite_itd_ff.lib``
      - Timing models of the functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
      - 2.3 MB each
@@ -59,7 +58,7 @@ of the views.
      - Chain, position, instance, cell, clock and inversion parity of every scan flop, and the lockup latch.
      - 1.6 MB
 
-ASAP7 has one set of extraction rules, so both SPEF files hold the same extraction. On run K it equals the SPEF that
+ASAP7 has one set of extraction rules, so both SPEF files hold the same extraction. On run M it equals the SPEF that
 the flow's final stage wrote, but for the date in the header. On run F3 it also equalled, apart from the hierarchy
 divider in net names, the one that sign-off extracted.
 
@@ -82,20 +81,20 @@ and SPEF.
 The writer ignores the derates and the clock uncertainty of the constraints, so the arcs are nominal. The level above
 applies its own derates and uncertainty to them. The model gives ``rst_n`` and ``hresetn`` a setup arc to their
 clocks, which stands for the block's bound on the wire to each synchronizer. The clock pins carry the spread of clock
-arrival at the registers as clock tree paths (``clk`` 309.9 to 398.8 ps at SS and 202.4 to 271.4 ps at FF on run K).
+arrival at the registers as clock tree paths (``clk`` 313.3 to 391.4 ps at SS and 210.3 to 260.0 ps at FF on run M).
 
 ``make handoff-check`` compares the models with the block's own timing of the same netlist and SPEF at each corner,
-nominal, from the boundary constraints. On run K the setup and hold arcs of every input agree within 0.001 ps. The
+nominal, from the boundary constraints. On run M the setup and hold arcs of every input agree within 0.001 ps. The
 clock-to-output arcs come out early. Each ends between the block's arrival at the output's driver and at its pin, as
-if the net from the driver to the pin were a lumped load at the driver, up to 17.3 ps before the pin at SS and
-21.1 ps at FF, the most on the lane 3 response bits. Setup at the top through the block's outputs is therefore
-optimistic by up to that much.
+if the net from the driver to the pin were a lumped load at the driver, up to 15.6 ps before the pin at SS and
+19.8 ps at FF on run M, the most on the lane 3 response bits. Setup at the top through the block's outputs is
+therefore optimistic by up to that much.
 
 A model has one arc for each output, the latest change. Hold at the block's outputs must be judged with the netlist and
 SPEF, because the earliest change comes sooner, as the table gives (ps after the edge at the clock pin, nominal, 10 fF,
-``make handoff-check`` on run K). ``fill_rsp_ready`` at FF is the exception on run K. Its arc ends 5.4 ps before its
-earliest change, because the arc falls short of the pin by more than the 12.0 ps between the output's earliest and
-latest change.
+``make handoff-check`` on run M). At FF on run M, 65 bits of ``laneN_rsp_data`` (59 of them in lane 3) are the
+exception. Their arcs end before their own earliest change, by up to 7.9 ps on ``lane3_rsp_data[287]``, whose arc
+falls short of the pin by more than the 13.4 ps between its earliest and latest change.
 
 .. list-table::
    :header-rows: 1
@@ -107,41 +106,41 @@ latest change.
      - Earliest change, FF
      - Earliest arc in the model, FF
    * - ``laneN_req_ready``
-     - 518.1
-     - 747.4
-     - 308.4
-     - 453.5
-   * - ``laneN_rsp_valid``
-     - 486.3
-     - 505.5
-     - 293.9
-     - 304.4
-   * - ``laneN_rsp_tag``, ``laneN_rsp_data``
+     - 501.0
+     - 748.8
+     - 307.4
      - 439.9
-     - 460.1
-     - 269.3
-     - 278.1
+   * - ``laneN_rsp_valid``
+     - 507.2
+     - 525.2
+     - 310.1
+     - 319.7
+   * - ``laneN_rsp_tag``, ``laneN_rsp_data``
+     - 445.0
+     - 465.1
+     - 284.0
+     - 292.3
    * - ``fill_req_valid``, ``fill_req_id``
-     - 529.2
-     - 550.8
-     - 328.8
-     - 340.0
+     - 509.7
+     - 531.2
+     - 315.2
+     - 326.7
    * - ``fill_rsp_ready``
-     - 586.8
-     - 593.1
-     - 376.4
-     - 371.0
+     - 560.5
+     - 573.4
+     - 358.9
+     - 359.1
    * - ``hreadyout``, ``hresp``, ``hrdata``
-     - 261.5
-     - 456.4
-     - 143.5
-     - 235.4
+     - 260.9
+     - 444.0
+     - 144.0
+     - 230.9
 
 Read-back check
 ~~~~~~~~~~~~~~~
 
 ``make handoff-check`` (``scripts/check_handoff.py`` with ``scripts/check_handoff.tcl``, ``HANDOFF=`` for another
-copy) reads the views as an integrator would and fails on any difference. It took 1 minute 13 seconds on run K and
+copy) reads the views as an integrator would and fails on any difference. It took 1 minute 16 seconds on run M and
 passed. It checks that:
 
 - every view is present and unchanged since it was written;
@@ -158,8 +157,8 @@ passed. It checks that:
   tree paths equal the block's earliest and latest register clock arrival. The 0.01 ps covers the rounding of the
   Liberty values and of the reports. The asynchronous resets are not compared.
 
-An output arc moved earlier by less than its gap to the driver's arrival is not caught, which is up to about 70 ps on
-the lane 3 response bits at SS on run K.
+An output arc moved earlier by less than its gap to the driver's arrival is not caught, which is up to about 59 ps on
+the lane 3 response bits at SS on run M.
 
 Pins
 ----
@@ -246,14 +245,14 @@ The two clocks are asynchronous. Every signal between them passes a synchronizer
 block, so the level above needs no phase relation between them. The block builds its own tree for each clock from its
 pin.
 
-The port budgets count from the mean clock arrival at the block's registers, so the tree of the level above must
-reach its own registers on these interfaces that much later than it reaches the block's clock pin. The table gives the
+The port budgets count from the mean clock arrival at the block's registers, so the tree of the level above must reach
+its own registers on these interfaces that much later than it reaches the block's clock pin. The table gives run M's
 mean from an ideal edge at the pin, as in the models and the boundary constraints, and from the input of the
 ``BUFx4_ASAP7_75t_L`` that the block's constraints put on the pin, as sign-off measures it. The port registers' spread
-around the mean is measured from the buffer's input (``make port-clocks`` on run K's final database and SPEF).
-Sign-off allows 45.5 ps for ``clk`` and 100 ps for ``hclk``, and on run K every port register is within these
-bounds at both corners. Sign-off's own reading of run K is not yet in this document. On run F3 it read the same
-worst figures as ``make port-clocks``, 71.5 ps for ``clk`` at SS, an open item of that run.
+around the mean is measured from the buffer's input (``make port-clocks`` on run M's final database and SPEF).
+Sign-off allows 45.5 ps for ``clk`` and 100 ps for ``hclk``, and on run M every port register is within these bounds
+at both corners. On run F3 sign-off read the same worst figures as ``make port-clocks``, 71.5 ps for ``clk`` at SS, an
+open item of that run.
 
 .. list-table::
    :header-rows: 1
@@ -266,24 +265,24 @@ worst figures as ``make port-clocks``, 71.5 ps for ``clk`` at SS, an open item o
      - Port registers from the mean (ps)
    * - ``clk``
      - SS
-     - 356.8
-     - 365.9
-     - -35.6 to +32.9 (lane 1 response late, lane 0 early)
+     - 351.3
+     - 360.3
+     - -20.3 to +25.6
    * - ``clk``
      - FF
-     - 236.4
-     - 240.8
-     - -28.8 to +29.4
+     - 232.5
+     - 236.9
+     - -13.3 to +19.9
    * - ``hclk``
      - SS
-     - 137.4
-     - 145.8
-     - -2.7 to +2.6
+     - 137.9
+     - 146.6
+     - -1.7 to +2.7
    * - ``hclk``
      - FF
-     - 79.8
-     - 84.1
-     - -2.1 to +2.7
+     - 79.9
+     - 84.3
+     - -1.6 to +2.4
 
 Port timing
 -----------
@@ -334,7 +333,7 @@ loaded by 10 fF, and a weaker driver or a larger load must be timed again with t
 
 The boundary constraints hold these budgets against the clock pins. With L the mean arrival from the pin in the clocks
 table, an input gets a delay of L plus its budget (maximum) and L (minimum), and an output a delay of its budget less
-L (maximum) and minus L (minimum). The lookup requests at SS therefore have 716.8 ps and 356.8 ps on run K. The
+L (maximum) and minus L (minimum). The lookup requests at SS therefore have 711.3 ps and 351.3 ps on run M. The
 clock pins have no driving cell, the reason for each exception is in the mode's SDC in ``constraints/``, and no
 derate is written.
 
@@ -383,12 +382,12 @@ Scan
 ----
 
 The block has full scan in eight chains, stitched by location. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
-On run K chain 0 holds 2,594 flops and chains 1 to 7 hold 2,593, 20,745 in all. Every flop is an ASAP7 scan flop with
+On run M chain 0 holds 2,594 flops and chains 1 to 7 hold 2,593, 20,745 in all. Every flop is an ASAP7 scan flop with
 only an inverted output, so every stage inverts. The 93 ``hclk`` flops form the last segment of chain 2 (positions 2,501
 to 2,593) behind the lockup latch ``scan_lockup`` (``DLLx1_ASAP7_75t_L``), which adds no shift cycle. The chain table
 gives the instance and the inversion parity from ``scan_in`` of each position. The bit at ``scan_out[k]`` is the bit
 shifted in as many cycles earlier as the chain is long, inverted when the parity of the last position is 1 (chains 1
-to 7 on run K). ``make scan-sim`` runs in ``make signoff`` after the sign-off command, and its result on run K is
+to 7 on run M). ``make scan-sim`` runs in ``make signoff`` after the sign-off command, and its result on run M is
 not yet in this document. It passed on run F3's final netlist (20,743 flops).
 
 A shift runs as follows:
@@ -479,10 +478,10 @@ Coordinates are in um from the lower left corner of the die.
 
 Sign-off feeds each pad at 12 points, 2 um squares on the three straps of its net under the pad (at the pad centre
 and 6 um to either side) at 2 and 6 um above and below the pad centre. It judges the static drop at SS, 0.63 V, with
-the workload's activity and 2 mW added to each SRAM. The power and drop figures below come from run F3's whole
-sign-off, because run K's are not yet in this document. On run F3 the block drew 84.4 mW, 42.7 mW of it in the SRAMs,
-and dropped 5.62 mV (0.89%) on ``VDD`` at a clock buffer near (109.2, 51.6) um and 5.46 mV (0.87%) on ``VSS``. Bumps
-placed elsewhere need a new analysis of the block.
+the workload's activity and 2 mW added to each SRAM. The power and drop figures below still come from run F3's
+whole sign-off. On run F3 the block drew 84.4 mW, 42.7 mW of it in the SRAMs, and dropped 5.62 mV (0.89%) on ``VDD``
+at a clock buffer near (109.2, 51.6) um and 5.46 mV (0.87%) on ``VSS``. Bumps placed elsewhere need a new analysis of
+the block.
 
 The drops of the levels add, so the 2% limit (12.6 mV) on each rail is shared. On run F3 the block takes 0.89% of it
 on ``VDD`` and 0.87% on ``VSS``, which leaves 1.11% (6.98 mV) and 1.13% (7.14 mV) to the package and the grid of the
@@ -500,9 +499,9 @@ the models, the power and the IR drop above, and DRC and LVS, which take the SRA
 Sign-off
 --------
 
-Run K's whole sign-off is not yet in this document, so this section still gives that of run F3, which was judged
-by a whole ``signoff run`` (build/signoff/full2). Its verdict is SIGNOFF OPEN: 25 checks pass, three fail on items of
-the pending list, and six have nothing to judge. The failures were the open items of the block on run F3.
+This section still gives the sign-off of run F3 (runs/trial9.rst), the frozen RTL routed with no ECO, which was
+judged by a whole ``signoff run`` (build/signoff/full2). Its verdict is SIGNOFF OPEN: 25 checks pass, three fail on
+items of the pending list, and six have nothing to judge. The failures were the open items of the block on run F3.
 
 .. list-table::
    :header-rows: 1
@@ -528,6 +527,6 @@ the pending list, and six have nothing to judge. The failures were the open item
 
 What these checks of run F3 leave out: DRC ran on 130 of the die's 646 windows. ASAP7 has no LVS deck, so LVS traced
 the GDS's metal and vias to the cells' pins and extracted no device. Equivalence was proved with ``scan_en`` at 0.
-No ECO was run on run F3. Run K's views were read back by ``make handoff-check`` and passed, but no top has been
+No ECO was run on run F3. Run M's views were read back by ``make handoff-check`` and passed, but no top has been
 built with them, so the routing of a top to the abstract's pins and timing across the block's boundary in a top
 were not tried.

@@ -72,3 +72,59 @@ with the scratch trial above beside it). The ECO stage's new extraction read -10
 The stages took 21 minutes to placement, 24 for the tree and its repair, 36 for global route, 25 for the tree's resize
 at global route, 23 for the repair after it, 57 for the detailed route, 63 for the ECO's repair and route, and 28 for
 the threshold passes.
+
+Sign-off of run M
+-----------------
+
+``signoff run --record`` in ``make signoff`` (build/signoff/final of run M's checkout) read the slack that the
+threshold passes had left, in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - func setup
+     - -17.1 ps (7 of 44,948 endpoints, TNS -50.2 ps), ``decode/out_empty`` to
+       ``missq.waiter_store[26].gate.icg_clone1234/ENA``
+     - met
+     - met
+   * - hold, func and shift
+     - -5.5 ps (1 endpoint)
+     - -4.0 ps (1)
+     - -6.1 ps (2, -8.7 ps in all)
+   * - data slew
+     - 351.3 ps on 2 pins (``place22848/A``, ``place22846/A``)
+     - 338.0 ps on 2
+     - 334.3 ps on 2
+
+The worst hold is the scan input of ``gen_bank[3].bank.beat_data[223]``, fed straight from the inverted output of
+``beat_data[168]`` with no cell between them. The launching register is already at RVT, so no threshold swap can
+delay it. The two slew pins are the inputs of two buffers whose driver is already at SLVT. Sign-off's clocks check
+passes (clock-pin slew and port-register skew), and so do IR drop, power, equivalence, gate-level simulation and the
+mutants.
+
+DRC and LVS failed. LVS found 20 wires, vias or pins of the database missing from the GDS (on M2 at (122.556,
+3.735) um and 19 more), and DRC found faults by the thousand on sign-off's 130 windows that run L2, the same route
+without the swaps, did not have: 33,322 of V1.M2.EN.2 (enclosure of V1 by M2), 3,983 of M3.S.6, 902 of M2.S.6, 91 of
+V1.S.3, 8 of M2.S.2 and 2 of M4.S.2. The threshold passes are not the cause. The ECO stage extracted the routed
+database for them and then wrote it, and extraction orders the wires of the database that it reads. On run M's
+routed database before the ECO, a DEF written after ``extract_parasitics`` is 107 MB against 198 MB before it, and
+each net's wire is rewritten as one ordered path with vias between its segments (net ``_00000_``: separate M2 and M3
+segments before, one path with VIA12 and VIA23 after). The ECO's first extraction had never shown this, because
+the ECO destroys every wire after it and routes again.
+
+Commit 8c22dce moves the passes out of the ECO session. ``flow/vt_swap.tcl`` reads the ECO's database, extracts it,
+decides and writes the swaps to ``results/5_5_vt_swaps.tsv``, and writes no database. ``flow/vt_apply.tcl`` loads
+the ECO's database afresh, swaps the listed cells through odb and writes ``5_5_vt.odb``, and fails if a cell is not
+the master the list names, if the new master's outline or pins differ, or if any wire of the nets on the swapped
+cells or any instance's place changes. On run M's ECO database in a scratch folder it applied 600 swaps with the
+wires of 1,142 nets unchanged, and it failed, as it should, on a list that named a master of another size and on a
+copy in which one of those wires was destroyed. The deciding session ran once on the same database with its margins
+set so that no swap was made, to try its loading, extraction and list.
+
+Run N is run M's routed database before the ECO (a copy in /work/relN with the file dates of the earlier stages
+renewed) and ``make signoff`` of commit 8c22dce from there: the ECO, the two threshold sessions, the final stage,
+GDS and the whole sign-off. Its stages before the ECO are run M's.

@@ -7,36 +7,37 @@ interface, decoded from a full or quantized record, inverted and written into on
 AHB-Lite slave on its own clock holds the enable, starts invalidate-all and reads the hit and miss counters. The block
 is hardened flat in ASAP7 for 1.1 GHz.
 
-![Run L2 routed, from the flow's final report](runs/trial14_route.png)
+![Run M routed, from the flow's final report](runs/trial15_route.png)
 
-**Status: not signed off.** Release 1.0 (tag v1.0) is run K. Since the release, run L (`make signoff` from a clean
-checkout of commit 4ea96c9 in an empty build folder, resumed once at the repair after global route on commit de65d31)
-carries the M5 offset that clears the SRAM sides, the ECO's dont-use list, clock-driver sizing in rounds and ECO
-margins. Its router and LVS leave no fault, and IR drop falls to 0.63% and 0.78%. Its ECO, at 20 ps of hold margin,
-inserted 13,129 hold buffers, and the nets it changed took detours in their incremental global route, so its sign-off
-reads -515.0 ps of setup. Run L2 repeats the ECO on run L's routed database at 10 ps (commit 6523f0c) and is the best
-run so far: func setup -103.7 ps at SS (206 endpoints, TNS -5.73 ns), +126.6 ps at TT and +234.3 ps at FF; hold
--25.2 ps at SS, -16.2 ps at TT and -12.3 ps at FF on 3 to 9 scan inputs; data slew over the limit on 12 pins at SS;
-clock-pin slew and port-register skew, routing, LVS, DRC on sign-off's windows, IR drop, equivalence, gate-level simulation and the mutants pass. The records
-are runs/trial13.rst (run K) and runs/trial14.rst (runs L and L2); signoff/pending holds each miss with its cause.
+**Status: not signed off.** Release 1.0 (tag v1.0) is run K. Run M is `make signoff` from a clean checkout (moved
+forward, before its ECO began, to commit 1f2e3f5, which changed only the ECO's scripts). After the ECO's route it
+swaps cells between threshold flavors, which share their layout, on the route's own extraction. That took setup at SS
+from -103.7 ps to -17.1 ps (7 endpoints, TNS -50.2 ps), hold from -25.2 ps to -5.5 ps at SS and from -12.3 ps to
+-6.1 ps at FF, and data slew from 12 pins over the limit to 2, with 553 swaps and SLVT at 15.2%. Sign-off of run M
+reads those figures, and its clocks, IR drop, power, equivalence, gate-level simulation and mutants pass. Its DRC and
+LVS fail: the ECO stage saved its database after extracting it, and extraction rewrites the database's wires
+(runs/trial15.rst). Commit 8c22dce decides the swaps on an extraction and applies them in a session that never
+extracted, and run N, run M's routed database taken through the ECO, the swaps, GDS and sign-off on that commit, is
+the run that shows whether DRC and LVS pass again. Run L2 (runs/trial14.rst), the same route without the swaps,
+passed DRC, LVS and routing. signoff/pending holds each miss with its cause.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | fails: WNS -103.7 ps, TNS -5.73 ns (206 endpoints) in func at SS, worst at a lane's clock-gate enable; +126.6 ps at TT, +234.3 ps at FF; shift +4.88 ns | run L2, sign-off (runs/trial14.rst) |
+| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | fails: WNS -17.1 ps, TNS -50.2 ps (7 endpoints) in func at SS, at clock-gate enables in the miss queue; met at TT and FF; shift met | run M, sign-off (runs/trial15.rst) |
 | Core clock, run J (before the ECO worked) | 909 ps | WNS -82.6 ps, TNS -25.05 ns (968 endpoints) in func at SS, at clock-gate enables | run J, sign-off at commit b5896dd (runs/trial12.rst) |
 | Fabric clock `hclk` | 2.0 ns, 60 ps uncertainty | meets, worst +360.6 ps at SS (to `hrdata[31]`) | run K, sign-off |
-| Hold at FF, 8 ps uncertainty | no violation | fails: -12.3 ps at FF on 9 endpoints, -25.2 ps at SS and -16.2 ps at TT on 3, scan inputs in bank 3, in func and shift | run L2, sign-off |
+| Hold at FF, 8 ps uncertainty | no violation | fails: -6.1 ps at FF on 2 endpoints, -5.5 ps at SS and -4.0 ps at TT on 1, the scan input of `gen_bank[3].bank.beat_data[223]`, in func and shift | run M, sign-off |
 | Lookups per cycle, four lanes on distinct free banks | 4.0 | 4.000 | bench run test=workload |
 | Decoded records per cycle, fill phase, 32-cycle fill latency | at least 0.25 | 0.250 | bench run test=workload |
 | Decoded records per cycle, one lane missing alone, a new ID every cycle | at least 0.25 | 0.250 over 320 records (0.170 on the frozen RTL) | bench run test=workload |
 | Hit latency without contention | at most 7 cycles | 7 | bench run test=workload |
 | Outline | about 1.8:1, 48% starting utilization | core 329.616 x 183.06 um (1.80:1), die 333.936 x 187.38 um, 48.0% at floorplan | run F, scripts/check_targets.py |
-| Signal layers | M1 to M7 | routed on M2 to M7 with no router fault before or after the ECO; routing and LVS pass; DRC passes on sign-off's sampled windows | runs L and L2, sign-off |
+| Signal layers | M1 to M7 | routed on M2 to M7 with no router fault before or after the ECO; routing, LVS and DRC on sign-off's windows pass in run L2; run M fails DRC and LVS because its ECO stage saved the database after extracting it (fixed in commit 8c22dce, run N to show it) | runs L2 and M, sign-off |
 | Static IR drop, 2 mW per SRAM | within 2% per rail | 0.63% (3.99 mV) on VDD and 0.78% (4.90 mV) on VSS from the bump sites of the integration notes (run K, before the M5 offset: 0.90% and 0.97%) | run L, sign-off |
 | Power, sustained workload at SS | none set | 80.4 mW, of which SRAMs 42.3 mW and clock network 7.5 mW | run K, sign-off |
-| SLVT share | at most 35% of cells | 15.0% (18,552 of 124,078) on the final database | run L2, scripts/check_targets.py |
+| SLVT share | at most 35% of cells | 15.2% (18,824 of 123,997) after the threshold swaps | run M, flow/vt_swap.tcl |
 | Scan | 8 balanced chains | 8 chains, one of 2,594 flops and seven of 2,593 | run K, chain table of the hand-off views |
 | Port-register clock skew | within 5% of the period (45.5 ps) of the mean | meets by sign-off at every corner (run L: 267.5 ps after its ECO's detours) | run L2, sign-off |
 | Clock-pin slew at TT | at most 60 ps | meets by sign-off on every register pin (run L, before the ECO's hold margin went back to 10 ps: 104.1 ps on 7 pins) | run L2, sign-off |
@@ -112,7 +113,7 @@ pins, chains, routing layers and the SLVT share.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (1,586 s for `.ci/run` on a clean checkout of commit 822b4c8 with an empty HOME): `signoff run --only lock,design,bench,coverage,mutants -j 8`, the four-state check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
-| `make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the flow by stage: `cts` builds the clock tree with `flow/clock_tree.py` and repairs against it, `global-route` routes, sizes the tree again on global-route parasitics and repairs (flow/grt_repair.tcl), `route` is the detailed route at a pinned thread count, and `eco` repairs on extracted parasitics, routes the changed nets globally and then routes every net again from its guides |
+| `make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make vt`, `make final`, `make gds` | the flow by stage: `cts` builds the clock tree with `flow/clock_tree.py` and repairs against it, `global-route` routes, sizes the tree again on global-route parasitics and repairs (flow/grt_repair.tcl), `route` is the detailed route at a pinned thread count, `eco` repairs on extracted parasitics, routes the changed nets globally and then routes every net again from its guides, and `vt` swaps cells between threshold flavors on the ECO's extraction (flow/vt_swap.tcl) and applies the swaps to the routed database (flow/vt_apply.tcl) |
 | `make clock-tree` | the clock figures on the global-route database by default (`DATABASE=` for another): insertion, skew and gate lead at SS, slew at TT, skew at FF, and `make port-clocks` |
 | `make bench`, `make test-units`, `make xcheck`, `make scan-sim`, `make model`, `make model-faults` | the full-chip testbench, the decoder's unit testbench, the four-state check, the scan shift simulation, the protocol models and their planted faults |
 | `make port-clocks` | clock arrival at the port registers at SS and FF, on the clock-tree database by default |
@@ -122,22 +123,20 @@ pins, chains, routing layers and the SLVT share.
 
 ## Open items
 
-See `signoff/pending` for each miss with its figure and cause, from runs L and L2. Setup at SS (-103.7 ps), hold
-(-25.2 ps at SS, -12.3 ps at FF) and data slew (12 pins) are what the ECO's route from the guides leaves after its
-repair had reached -2.1 ps and +10.0 ps; runs/trial14.rst gives the changes that the next run needs (a detour check
-on every changed net, or a full global route, and clock drivers sized before the ECO). Clock-pin slew and
-port-register skew meet in run L2 (sign-off's clocks check passes; they missed in run L). The clock tree misses insertion and skew at global
-route: it loses its balance on the tree nets that cross an SRAM, and two changes that kept taps and branches off the
-SRAMs made it worse (runs/trial14.rst). Four mutants survive with no legal stimulus, for the reasons given in
-doc/design_review.rst: itd_cdc.sv:106, itd_round.sv:100, and itd_missq.sv:1028 and :1041. Run L's whole sign-off is
-SIGNOFF FAIL with 23 checks passing (routing and LVS failed only on their pending rows, removed since; open slack,
-clocks and electrical). Of the project's own checks on run L, the scan shift simulation, the four-state check and the
-target check pass (SLVT 13.6%, 18,552 of 136,610 cells), and the clock figures fail (insertion 657.6 ps, skew
-323.8 ps). Run K's scan shift simulation and release bars were not read. Run L2's whole sign-off is
-SIGNOFF FAIL with 25 checks passing: clocks failed only on run L's pending row (removed since), and slack and
-electrical are open. runs/signoff.csv comes from run L2's sign-off: power 80.4 mW (SRAMs 42.3 mW, clock 7.5 mW), IR
-0.64% (4.04 mV) on VDD and 0.78% (4.90 mV) on VSS, 124,078 placed cells, 1.51 m of wire, clock-pin slew 58.7 ps at
-TT, port-register skew 30.8 ps. Of run L2's own checks, the scan shift
-simulation (8 chains, 2,593 and 2,594 flops), the four-state check and the target check (14 items, SLVT 15.0%, 18,552
-of 124,078 cells) pass, and the clock figures fail: insertion 391.0 ps and skew 60.4 ps at SS, 41.0 ps at FF, and
-78.7 ps of slew at TT on 2 clock-gate clock pins (`make clock-tree` on its final database).
+See `signoff/pending` for each miss with its figure and cause, from run M.
+
+- Setup at SS: -17.1 ps on 7 clock-gate enables in the miss queue (run M). Every cell on those paths is already at
+  SLVT, so what is left needs sizing or a buffer, and with it a route of the changed nets that keeps the rest of the
+  wiring (runs/trial15.rst).
+- Hold: -5.5 ps at SS, -4.0 ps at TT and -6.1 ps at FF on the scan input of `gen_bank[3].bank.beat_data[223]`, fed
+  straight from `beat_data[168]`, which is already at RVT; it needs a delay cell on that net.
+- Data slew: 2 pins at 351.3 ps at SS, behind a driver already at SLVT.
+- DRC and LVS: run M fails both, because its ECO stage saved the database after extracting it. Commit 8c22dce
+  applies the swaps in a session that never extracted; run N repeats run M's ECO and swaps on that commit, and its
+  sign-off had not ended when this was written.
+- The clock tree misses insertion and skew at global route: it loses its balance on the tree nets that cross an
+  SRAM, and two changes that kept taps and branches off the SRAMs made it worse (runs/trial14.rst).
+- Four mutants survive with no legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106,
+  itd_round.sv:100, and itd_missq.sv:1028 and :1041.
+- `signoff run --release` was started on run M beside its whole run; neither had given its verdict when this was
+  written, and with DRC and LVS failing neither can pass.
