@@ -155,12 +155,12 @@ the figures of the last recorded whole run (see the README). Clock figures at gl
      - see record
      - :doc:`trial14`
    * - trial15 (run M, threshold swaps after the ECO's route)
-     - GDS and whole sign-off
+     - GDS and whole sign-off; DRC, LVS and routing fail on wires rewritten by extraction
      - +0.57 at global route, -81.3 routed, -103.7 after the ECO's route, -17.1 after the threshold passes (the ECO
        stage's extraction, SS)
      - -5.73 after the ECO's route, -0.05 after the threshold passes
      - -5.5 at SS and -6.1 at FF after the threshold passes
      - 0 at the main global route
-     - 0 by the router before and after the ECO
+     - 0 by the router; sign-off fails DRC on its windows (rewritten wires)
      - see record
      - :doc:`trial15`

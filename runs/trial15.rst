@@ -128,3 +128,18 @@ set so that no swap was made, to try its loading, extraction and list.
 Run N is run M's routed database before the ECO (a copy in /work/relN with the file dates of the earlier stages
 renewed) and ``make signoff`` of commit 8c22dce from there: the ECO, the two threshold sessions, the final stage,
 GDS and the whole sign-off. Its stages before the ECO are run M's.
+
+Verdicts of run M
+-----------------
+
+The whole run gives SIGNOFF FAIL with 23 checks passing: routing, DRC and LVS fail, and slack and electrical are
+open on the pending rows above. Routing also fails on the rewritten wires (corner spacing on M2 to M6 by the
+thousand, from sign-off's own check of the database). ``signoff run --release`` on the same run (build/signoff/release
+of run M's checkout, started beside the whole run) gives SIGNOFF FAIL with 24 checks passing, and fails routing, DRC,
+LVS, slack and electrical, since the release bars allow no open item. runs/signoff.csv comes from the whole run: power
+80.5 mW, 104,904 cells after synthesis, 1.51 m of wire, setup -17.1 ps and hold -6.1 ps.
+
+Of the project's own checks on run M, the scan shift simulation (8 chains of 2,593 and 2,594 flops), the four-state
+check and the target check (SLVT 15.2%, 18,824 of 124,078 cells) pass, and the clock figures fail as in run L2
+(insertion 391.0 ps, skew 60.4 ps at SS, 2 clock pins over 60 ps of slew at TT), since the swaps leave the tree alone.
+The hand-off views of run M were built by ``make handoff`` and passed ``make handoff-check`` (doc/integration.rst).

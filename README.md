@@ -138,5 +138,7 @@ See `signoff/pending` for each miss with its figure and cause, from run M.
   SRAM, and two changes that kept taps and branches off the SRAMs made it worse (runs/trial14.rst).
 - Four mutants survive with no legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106,
   itd_round.sv:100, and itd_missq.sv:1028 and :1041.
-- `signoff run --release` was started on run M beside its whole run; neither had given its verdict when this was
-  written, and with DRC and LVS failing neither can pass.
+- Run M's whole sign-off gives SIGNOFF FAIL with 23 checks passing (routing, DRC and LVS fail on the rewritten
+  wires; slack and electrical open), and `signoff run --release` on it SIGNOFF FAIL with 24 passing. runs/signoff.csv
+  comes from its whole run. Of its own checks, the scan shift simulation, the four-state check and the target check
+  pass, and the clock figures fail as in run L2 (insertion 391.0 ps, skew 60.4 ps).
