@@ -72,9 +72,16 @@ $(RESULTS)/5_5_vt.odb: $(RESULTS)/5_4_eco.odb flow/vt_swap.tcl flow/vt_apply.tcl
 	$(ORFS) run RUN_SCRIPT=flow/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
 	cp $(RESULTS)/5_5_vt.odb $(RESULTS)/5_route.odb
 
+# last repairs of a few endpoints, with only the changed nets routed again
+fix: $(RESULTS)/5_6_fix.odb
+
+$(RESULTS)/5_6_fix.odb: $(RESULTS)/5_5_vt.odb flow/fix.tcl
+	$(ORFS) run RUN_SCRIPT=flow/fix.tcl RUN_LOG_NAME_STEM=5_6_fix
+	cp $(RESULTS)/5_6_fix.odb $(RESULTS)/5_route.odb
+
 final: $(RESULTS)/6_final.odb
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_5_vt.odb flow/final.tcl
+$(RESULTS)/6_final.odb: $(RESULTS)/5_6_fix.odb flow/final.tcl
 	$(ORFS) do-finish
 
 gds: $(RESULTS)/6_final.gds
@@ -83,7 +90,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
 	$(ORFS) gds
 
-.PHONY: cts global-route route eco vt final gds
+.PHONY: cts global-route route eco vt fix final gds
 
 clean-flow:
 	rm -rf $(WORK_HOME)

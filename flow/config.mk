@@ -105,5 +105,18 @@ export VT_SETUP_FLOOR = 20
 export VT_SLVT_CAP = 0.30
 export VT_SLEW_LIMIT = 320
 
+# last repairs on the threshold stage's database, routed again net by net (flow/fix.tcl): setup under FIX_SETUP_MARGIN at
+# SS by an earlier clock at the launch register, where its inputs keep FIX_SKEW_SETUP_FLOOR of setup; hold under FIX_HOLD_MARGIN by buffers of FIX_HOLD_BUFFER, counted at FIX_HOLD_BUFFER_PS
+# each (its delay at FF with a light load, rounded down), where the pin has FIX_HOLD_SETUP_FLOOR of setup; data slew
+# over VT_SLEW_LIMIT by a buffer of FIX_SLEW_BUFFER between the driver and its far loads.
+export FIX_TCL = flow/fix.tcl
+export FIX_SETUP_MARGIN = 5
+export FIX_SKEW_SETUP_FLOOR = 60
+export FIX_HOLD_MARGIN = 3
+export FIX_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export FIX_HOLD_BUFFER_PS = 8
+export FIX_HOLD_SETUP_FLOOR = 100
+export FIX_SLEW_BUFFER = BUFx6f_ASAP7_75t_SL
+
 # final
 export PRE_FINAL_REPORT_TCL = flow/final.tcl
