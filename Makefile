@@ -72,7 +72,8 @@ $(RESULTS)/5_5_vt.odb: $(RESULTS)/5_4_eco.odb flow/vt_swap.tcl flow/vt_apply.tcl
 	$(ORFS) run RUN_SCRIPT=flow/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
 	cp $(RESULTS)/5_5_vt.odb $(RESULTS)/5_route.odb
 
-# last repairs of a few endpoints, with only the changed nets routed again
+# last repairs of a few endpoints, with only the changed nets routed again; not yet part of the flow to GDS, since its
+# detailed route has not yet ended clean (runs/trial16.rst)
 fix: $(RESULTS)/5_6_fix.odb
 
 $(RESULTS)/5_6_fix.odb: $(RESULTS)/5_5_vt.odb flow/fix.tcl
@@ -81,7 +82,7 @@ $(RESULTS)/5_6_fix.odb: $(RESULTS)/5_5_vt.odb flow/fix.tcl
 
 final: $(RESULTS)/6_final.odb
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_6_fix.odb flow/final.tcl
+$(RESULTS)/6_final.odb: $(RESULTS)/5_5_vt.odb flow/final.tcl
 	$(ORFS) do-finish
 
 gds: $(RESULTS)/6_final.gds

@@ -6,13 +6,13 @@ lane and fill pins of its top edge facing that unit. The die is 333.936 x 187.38
 every side for the power ring. The block has one supply, two asynchronous clocks and a reset for each of them. Its
 behaviour at the ports is specified in :doc:`interface`.
 
-The block is not signed off. The figures below come from run M (runs/trial15.rst), which ``make signoff`` made
-from a clean checkout in an empty build folder, so its work folder is that checkout's build/flow. The views, their
-read-back, the clock arrival at the port registers and the scan chains are those of run M. Run M's GDS fails DRC and
-LVS, because its ECO stage saved the database after extracting it, which rewrites the wires. The flow no longer does
-so, and run N repeats run M's last stages with the fix. Until a whole sign-off of a clean layout is read into this
-document, the Power and Sign-off sections give that of run F3, and each says so. The views are handed over only from
-a signed-off run, and every figure here will be regenerated from the final run.
+The block is not signed off. The figures below come from run O (runs/trial16.rst), which ``make signoff`` made
+from a clean checkout of commit e1cfa63 in an empty build folder, so its work folder is that checkout's build/flow.
+Its GDS passes sign-off's DRC and LVS; what it misses is listed under Sign-off. The views were built from it by
+``make handoff`` and passed ``make handoff-check``. The sizes, model figures, clock arrivals and chains below were
+measured on run M, whose netlist, extraction, timing and chains run O repeats figure for figure; only run M's GDS and
+wiring differed (its ECO stage had saved the database after extracting it).
+The views are handed over only from a signed-off run, and every figure here will be regenerated from the final run.
 
 Views
 -----
@@ -478,13 +478,13 @@ Coordinates are in um from the lower left corner of the die.
 
 Sign-off feeds each pad at 12 points, 2 um squares on the three straps of its net under the pad (at the pad centre
 and 6 um to either side) at 2 and 6 um above and below the pad centre. It judges the static drop at SS, 0.63 V, with
-the workload's activity and 2 mW added to each SRAM. The power and drop figures below still come from run F3's
-whole sign-off. On run F3 the block drew 84.4 mW, 42.7 mW of it in the SRAMs, and dropped 5.62 mV (0.89%) on ``VDD``
-at a clock buffer near (109.2, 51.6) um and 5.46 mV (0.87%) on ``VSS``. Bumps placed elsewhere need a new analysis of
-the block.
+the workload's activity and 2 mW added to each SRAM. On run O's whole sign-off the block drew 80.5 mW, 42.3 mW of
+it in the SRAMs and 7.5 mW in the clock network, and dropped 4.04 mV (0.64%) on ``VDD`` at ``clk_sram3`` near (69.5,
+99.6) um and 4.90 mV (0.78%) on ``VSS`` at the SRAM of bank 0 near (18.8, 25.2) um. Bumps placed elsewhere need a new
+analysis of the block.
 
-The drops of the levels add, so the 2% limit (12.6 mV) on each rail is shared. On run F3 the block takes 0.89% of it
-on ``VDD`` and 0.87% on ``VSS``, which leaves 1.11% (6.98 mV) and 1.13% (7.14 mV) to the package and the grid of the
+The drops of the levels add, so the 2% limit (12.6 mV) on each rail is shared. On run O the block takes 0.64% of it
+on ``VDD`` and 0.78% on ``VSS``, which leaves 1.36% (8.56 mV) and 1.22% (7.70 mV) to the package and the grid of the
 level above, from the supply down to the pads. These figures are estimates, because the SRAM power is an allowance
 on a typical-only view and the activity comes from a simulation without cell delays.
 
@@ -499,34 +499,33 @@ the models, the power and the IR drop above, and DRC and LVS, which take the SRA
 Sign-off
 --------
 
-This section still gives the sign-off of run F3 (runs/trial9.rst), the frozen RTL routed with no ECO, which was
-judged by a whole ``signoff run`` (build/signoff/full2). Its verdict is SIGNOFF OPEN: 25 checks pass, three fail on
-items of the pending list, and six have nothing to judge. The failures were the open items of the block on run F3.
+This section gives the whole sign-off of run O (runs/trial16.rst), judged by ``signoff run --record`` in ``make
+signoff`` (build/signoff/final). Its verdict is SIGNOFF OPEN: 26 checks pass, two are open on items of the pending
+list, and six have nothing to judge.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Check
-     - Run F3
+     - Run O
    * - slack, open
-     - Setup -305.5 ps at SS in functional mode (1,488 endpoints, TNS -115.3 ns), -45.0 ps at TT, +90.5 ps at FF.
-       Output setup -61.7 ps at SS on ``fill_rsp_ready``. Hold -202.5 ps at SS, -194.2 ps at FF. Shift mode alike
-       for hold, +4.8 ns for setup.
-   * - clocks, open
-     - Port-register skew 71.5 ps at SS against 45.5 ps, and clock-pin slew 153.6 ps at TT against 60 ps on 235 of
-       20,744 pins.
+     - Setup -17.1 ps at SS in functional mode on 7 clock-gate enables of the miss queue (TNS -50.2 ps), met at TT
+       and FF; shift mode met for setup. Hold -5.5 ps at SS, -4.0 ps at TT and -6.1 ps at FF in both modes, on the
+       scan inputs of ``gen_bank[3].bank.beat_data[223]`` and ``missq.waiter_entry[247]``.
    * - electrical, open
-     - Data slew over 320 ps on 1,047 pins at SS, capacitance over 23.04 fF on one pin at SS and two at FF.
+     - Data slew 351.3 ps at SS (338.0 ps at TT, 334.3 ps at FF) against 320 ps on two pins of one net.
    * - passed
-     - Lock, design, bench, coverage, mutants, gate simulation, size, equivalence to the synthesized netlist and to
-       the RTL, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners,
-       parasitics, constraints (sdc and constrained), exceptions and goals.
+     - Lock, size, structure, design, bench, coverage, grid, equivalence, macros, gate simulation, LVS, RTL,
+       placement, DRC, mutants, power, parasitics, corners, crossings, exceptions, constrained, clocks (port-register
+       skew 25.6 ps at SS against 45.5 ps, clock-pin slew 58.7 ps at TT against 60 ps), sdc, IR drop, routing and
+       goals.
    * - nothing to judge
-     - Antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults and record.
+     - Frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults and record.
 
-What these checks of run F3 leave out: DRC ran on 130 of the die's 646 windows. ASAP7 has no LVS deck, so LVS traced
+What these checks of run O leave out: DRC ran on 130 of the die's 646 windows, and 97,772 markers in 19 rules
+that stock blocks break too were not judged. ASAP7 has no LVS deck, so LVS traced
 the GDS's metal and vias to the cells' pins and extracted no device. Equivalence was proved with ``scan_en`` at 0.
-No ECO was run on run F3. Run M's views were read back by ``make handoff-check`` and passed, but no top has been
+Run O's views were read back by ``make handoff-check`` and passed, but no top has been
 built with them, so the routing of a top to the abstract's pins and timing across the block's boundary in a top
 were not tried.

@@ -16,6 +16,10 @@
 #   driver and its far loads (those at 60% of the farthest load's distance or more, with 60 ps of setup), which the
 #   buffer then drives. The slew was the far end's wire, not the driver: it read 351 ps at SS and 334 ps at FF.
 #
+# The stage is not yet part of the flow to GDS (`make fix` runs it alone). On run O its route stopped on DRT-1231 at a
+# scan-enable pin of a register that no change touched, and the retry below then ripped up the design (42,826
+# violations at 80% of its first iteration) and was stopped (runs/trial16.rst).
+#
 # Every decision is taken before any change, on the extraction of the threshold stage (5_5_vt.spef, the wires of
 # the ECO's route, which the swaps didn't change). No extraction runs before the database is written: extraction
 # orders the database's wires (runs/trial15.rst). After it is written, the stage extracts once to report slack.

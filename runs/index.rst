@@ -164,3 +164,12 @@ the figures of the last recorded whole run (see the README). Clock figures at gl
      - 0 by the router; sign-off fails DRC on its windows (rewritten wires)
      - see record
      - :doc:`trial15`
+   * - trial16 (run O, a clean whole run with the threshold stage on its own; the last-repair stage)
+     - GDS and whole sign-off; routing, DRC and LVS pass
+     - -103.7 after the ECO's route, -17.1 after the threshold stage (SS)
+     - -5.73 after the ECO's route, -0.05 after the threshold stage
+     - -5.5 at SS and -6.1 at FF after the threshold stage
+     - 0 at the main global route
+     - 0 by the router; sign-off's DRC passes
+     - see record
+     - :doc:`trial16`

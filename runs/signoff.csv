@@ -11,7 +11,7 @@ perthite_itd,exceptions,14
 perthite_itd,hold_slack_ns,-0.006099
 perthite_itd,max_delays_ns,12.909
 perthite_itd,period_ns,0.909
-perthite_itd,power_mw,80.4834
+perthite_itd,power_mw,80.4832
 perthite_itd,setup_slack_ns,-0.017068
 perthite_itd,synth_cells,104904
 perthite_itd,timed_endpoints,115850

@@ -7,40 +7,40 @@ interface, decoded from a full or quantized record, inverted and written into on
 AHB-Lite slave on its own clock holds the enable, starts invalidate-all and reads the hit and miss counters. The block
 is hardened flat in ASAP7 for 1.1 GHz.
 
-![Run M routed, from the flow's final report](runs/trial15_route.png)
+![Run O routed, from the flow's final report](runs/trial16_route.png)
 
-**Status: not signed off.** Release 1.0 (tag v1.0) is run K. Run M is `make signoff` from a clean checkout (moved
-forward, before its ECO began, to commit 1f2e3f5, which changed only the ECO's scripts). After the ECO's route it
-swaps cells between threshold flavors, which share their layout, on the route's own extraction. That took setup at SS
-from -103.7 ps to -17.1 ps (7 endpoints, TNS -50.2 ps), hold from -25.2 ps to -5.5 ps at SS and from -12.3 ps to
--6.1 ps at FF, and data slew from 12 pins over the limit to 2, with 553 swaps and SLVT at 15.2%. Sign-off of run M
-reads those figures, and its clocks, IR drop, power, equivalence, gate-level simulation and mutants pass. Its DRC and
-LVS fail: the ECO stage saved its database after extracting it, and extraction rewrites the database's wires
-(runs/trial15.rst). Commit 8c22dce decides the swaps on an extraction and applies them in a session that never
-extracted, and run N, run M's routed database taken through the ECO, the swaps, GDS and sign-off on that commit, is
-the run that shows whether DRC and LVS pass again. Run L2 (runs/trial14.rst), the same route without the swaps,
-passed DRC, LVS and routing. signoff/pending holds each miss with its cause.
+**Status: not signed off.** Release 1.0 (tag v1.0) is run K. Run O is `make signoff` from a clean checkout of
+commit e1cfa63 in an empty build folder, run once, whole (runs/trial16.rst). It repeats runs M and N figure for
+figure, and with the threshold swaps now applied in a session that never extracted, its routing, DRC and LVS pass
+again. Its whole sign-off gives SIGNOFF OPEN: 26 checks pass, and slack and electrical are open on the pending
+list. What is left is three small classes, each on a few endpoints that no threshold swap reaches: setup
+-17.1 ps at SS on 7 clock-gate enables behind `decode/out_empty` (TNS -50.2 ps), hold -6.1 ps at FF on two scan
+inputs fed straight from registers, and data slew of 351 ps at SS on two far loads of one long net. A stage that
+repairs all three by rule (`make fix`, flow/fix.tcl: an earlier clock for the launching register, hold buffers, a
+buffer in front of the far loads) decides and places its changes, but its incremental detailed route stopped on a
+pin without access point on an untouched net, and its retry ripped up the design, so it is not yet part of the
+flow. signoff/pending holds each miss with its cause.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | fails: WNS -17.1 ps, TNS -50.2 ps (7 endpoints) in func at SS, at clock-gate enables in the miss queue; met at TT and FF; shift met | run M, sign-off (runs/trial15.rst) |
+| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | fails: WNS -17.1 ps, TNS -50.2 ps (7 endpoints) in func at SS, at clock-gate enables in the miss queue; met at TT and FF; shift met | run O, sign-off (runs/trial16.rst) |
 | Core clock, run J (before the ECO worked) | 909 ps | WNS -82.6 ps, TNS -25.05 ns (968 endpoints) in func at SS, at clock-gate enables | run J, sign-off at commit b5896dd (runs/trial12.rst) |
 | Fabric clock `hclk` | 2.0 ns, 60 ps uncertainty | meets, worst +360.6 ps at SS (to `hrdata[31]`) | run K, sign-off |
-| Hold at FF, 8 ps uncertainty | no violation | fails: -6.1 ps at FF on 2 endpoints, -5.5 ps at SS and -4.0 ps at TT on 1, the scan input of `gen_bank[3].bank.beat_data[223]`, in func and shift | run M, sign-off |
+| Hold at FF, 8 ps uncertainty | no violation | fails: -6.1 ps at FF on 2 endpoints, -5.5 ps at SS and -4.0 ps at TT on 1, the scan input of `gen_bank[3].bank.beat_data[223]`, in func and shift | run O, sign-off |
 | Lookups per cycle, four lanes on distinct free banks | 4.0 | 4.000 | bench run test=workload |
 | Decoded records per cycle, fill phase, 32-cycle fill latency | at least 0.25 | 0.250 | bench run test=workload |
 | Decoded records per cycle, one lane missing alone, a new ID every cycle | at least 0.25 | 0.250 over 320 records (0.170 on the frozen RTL) | bench run test=workload |
 | Hit latency without contention | at most 7 cycles | 7 | bench run test=workload |
 | Outline | about 1.8:1, 48% starting utilization | core 329.616 x 183.06 um (1.80:1), die 333.936 x 187.38 um, 48.0% at floorplan | run F, scripts/check_targets.py |
-| Signal layers | M1 to M7 | routed on M2 to M7 with no router fault before or after the ECO; routing, LVS and DRC on sign-off's windows pass in run L2; run M fails DRC and LVS because its ECO stage saved the database after extracting it (fixed in commit 8c22dce, run N to show it) | runs L2 and M, sign-off |
-| Static IR drop, 2 mW per SRAM | within 2% per rail | 0.63% (3.99 mV) on VDD and 0.78% (4.90 mV) on VSS from the bump sites of the integration notes (run K, before the M5 offset: 0.90% and 0.97%) | run L, sign-off |
-| Power, sustained workload at SS | none set | 80.4 mW, of which SRAMs 42.3 mW and clock network 7.5 mW | run K, sign-off |
-| SLVT share | at most 35% of cells | 15.2% (18,824 of 123,997) after the threshold swaps | run M, flow/vt_swap.tcl |
+| Signal layers | M1 to M7 | routed on M2 to M7 with no router fault before or after the ECO; routing, LVS and DRC on sign-off's windows pass (run M had failed DRC and LVS because its ECO stage saved the database after extracting it, fixed in commit 8c22dce) | run O, sign-off |
+| Static IR drop, 2 mW per SRAM | within 2% per rail | 0.64% (4.04 mV) on VDD and 0.78% (4.90 mV) on VSS from the bump sites of the integration notes (estimates: the SRAM power is an allowance on a typical-only view) | run O, sign-off |
+| Power, sustained workload at SS | none set | 80.5 mW, of which SRAMs 42.3 mW and clock network 7.5 mW (an estimate, as above) | run O, sign-off |
+| SLVT share | at most 35% of cells | 15.2% (18,824 of 123,997) after the threshold swaps | run O, flow/vt_swap.tcl |
 | Scan | 8 balanced chains | 8 chains, one of 2,594 flops and seven of 2,593 | run K, chain table of the hand-off views |
-| Port-register clock skew | within 5% of the period (45.5 ps) of the mean | meets by sign-off at every corner (run L: 267.5 ps after its ECO's detours) | run L2, sign-off |
-| Clock-pin slew at TT | at most 60 ps | meets by sign-off on every register pin (run L, before the ECO's hold margin went back to 10 ps: 104.1 ps on 7 pins) | run L2, sign-off |
+| Port-register clock skew | within 5% of the period (45.5 ps) of the mean | meets by sign-off at every corner: 25.6 ps at SS, 21.8 ps at TT, 19.9 ps at FF for `clk` | run O, sign-off |
+| Clock-pin slew at TT | at most 60 ps | meets by sign-off on every register pin, worst 58.7 ps | run O, sign-off |
 | Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 391.0 ps, skew 60.4 ps at SS (41.0 ps at FF passes), slew 78.7 ps on 2 clock-gate pins at TT; gate lead 12.6 ps passes | run L2, `make clock-tree` on the final database |
 | Setup and hold at global route, after repair | within about 30 ps, no hold miss | setup +24.4 ps (margin 40 ps), hold +8.6 ps; routed -52.2 ps before the ECO, +0.8 ps after the ECO's repair on extracted parasitics, -127.1 ps after its route | run K, flow/grt_repair.tcl and flow/eco.tcl (runs/trial13.rst) |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
@@ -113,7 +113,7 @@ pins, chains, routing layers and the SLVT share.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (1,586 s for `.ci/run` on a clean checkout of commit 822b4c8 with an empty HOME): `signoff run --only lock,design,bench,coverage,mutants -j 8`, the four-state check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
-| `make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make vt`, `make final`, `make gds` | the flow by stage: `cts` builds the clock tree with `flow/clock_tree.py` and repairs against it, `global-route` routes, sizes the tree again on global-route parasitics and repairs (flow/grt_repair.tcl), `route` is the detailed route at a pinned thread count, `eco` repairs on extracted parasitics, routes the changed nets globally and then routes every net again from its guides, and `vt` swaps cells between threshold flavors on the ECO's extraction (flow/vt_swap.tcl) and applies the swaps to the routed database (flow/vt_apply.tcl) |
+| `make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make vt`, `make final`, `make gds` (and `make fix`, the last-repair stage, run alone and not yet in the flow) | the flow by stage: `cts` builds the clock tree with `flow/clock_tree.py` and repairs against it, `global-route` routes, sizes the tree again on global-route parasitics and repairs (flow/grt_repair.tcl), `route` is the detailed route at a pinned thread count, `eco` repairs on extracted parasitics, routes the changed nets globally and then routes every net again from its guides, and `vt` swaps cells between threshold flavors on the ECO's extraction (flow/vt_swap.tcl) and applies the swaps to the routed database (flow/vt_apply.tcl) |
 | `make clock-tree` | the clock figures on the global-route database by default (`DATABASE=` for another): insertion, skew and gate lead at SS, slew at TT, skew at FF, and `make port-clocks` |
 | `make bench`, `make test-units`, `make xcheck`, `make scan-sim`, `make model`, `make model-faults` | the full-chip testbench, the decoder's unit testbench, the four-state check, the scan shift simulation, the protocol models and their planted faults |
 | `make port-clocks` | clock arrival at the port registers at SS and FF, on the clock-tree database by default |
@@ -123,17 +123,18 @@ pins, chains, routing layers and the SLVT share.
 
 ## Open items
 
-See `signoff/pending` for each miss with its figure and cause, from run M.
+See `signoff/pending` for each miss with its figure and cause, from run O.
 
-- Setup at SS: -17.1 ps on 7 clock-gate enables in the miss queue (run M). Every cell on those paths is already at
-  SLVT, so what is left needs sizing or a buffer, and with it a route of the changed nets that keeps the rest of the
-  wiring (runs/trial15.rst).
-- Hold: -5.5 ps at SS, -4.0 ps at TT and -6.1 ps at FF on the scan input of `gen_bank[3].bank.beat_data[223]`, fed
-  straight from `beat_data[168]`, which is already at RVT; it needs a delay cell on that net.
-- Data slew: 2 pins at 351.3 ps at SS, behind a driver already at SLVT.
-- DRC and LVS: run M fails both, because its ECO stage saved the database after extracting it. Commit 8c22dce
-  applies the swaps in a session that never extracted; run N repeats run M's ECO and swaps on that commit, and its
-  sign-off had not ended when this was written.
+- Setup at SS: -17.1 ps on 7 clock-gate enables in the miss queue, all launched by `decode/out_empty` across the
+  die, on paths already at SLVT (run O). `make fix` moves that register's clock to its leaf buffer's input, 41.6 ps
+  earlier, but its route does not yet end clean (runs/trial16.rst).
+- Hold: -5.5 ps at SS, -4.0 ps at TT and -6.1 ps at FF on the scan input of `gen_bank[3].bank.beat_data[223]`, and
+  -2.6 ps at FF on that of `missq.waiter_entry[247]`, each fed straight from a register; `make fix` puts buffers
+  in front of them, with the same open route.
+- Data slew: 2 pins at 351.3 ps at SS (334 ps at FF) at the far end of `net40071`, a wire-limited net of 14 loads;
+  `make fix` puts a buffer in front of its far loads, with the same open route.
+- The last-repair stage's incremental detailed route stops on DRT-1231 at a scan-enable pin that no change touched,
+  and its retry ripped up the design; until that is understood the stage stays out of the flow to GDS.
 - The clock tree misses insertion and skew at global route: it loses its balance on the tree nets that cross an
   SRAM, and two changes that kept taps and branches off the SRAMs made it worse (runs/trial14.rst).
 - Four mutants survive with no legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106,
