@@ -76,8 +76,14 @@ $(RESULTS)/5_5_vt.odb: $(RESULTS)/5_4_eco.odb flow/vt_swap.tcl flow/vt_apply.tcl
 # detailed route has not yet ended clean (runs/trial16.rst)
 fix: $(RESULTS)/5_6_fix.odb
 
+# A run that stops on a pin without access point lists that pin's net in 5_6_fix_reroute.txt; the next run, in a fresh
+# session, routes it again too. Three runs at most.
 $(RESULTS)/5_6_fix.odb: $(RESULTS)/5_5_vt.odb flow/fix.tcl
-	$(ORFS) run RUN_SCRIPT=flow/fix.tcl RUN_LOG_NAME_STEM=5_6_fix
+	rm -f $(RESULTS)/5_6_fix_reroute.txt
+	for attempt in 1 2 3; do \
+	  $(ORFS) run RUN_SCRIPT=flow/fix.tcl RUN_LOG_NAME_STEM=5_6_fix_$$attempt && break; \
+	  test $$attempt -lt 3 && test -s $(RESULTS)/5_6_fix_reroute.txt || exit 1; \
+	done
 	cp $(RESULTS)/5_6_fix.odb $(RESULTS)/5_route.odb
 
 final: $(RESULTS)/6_final.odb

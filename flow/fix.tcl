@@ -17,8 +17,9 @@
 #   buffer then drives. The slew was the far end's wire, not the driver: it read 351 ps at SS and 334 ps at FF.
 #
 # The stage is not yet part of the flow to GDS (`make fix` runs it alone). On run O its route stopped on DRT-1231 at a
-# scan-enable pin of a register that no change touched, and the retry below then ripped up the design (42,826
-# violations at 80% of its first iteration) and was stopped (runs/trial16.rst).
+# scan-enable pin of a register that no change touched, and a retry in the same session then ripped up the design
+# (42,826 violations at 80% of its first iteration) and was stopped (runs/trial16.rst); a retry now runs in a fresh
+# session.
 #
 # Every decision is taken before any change, on the extraction of the threshold stage (5_5_vt.spef, the wires of
 # the ECO's route, which the swaps didn't change). No extraction runs before the database is written: extraction
@@ -371,8 +372,29 @@ if { [info exists ::fix_dry_run] } {
   return
 }
 
+# nets that an earlier run of the stage found without pin access (see below) are routed again too
+set reroute_file $::env(RESULTS_DIR)/5_6_fix_reroute.txt
+if { [file exists $reroute_file] } {
+  set list [open $reroute_file]
+  foreach name [split [string trim [read $list]] \n] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      error "fix: $reroute_file names $name, which is not a net of the design"
+    }
+    touch $net
+  }
+  close $list
+}
+
 # the changed nets' wires go, and they are routed again, globally and then in detail
+proc mark_changed {net} {
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
 foreach net [dict values $touched] {
+  # a net whose pins didn't change is marked changed for the incremental global route
+  mark_changed $net
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
@@ -381,31 +403,29 @@ foreach net [dict values $touched] {
 puts "fix: [dict size $touched] nets routed again: [lsort [dict keys $touched]]"
 global_route -end_incremental -allow_congestion
 
-# An incremental detailed route can stop on a pin without an access point (DRT-1231) on a net that wasn't
-# changed; that net's wires go too, it is routed again globally, and the detailed route runs again.
-proc mark_changed {net} {
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
-}
+# An incremental detailed route can stop on a pin without an access point (DRT-1231) on a net that wasn't changed.
+# The stage then writes that net's name to 5_6_fix_reroute.txt and fails, and the Makefile runs it again in a fresh
+# session, which routes the listed nets again too. (Retrying in the same session, after the aborted route, ripped up
+# the design on run O: 42,826 violations at 80% of its first iteration.)
 set_thread_count $::env(DETAILED_ROUTE_THREADS)
 set drc_report $::env(REPORTS_DIR)/5_6_fix_drc.rpt
-set log_file $::env(LOG_DIR)/5_6_fix.log
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } err] } {
-    break
+if { [catch { detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } err] } {
+  if { ![string match "*DRT-1231*" $err] } {
+    error "fix: detailed route: $err"
   }
-  if { ![string match "*DRT-1231*" $err] || $attempt >= 4 } {
-    error "fix: detailed route, attempt $attempt: $err"
-  }
-  set log [open $log_file]
+  # the newest log of this stage holds the router's message
+  set logs [lsort -command { apply {{a b} { expr { [file mtime $a] - [file mtime $b] } }} } \
+              [glob -nocomplain $::env(LOG_DIR)/5_6_fix*.log]]
   set pin_name ""
-  foreach line [split [read $log] \n] {
-    if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name] } {
-      set pin_name $name
+  if { [llength $logs] > 0 } {
+    set log [open [lindex $logs end]]
+    foreach line [split [read $log] \n] {
+      if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name] } {
+        set pin_name $name
+      }
     }
+    close $log
   }
-  close $log
   # the router names the pin as instance/terminal, with the instance's name as the database holds it
   set iterm "NULL"
   set slash [string last "/" $pin_name]
@@ -416,21 +436,16 @@ for { set attempt 1 } { 1 } { incr attempt } {
     }
   }
   if { $pin_name == "" || $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-    error "fix: detailed route stopped on DRT-1231, and no pin of the design is named in $log_file ($pin_name)"
+    error "fix: detailed route stopped on DRT-1231, and no pin of the design is named in [lindex $logs end] ($pin_name)"
   }
   set net [$iterm getNet]
   if { [dict exists $touched [$net getName]] } {
     error "fix: detailed route stopped on DRT-1231 at $pin_name, on a net already routed again"
   }
-  puts "fix: detailed route, attempt $attempt: no access point on $pin_name; net [$net getName] routed again too"
-  global_route -start_incremental
-  mark_changed $net
-  touch $net
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-  global_route -end_incremental -allow_congestion
+  set list [open $::env(RESULTS_DIR)/5_6_fix_reroute.txt a]
+  puts $list [$net getName]
+  close $list
+  error "fix: no access point on $pin_name; net [$net getName] is listed to be routed again in the next run of the stage"
 }
 set violations 0
 if { [file exists $drc_report] } {
