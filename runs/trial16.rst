@@ -61,9 +61,12 @@ runs/signoff.csv holds the recorded figures. The hand-off views were built from 
 back by ``make handoff-check``, which passed (GDS 222.3 MB, LEF 0.40 MB, SS and FF Liberty 2.3 MB each, SPEF
 281.5 MB at each corner).
 
-Of the project's own checks that ``make signoff`` runs after sign-off, the four-state check passed (no unknown control
-output in 598 core cycles); the scan shift simulation, the target check and the clock figures were still running
-when this record was first written.
+Of the project's own checks that ``make signoff`` runs after sign-off, the four-state check (no unknown control
+output in 598 core cycles), the scan shift simulation (8 chains, 2,594 and 7 of 2,593 flops, no SRAM enable during
+shift) and the target check (utilization 48.1% at floorplan, 1.80:1, pins, SRAM placement, chains, SLVT 15.2%,
+18,824 of 124,078 cells) pass. The clock figures fail as in runs L2 and M: insertion 391.0 ps and skew 60.4 ps among
+the registers at SS, and 78.7 ps of slew at TT on two clock-gate pins (``gen_bank[4].bank.beat_gate.icg_clone180``
+and one more); sign-off's own clock check, which judges register clock pins, passes.
 
 Run N
 -----

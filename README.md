@@ -41,7 +41,7 @@ flow. signoff/pending holds each miss with its cause.
 | Scan | 8 balanced chains | 8 chains, one of 2,594 flops and seven of 2,593 | run K, chain table of the hand-off views |
 | Port-register clock skew | within 5% of the period (45.5 ps) of the mean | meets by sign-off at every corner: 25.6 ps at SS, 21.8 ps at TT, 19.9 ps at FF for `clk` | run O, sign-off |
 | Clock-pin slew at TT | at most 60 ps | meets by sign-off on every register pin, worst 58.7 ps | run O, sign-off |
-| Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 391.0 ps, skew 60.4 ps at SS (41.0 ps at FF passes), slew 78.7 ps on 2 clock-gate pins at TT; gate lead 12.6 ps passes | run L2, `make clock-tree` on the final database |
+| Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 391.0 ps, skew 60.4 ps at SS (41.0 ps at FF passes), slew 78.7 ps on 2 clock-gate pins at TT; gate lead 12.4 ps passes | run O, `make clock-tree` on the final database |
 | Setup and hold at global route, after repair | within about 30 ps, no hold miss | setup +24.4 ps (margin 40 ps), hold +8.6 ps; routed -52.2 ps before the ECO, +0.8 ps after the ECO's repair on extracted parasitics, -127.1 ps after its route | run K, flow/grt_repair.tcl and flow/eco.tcl (runs/trial13.rst) |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
 | Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,904 cells after synthesis by sign-off's count, 125,305 placed after the tree, repair and ECO | run K, sign-off |
