@@ -77,12 +77,12 @@ $(RESULTS)/5_5_vt.odb: $(RESULTS)/5_4_eco.odb flow/vt_swap.tcl flow/vt_apply.tcl
 fix: $(RESULTS)/5_6_fix.odb
 
 # A run that stops on a pin without access point lists that pin's net in 5_6_fix_reroute.txt; the next run, in a fresh
-# session, routes it again too. Three runs at most.
+# session, routes it again too. Six runs at most: run O needed four (runs/trial16.rst).
 $(RESULTS)/5_6_fix.odb: $(RESULTS)/5_5_vt.odb flow/fix.tcl
 	rm -f $(RESULTS)/5_6_fix_reroute.txt
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5 6; do \
 	  $(ORFS) run RUN_SCRIPT=flow/fix.tcl RUN_LOG_NAME_STEM=5_6_fix_$$attempt && break; \
-	  test $$attempt -lt 3 && test -s $(RESULTS)/5_6_fix_reroute.txt || exit 1; \
+	  test $$attempt -lt 6 && test -s $(RESULTS)/5_6_fix_reroute.txt || exit 1; \
 	done
 	cp $(RESULTS)/5_6_fix.odb $(RESULTS)/5_route.odb
 

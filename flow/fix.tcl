@@ -19,7 +19,7 @@
 # The stage is not yet part of the flow to GDS (`make fix` runs it alone). On run O its route stopped on DRT-1231 at a
 # scan-enable pin of a register that no change touched, and a retry in the same session then ripped up the design
 # (42,826 violations at 80% of its first iteration) and was stopped (runs/trial16.rst); a retry now runs in a fresh
-# session.
+# session, and the fourth such run on run O routed clean. Sign-off has not yet read the stage's result.
 #
 # Every decision is taken before any change, on the extraction of the threshold stage (5_5_vt.spef, the wires of
 # the ECO's route, which the swaps didn't change). No extraction runs before the database is written: extraction

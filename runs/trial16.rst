@@ -126,9 +126,65 @@ cell, whose net (``net23952``) no change had touched. The retry routed that net 
 detailed route again, whose first iteration climbed to 16,564 violations at 30% and 42,826 at 80%: it was ripping up
 the routed design rather than patching it, and it was stopped after 30 minutes, with sign-off's run still beside it.
 
-So the stage does not yet route its changes clean, and it is kept out of the flow to GDS: ``make fix`` runs it alone,
-and the final stage takes the threshold database as before. What is not known: why a pin that no change touched has
+Commit 8f27ed5 moves the retry into a fresh session: the stage writes the named pin's net to
+``5_6_fix_reroute.txt`` and fails, and the Makefile runs it again, up to three times, each run routing the listed
+nets again with the changed ones. On run O (``make fix`` in its checkout, 16:03 to 16:49, alone on the machine after
+sign-off) every run made the same decisions and routed cleaner and further than the one before, and each stopped on
+DRT-1231 at another pin that no change had touched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of the stage
+     - Nets routed again
+     - First iteration of the detailed route
+     - Stopped at
+   * - 1
+     - 12
+     - 57 violations at 30%
+     - ``missq.waiter_store[5].bank_q[1]/SE`` (net ``net23952``, scan enable)
+   * - 2
+     - 13
+     - 71 at 30 to 50%, 111 at 60%
+     - ``missq.waiter_store[16].id_q[5]/SE`` (``net23956``, scan enable)
+   * - 3
+     - 14
+     - 169 at 80 to 90%
+     - ``decode/carried[374]/D`` (``decode/_07309_``)
+
+The fourth run (started by hand with the same command and the list of three nets kept, 16:49 to 17:20) routed 15
+nets again and finished: 234 violations after the first iteration, then 24, 12, 2, 2 and 0 (12.9 min of detailed
+route, peak 31.0 GB), with no pin left without access. It wrote ``5_6_fix.odb`` and then extracted it, and on that
+extraction, with the flow's constraints at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Threshold stage (before)
+     - After ``make fix``
+   * - setup at SS
+     - -17.1 ps (TNS -50.2 ps)
+     - +1.6 ps (TNS 0)
+   * - hold at SS
+     - -5.5 ps
+     - +4.7 ps
+   * - hold at FF
+     - -6.1 ps
+     - +1.3 ps
+   * - data slew, capacitance and fanout at SS
+     - 2 pins over 320 ps
+     - none over
+
+These are the stage's own figures, on the flow's SDC and one extraction; sign-off has not read this database, since
+the final stage, GDS and a whole sign-off (about two hours) did not fit in the session. The stage's figures before
+its changes equal sign-off's on the same database to 0.1 ps. The Makefile now allows six runs of the stage, since
+run O needed four; that loop as a whole has not been run.
+
+So the stage is not yet part of the flow to GDS: ``make fix`` runs it alone, and the final stage takes the threshold
+database as before, until a whole sign-off has read the stage's result. What is not known: why pins that no change touched have
 no access point in the incremental route (the help's hint is that this is common in an ECO's route on a routed
-block), and whether the retry's second global route handed every net new guides. The next tries are to route the
-pin's net in the same first pass (destroying the wires of the nets on the pins that the router names, before the
-first detailed route, from a dry run of pin access), and to read the guides that the second global route writes.
+block), and why the first iteration works over the whole die with violations in the hundreds for a dozen changed
+nets. The next tries are to find every such pin before the route (a pin-access pass alone, if the router offers
+one), and to route the changed nets in a scratch session in which every other net is held as special wiring, as the
+help describes for metal-only changes, splicing their wires back into the database.

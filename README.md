@@ -17,9 +17,10 @@ list. What is left is three small classes, each on a few endpoints that no thres
 -17.1 ps at SS on 7 clock-gate enables behind `decode/out_empty` (TNS -50.2 ps), hold -6.1 ps at FF on two scan
 inputs fed straight from registers, and data slew of 351 ps at SS on two far loads of one long net. A stage that
 repairs all three by rule (`make fix`, flow/fix.tcl: an earlier clock for the launching register, hold buffers, a
-buffer in front of the far loads) decides and places its changes, but its incremental detailed route stopped on a
-pin without access point on an untouched net, and its retry ripped up the design, so it is not yet part of the
-flow. signoff/pending holds each miss with its cause.
+buffer in front of the far loads) routed its changes clean on run O's database on its fourth run, each run after
+the first also routing a net whose pin the router had found without access, and on its own extraction it reads
+setup +1.6 ps at SS and hold +4.7 ps at SS and +1.3 ps at FF, with no slew miss. Sign-off has not read that
+database yet, so the stage is not yet part of the flow to GDS. signoff/pending holds each miss with its cause.
 
 ## Targets and results
 
@@ -127,14 +128,15 @@ See `signoff/pending` for each miss with its figure and cause, from run O.
 
 - Setup at SS: -17.1 ps on 7 clock-gate enables in the miss queue, all launched by `decode/out_empty` across the
   die, on paths already at SLVT (run O). `make fix` moves that register's clock to its leaf buffer's input, 41.6 ps
-  earlier, but its route does not yet end clean (runs/trial16.rst).
+  earlier; sign-off has not yet read its result (runs/trial16.rst).
 - Hold: -5.5 ps at SS, -4.0 ps at TT and -6.1 ps at FF on the scan input of `gen_bank[3].bank.beat_data[223]`, and
   -2.6 ps at FF on that of `missq.waiter_entry[247]`, each fed straight from a register; `make fix` puts buffers
-  in front of them, with the same open route.
+  in front of them.
 - Data slew: 2 pins at 351.3 ps at SS (334 ps at FF) at the far end of `net40071`, a wire-limited net of 14 loads;
-  `make fix` puts a buffer in front of its far loads, with the same open route.
-- The last-repair stage's incremental detailed route stops on DRT-1231 at a scan-enable pin that no change touched,
-  and its retry ripped up the design; until that is understood the stage stays out of the flow to GDS.
+  `make fix` puts a buffer in front of its far loads.
+- The last-repair stage (`make fix`) needed four runs on run O to route clean, each stopped by a pin without access
+  point on a net that no change touched; its result (+1.6 ps setup, +4.7/+1.3 ps hold, no slew miss on its own
+  extraction) has not been read by sign-off, and the stage joins the flow to GDS only once it has.
 - The clock tree misses insertion and skew at global route: it loses its balance on the tree nets that cross an
   SRAM, and two changes that kept taps and branches off the SRAMs made it worse (runs/trial14.rst).
 - Four mutants survive with no legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106,
