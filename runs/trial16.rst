@@ -188,3 +188,14 @@ block), and why the first iteration works over the whole die with violations in 
 nets. The next tries are to find every such pin before the route (a pin-access pass alone, if the router offers
 one), and to route the changed nets in a scratch session in which every other net is held as special wiring, as the
 help describes for metal-only changes, splicing their wires back into the database.
+
+Sign-off's timing of the last-repair stage's result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage's database of run O was taken through the flow's final stage in a scratch folder
+(/var/cache/perthite/fixO, no GDS) and judged by ``signoff run --only slack,electrical`` (build/signoff/fixO of run
+O's checkout, 17:26 to 17:52). Every timing and electrical item passes in both modes at SS, TT and FF: setup
++1.6 ps and hold +1.3 ps at worst, no slew, capacitance or fanout miss. Each check fails only on its pending row,
+which the tool asks to remove because nothing fails under it. The verdict of that partial run is SIGNOFF FAIL for
+that reason, with every other check not run. The rows stay until a whole ``make signoff`` with the stage in the
+flow has read the same figures together with DRC, LVS and the rest.
