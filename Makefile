@@ -72,14 +72,14 @@ $(RESULTS)/5_5_vt.odb: $(RESULTS)/5_4_eco.odb flow/vt_swap.tcl flow/vt_apply.tcl
 	$(ORFS) run RUN_SCRIPT=flow/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
 	cp $(RESULTS)/5_5_vt.odb $(RESULTS)/5_route.odb
 
-# last repairs of a few endpoints, with only the changed nets routed again; not yet part of the flow to GDS, since its
-# detailed route has not yet ended clean (runs/trial16.rst)
+# last repairs of a few endpoints, with only the changed nets routed again (flow/fix.tcl)
 fix: $(RESULTS)/5_6_fix.odb
 
 # A run that stops on a pin without access point lists that pin's net in 5_6_fix_reroute.txt; the next run, in a fresh
-# session, routes it again too. Six runs at most: run O needed four (runs/trial16.rst).
-$(RESULTS)/5_6_fix.odb: $(RESULTS)/5_5_vt.odb flow/fix.tcl
-	rm -f $(RESULTS)/5_6_fix_reroute.txt
+# session, routes it again too. The list starts from flow/fix_reroute.txt, the nets that run O's route of the stage
+# found without access; six runs at most (runs/trial16.rst).
+$(RESULTS)/5_6_fix.odb: $(RESULTS)/5_5_vt.odb flow/fix.tcl flow/fix_reroute.txt
+	grep -v '^#' flow/fix_reroute.txt > $(RESULTS)/5_6_fix_reroute.txt
 	for attempt in 1 2 3 4 5 6; do \
 	  $(ORFS) run RUN_SCRIPT=flow/fix.tcl RUN_LOG_NAME_STEM=5_6_fix_$$attempt && break; \
 	  test $$attempt -lt 6 && test -s $(RESULTS)/5_6_fix_reroute.txt || exit 1; \
@@ -88,7 +88,7 @@ $(RESULTS)/5_6_fix.odb: $(RESULTS)/5_5_vt.odb flow/fix.tcl
 
 final: $(RESULTS)/6_final.odb
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_5_vt.odb flow/final.tcl
+$(RESULTS)/6_final.odb: $(RESULTS)/5_6_fix.odb flow/final.tcl
 	$(ORFS) do-finish
 
 gds: $(RESULTS)/6_final.gds

@@ -16,10 +16,11 @@
 #   driver and its far loads (those at 60% of the farthest load's distance or more, with 60 ps of setup), which the
 #   buffer then drives. The slew was the far end's wire, not the driver: it read 351 ps at SS and 334 ps at FF.
 #
-# The stage is not yet part of the flow to GDS (`make fix` runs it alone). On run O its route stopped on DRT-1231 at a
-# scan-enable pin of a register that no change touched, and a retry in the same session then ripped up the design
-# (42,826 violations at 80% of its first iteration) and was stopped (runs/trial16.rst); a retry now runs in a fresh
-# session, and the fourth such run on run O routed clean. Sign-off has not yet read the stage's result.
+# The stage is part of the flow to GDS: the final stage reads its database. On run O its route stopped on DRT-1231
+# at a scan-enable pin of a register that no change touched, and a retry in the same session then ripped up the
+# design (42,826 violations at 80% of its first iteration) and was stopped (runs/trial16.rst); a retry now runs in a
+# fresh session with that pin's net routed again too, and the fourth such run on run O routed clean. The three nets
+# that it found are listed in flow/fix_reroute.txt, from which each run of the stage starts.
 #
 # Every decision is taken before any change, on the extraction of the threshold stage (5_5_vt.spef, the wires of
 # the ECO's route, which the swaps didn't change). No extraction runs before the database is written: extraction

@@ -19,8 +19,9 @@ inputs fed straight from registers, and data slew of 351 ps at SS on two far loa
 repairs all three by rule (`make fix`, flow/fix.tcl: an earlier clock for the launching register, hold buffers, a
 buffer in front of the far loads) routed its changes clean on run O's database on its fourth run, each run after
 the first also routing a net whose pin the router had found without access, and on its own extraction it reads
-setup +1.6 ps at SS and hold +4.7 ps at SS and +1.3 ps at FF, with no slew miss. Sign-off has not read that
-database yet, so the stage is not yet part of the flow to GDS. signoff/pending holds each miss with its cause.
+setup +1.6 ps at SS and hold +4.7 ps at SS and +1.3 ps at FF, with no slew miss; sign-off's slack and electrical
+checks on that database pass every item (runs/trial16.rst). The stage is now part of the flow to GDS, and its two
+pending rows are removed; no whole run of the flow with it has ended yet.
 
 ## Targets and results
 
@@ -114,7 +115,7 @@ pins, chains, routing layers and the SLVT share.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (1,586 s for `.ci/run` on a clean checkout of commit 822b4c8 with an empty HOME): `signoff run --only lock,design,bench,coverage,mutants -j 8`, the four-state check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
-| `make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make vt`, `make final`, `make gds` (and `make fix`, the last-repair stage, run alone and not yet in the flow) | the flow by stage: `cts` builds the clock tree with `flow/clock_tree.py` and repairs against it, `global-route` routes, sizes the tree again on global-route parasitics and repairs (flow/grt_repair.tcl), `route` is the detailed route at a pinned thread count, `eco` repairs on extracted parasitics, routes the changed nets globally and then routes every net again from its guides, and `vt` swaps cells between threshold flavors on the ECO's extraction (flow/vt_swap.tcl) and applies the swaps to the routed database (flow/vt_apply.tcl) |
+| `make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make vt`, `make final`, `make fix`, `make gds` | the flow by stage: `cts` builds the clock tree with `flow/clock_tree.py` and repairs against it, `global-route` routes, sizes the tree again on global-route parasitics and repairs (flow/grt_repair.tcl), `route` is the detailed route at a pinned thread count, `eco` repairs on extracted parasitics, routes the changed nets globally and then routes every net again from its guides, and `vt` swaps cells between threshold flavors on the ECO's extraction (flow/vt_swap.tcl) and applies the swaps to the routed database (flow/vt_apply.tcl), and `fix` makes the last repairs by rule and routes only the changed nets again (flow/fix.tcl) |
 | `make clock-tree` | the clock figures on the global-route database by default (`DATABASE=` for another): insertion, skew and gate lead at SS, slew at TT, skew at FF, and `make port-clocks` |
 | `make bench`, `make test-units`, `make xcheck`, `make scan-sim`, `make model`, `make model-faults` | the full-chip testbench, the decoder's unit testbench, the four-state check, the scan shift simulation, the protocol models and their planted faults |
 | `make port-clocks` | clock arrival at the port registers at SS and FF, on the clock-tree database by default |
@@ -126,17 +127,10 @@ pins, chains, routing layers and the SLVT share.
 
 See `signoff/pending` for each miss with its figure and cause, from run O.
 
-- Setup at SS: -17.1 ps on 7 clock-gate enables in the miss queue, all launched by `decode/out_empty` across the
-  die, on paths already at SLVT (run O). `make fix` moves that register's clock to its leaf buffer's input, 41.6 ps
-  earlier; sign-off has not yet read its result (runs/trial16.rst).
-- Hold: -5.5 ps at SS, -4.0 ps at TT and -6.1 ps at FF on the scan input of `gen_bank[3].bank.beat_data[223]`, and
-  -2.6 ps at FF on that of `missq.waiter_entry[247]`, each fed straight from a register; `make fix` puts buffers
-  in front of them.
-- Data slew: 2 pins at 351.3 ps at SS (334 ps at FF) at the far end of `net40071`, a wire-limited net of 14 loads;
-  `make fix` puts a buffer in front of its far loads.
-- The last-repair stage (`make fix`) needed four runs on run O to route clean, each stopped by a pin without access
-  point on a net that no change touched; its result (+1.6 ps setup, +4.7/+1.3 ps hold, no slew miss on its own
-  extraction) has not been read by sign-off, and the stage joins the flow to GDS only once it has.
+- Setup -17.1 ps, hold -6.1 ps and data slew 351.3 ps of run O: `make fix` repairs them, and sign-off's slack and
+  electrical checks pass every item on its result (runs/trial16.rst); no whole run with the stage in the flow has
+  ended yet. The stage needed four runs on run O to route clean, each stopped by a pin without access point on a net
+  that no change touched; why those pins lose access in the incremental route is not understood.
 - The clock tree misses insertion and skew at global route: it loses its balance on the tree nets that cross an
   SRAM, and two changes that kept taps and branches off the SRAMs made it worse (runs/trial14.rst).
 - Four mutants survive with no legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106,
