@@ -173,3 +173,12 @@ the figures of the last recorded whole run (see the README). Clock figures at gl
      - 0 by the router; sign-off's DRC passes
      - see record
      - :doc:`trial16`
+   * - trial17 (make fix's result on run O through final, GDS and a whole sign-off; the stage in the flow)
+     - GDS by hand in a scratch folder, whole sign-off without record: every design check passes, record fails
+     - +1.6 at SS, +182.6 at TT, +234.0 at FF (sign-off)
+     - 0
+     - +4.7 at SS, +5.6 at TT, +1.3 at FF (sign-off)
+     - 0 at the main global route
+     - 0 by the router; sign-off's DRC passes
+     - see record
+     - :doc:`trial17`

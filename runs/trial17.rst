@@ -1,0 +1,63 @@
+Trial 17: the last-repair stage in the flow to GDS
+==================================================
+
+Whole sign-off of make fix's result on run O
+--------------------------------------------
+
+Run O's fix database (``5_6_fix.odb``, the stage's fourth run, runs/trial16.rst) went through the final stage in a
+scratch folder (/var/cache/perthite/fixO/flow, every earlier result linked from run O's build folder and
+``5_route.odb`` linked to ``5_6_fix.odb``), then through ORFS's ``do-gds`` in the same folder, and then a whole
+``signoff run`` without ``--record`` (checkout of commit ce3336b, ``-D work=`` that folder, ``--out
+build/signoff/fixO-full``, ``-j 3``; 20:33, 5,588 s). This is not a clean run: the stages before the fix stage are
+run O's, and the GDS was made by hand in that folder.
+
+The verdict is **SIGNOFF FAIL** with 28 checks passing, not applicable frozen, antenna, rebuilt, levels and faults,
+and one failure: ``record``, whose only failed item is ``setup_slack_ns: 0.001585, recorded as -0.017068 (within
+0.0182)``, that is, the new setup slack differs from run O's in runs/signoff.csv, which a run without ``--record``
+does not rewrite. Every check of the design passes on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - func setup
+     - +1.6 ps, ``missq.waiter_state[43]`` to ``missq.waiter_store[26].gate.icg_clone1234/ENA``
+     - +182.6 ps
+     - +234.0 ps
+   * - func hold
+     - +4.7 ps, scan input of ``gen_bank[5].bank.beat_data[40]``
+     - +5.6 ps
+     - +1.3 ps, ``decode/recip/quotient_less[252]/D``
+   * - output setup, output hold
+     - +49.4 ps, +88.6 ps
+     - +194.8 ps, +62.2 ps
+     - +272.4 ps, +46.0 ps
+   * - data slew (limit 320 ps)
+     - 318.3 ps on ``place23230/A``
+     - 315.4 ps
+     - 318.4 ps on ``gen_bank[6].bank.beat_gate.icg_clone1107/SE``
+   * - port-register skew, ``clk`` func (limit 45.5 ps)
+     - 25.6 ps
+     - 21.8 ps
+     - 19.9 ps
+
+Shift mode: hold as in func, setup at least 4.88 ns; the shift port-register skew reads 40.7 ps at SS (limit 500 ps),
+from ``decode/out_empty`` clocked 41.6 ps earlier by the fix stage. Clock-pin slew at TT 58.7 ps, 0 of 20,746 pins
+over 60 ps. Capacitance worst 21.1 fF of 23.04 fF. DRC passes on 130 of the 646 windows (97,752 markers in the 19
+rules that stock blocks break too are not judged); routing: 0 opens of 126,588 nets, 0 shorts, 0 rule violations;
+LVS passes (0 opens of 126,590 nets). IR drop 0.64% (4.04 mV) on VDD and 0.78% (4.90 mV) on VSS; power 80.48 mW
+(SRAMs 42.3 mW, clock 7.5 mW, leakage 3.4 mW), estimates on the SRAM's typical-only view. Placed cells 124,084;
+wire 1.51 m; mutants 26 of 30 and 20 of 20 in control.
+
+The fix stage's own extraction (runs/trial16.rst) and sign-off's agree: setup +1.6 ps at SS, hold +1.3 ps at FF.
+
+The flow change
+---------------
+
+Commit ce3336b puts the stage into the flow to GDS: the final stage depends on ``5_6_fix.odb``, and the stage's
+list of nets routed again without a change starts from flow/fix_reroute.txt, the three nets whose pins run O's
+route found without access point (net23952, net23956, ``decode/_07309_``), so that a clean run needs one run of the
+stage where run O needed four. The retry in a fresh session stays for any other such pin. signoff/pending is empty.
