@@ -61,3 +61,20 @@ Commit ce3336b puts the stage into the flow to GDS: the final stage depends on `
 list of nets routed again without a change starts from flow/fix_reroute.txt, the three nets whose pins run O's
 route found without access point (net23952, net23956, ``decode/_07309_``), so that a clean run needs one run of the
 stage where run O needed four. The retry in a fresh session stays for any other such pin. signoff/pending is empty.
+
+Run P
+-----
+
+Run P is ``make signoff`` from a clean checkout of commit ce3336b in an empty build folder (/work/relP, build folder
+/var/cache/perthite/relP-build), started once at 18:50 and not touched. For its first 1 h 45 min the whole
+sign-off above ran beside it with three threads.
+
+Every stage before the fix stage repeated run O figure for figure: +0.57 ps of setup and +7.80 ps of hold after the
+repair at global route, 66,148 violations in the first iteration of the detailed route and 0 at its end (52.8 min,
+peak 28.0 GB), -81.3 ps of setup and -7.6 ps of hold on the ECO's repair, and after the threshold stage (521 cells
+swapped, the wires of 1,335 nets on them unchanged) setup -17.1 ps at SS (TNS -50.2 ps), hold -5.5 ps at SS and
+-6.1 ps at FF. The fix stage needed one run (23:21 to 23:48): it made the same five repairs as on run O (the clock
+of ``decode/out_empty`` from its leaf buffer's input, 41.6 ps earlier; 2, 2 and 1 hold buffers at the scan inputs
+of ``decode/id_moved``, ``gen_bank[3].bank.beat_data[223]`` and ``missq.waiter_entry[247]``; ``net40071``'s 3 far
+loads behind a buffer), routed the 15 nets again (24, 12, 2, 2 and 0 violations, 13.6 min, peak 31.2 GB) and read
+setup +1.6 ps at SS (TNS 0) and hold +4.7 ps at SS and +1.3 ps at FF on its own extraction.
