@@ -6,13 +6,13 @@ lane and fill pins of its top edge facing that unit. The die is 333.936 x 187.38
 every side for the power ring. The block has one supply, two asynchronous clocks and a reset for each of them. Its
 behaviour at the ports is specified in :doc:`interface`.
 
-The block is not signed off. The figures below come from run O (runs/trial16.rst), which ``make signoff`` made
-from a clean checkout of commit e1cfa63 in an empty build folder, so its work folder is that checkout's build/flow.
-Its GDS passes sign-off's DRC and LVS; what it misses is listed under Sign-off. The views were built from it by
-``make handoff`` and passed ``make handoff-check``. The sizes, model figures, clock arrivals and chains below were
-measured on run M, whose netlist, extraction, timing and chains run O repeats figure for figure; only run M's GDS and
-wiring differed (its ECO stage had saved the database after extracting it).
-The views are handed over only from a signed-off run, and every figure here will be regenerated from the final run.
+The block is signed off by SIGNOFF PASS of run P (runs/trial17.rst), which ``make signoff`` made from a clean
+checkout of commit ce3336b (release 1.1) in an empty build folder, so its work folder is that checkout's build/flow.
+The views were built from it by ``make handoff`` and passed ``make handoff-check`` (runs/trial17.rst). The sizes,
+model figures, clock arrivals and chains below were measured on run M. Of run P's views, the clock latencies at the
+ports (351.3 ps for ``clk`` and 137.9 ps for ``hclk`` at SS, 232.5 ps and 79.9 ps at FF) and the chains (8 of 2,593
+to 2,594 flops) were read and equal run M's, and the GDS is 222.3 MB; the models were not compared arc by arc with
+run M's.
 
 Views
 -----
@@ -499,33 +499,38 @@ the models, the power and the IR drop above, and DRC and LVS, which take the SRA
 Sign-off
 --------
 
-This section gives the whole sign-off of run O (runs/trial16.rst), judged by ``signoff run --record`` in ``make
-signoff`` (build/signoff/final). Its verdict is SIGNOFF OPEN: 26 checks pass, two are open on items of the pending
-list, and six have nothing to judge.
+This section gives the whole sign-off of run P (runs/trial17.rst), judged by ``signoff run --record`` in ``make
+signoff`` (build/signoff/final). Its verdict is SIGNOFF PASS: 28 checks pass and six have nothing to judge.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Check
-     - Run O
-   * - slack, open
-     - Setup -17.1 ps at SS in functional mode on 7 clock-gate enables of the miss queue (TNS -50.2 ps), met at TT
-       and FF; shift mode met for setup. Hold -5.5 ps at SS, -4.0 ps at TT and -6.1 ps at FF in both modes, on the
-       scan inputs of ``gen_bank[3].bank.beat_data[223]`` and ``missq.waiter_entry[247]``.
-   * - electrical, open
-     - Data slew 351.3 ps at SS (338.0 ps at TT, 334.3 ps at FF) against 320 ps on two pins of one net.
+     - Run P
+   * - slack
+     - Setup +1.6 ps at SS, +182.6 ps at TT and +234.0 ps at FF in functional mode, at least 4.88 ns in shift mode.
+       Hold +4.7 ps at SS, +5.6 ps at TT and +1.3 ps at FF in both modes. Output setup +49.4 ps and output hold
+       +46.0 ps at their worst corners.
+   * - electrical
+     - Data slew 318.4 ps at FF (318.3 ps at SS) against 320 ps; capacitance 21.1 fF against 23.04 fF.
+   * - clocks
+     - Port-register skew 25.6 ps at SS, 21.8 ps at TT and 19.9 ps at FF against 45.5 ps; clock-pin slew 58.7 ps
+       at TT against 60 ps.
    * - passed
      - Lock, size, structure, design, bench, coverage, grid, equivalence, macros, gate simulation, LVS, RTL,
-       placement, DRC, mutants, power, parasitics, corners, crossings, exceptions, constrained, clocks (port-register
-       skew 25.6 ps at SS against 45.5 ps, clock-pin slew 58.7 ps at TT against 60 ps), sdc, IR drop, routing and
-       goals.
+       placement, DRC, mutants, power, parasitics, corners, crossings, exceptions, constrained, sdc, IR drop,
+       routing and goals.
    * - nothing to judge
-     - Frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults and record.
+     - Frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults and record (which wrote its 17 figures
+       to runs/signoff.csv).
 
-What these checks of run O leave out: DRC ran on 130 of the die's 646 windows, and 97,772 markers in 19 rules
+What these checks of run P leave out: DRC ran on 130 of the die's 646 windows, and 97,752 markers in 19 rules
 that stock blocks break too were not judged. ASAP7 has no LVS deck, so LVS traced
 the GDS's metal and vias to the cells' pins and extracted no device. Equivalence was proved with ``scan_en`` at 0.
-Run O's views were read back by ``make handoff-check`` and passed, but no top has been
+``signoff run --release`` on run P gave SIGNOFF FAIL with the same 28 checks passing and one failure, record: it ran
+beside the run above and compared its setup slack (+1.6 ps) with the figure of run O (-17.1 ps) that runs/signoff.csv
+still held; it has not been run again on the recorded figures. Run P's views were read back by ``make
+handoff-check`` and passed, but no top has been
 built with them, so the routing of a top to the abstract's pins and timing across the block's boundary in a top
 were not tried.

@@ -78,3 +78,28 @@ of ``decode/out_empty`` from its leaf buffer's input, 41.6 ps earlier; 2, 2 and 
 of ``decode/id_moved``, ``gen_bank[3].bank.beat_data[223]`` and ``missq.waiter_entry[247]``; ``net40071``'s 3 far
 loads behind a buffer), routed the 15 nets again (24, 12, 2, 2 and 0 violations, 13.6 min, peak 31.2 GB) and read
 setup +1.6 ps at SS (TNS 0) and hold +4.7 ps at SS and +1.3 ps at FF on its own extraction.
+
+Sign-off of run P
+~~~~~~~~~~~~~~~~~
+
+The final stage and GDS followed (6_final.gds at 00:00). ``signoff run --record`` in ``make signoff``
+(build/signoff/final of run P's checkout, ``-j 6``, 00:00 to 01:41) gives **SIGNOFF PASS**: 28 checks pass, and
+frozen, antenna, rebuilt, levels, faults and record (which wrote its 17 figures to runs/signoff.csv) have nothing to
+judge. Every figure equals that of the whole sign-off of run O's fix database above: setup +1.6 ps at SS, +182.6 ps
+at TT, +234.0 ps at FF; hold +4.7, +5.6 and +1.3 ps; shift setup at least 4.88 ns; output setup +49.4 ps and output
+hold +46.0 ps at their worst corners; data slew 318.4 ps against 320 ps; port-register skew 25.6, 21.8 and 19.9 ps;
+clock-pin slew 58.7 ps at TT; DRC 0 judged violations on 130 of 646 windows (97,752 markers in 19 rules that stock
+blocks break too, not judged); routing 0 opens, 0 shorts, 0 rule violations; LVS passes; IR drop 0.64% (4.04 mV)
+VDD and 0.78% (4.90 mV) VSS; power 80.48 mW (SRAMs 42.3, clock 7.5, leakage 3.4 mW; estimates on the SRAM's
+typical-only view); 104,904 cells after synthesis, 124,084 placed; die 62,572.9 um2; wire 1.51 m; coverage 99.9% of
+lines and 99.8% of branches; mutants 26 of 30 and 20 of 20 in control.
+
+``signoff run --release`` (``--out build/signoff/release``, ``-j 5``) was started beside it at 00:01 and gave
+SIGNOFF FAIL: the same 28 checks pass and record fails on one item, ``setup_slack_ns: 0.001585, recorded as
+-0.017068``, since it read runs/signoff.csv (run O's figures) before the ``--record`` run rewrote it. It has not
+been run again on the recorded figures.
+
+``make handoff WORK_HOME=build/flow`` and ``make handoff-check`` ran on run P at 00:01 and passed: GDS 222.3 MB,
+LEF 0.40 MB, netlists 20.2 MB and 36.9 MB (with supplies), SPEF 281.6 MB at each corner, Liberty 2.32 MB (SS) and
+2.32 MB (FF), pin table 0.12 MB, chain table 1.6 MB (8 chains of 2,593 to 2,594 flops); clock latency at the ports
+351.3 ps (``clk``) and 137.9 ps (``hclk``) at SS, 232.5 ps and 79.9 ps at FF.
