@@ -103,3 +103,15 @@ been run again on the recorded figures.
 LEF 0.40 MB, netlists 20.2 MB and 36.9 MB (with supplies), SPEF 281.6 MB at each corner, Liberty 2.32 MB (SS) and
 2.32 MB (FF), pin table 0.12 MB, chain table 1.6 MB (8 chains of 2,593 to 2,594 flops); clock latency at the ports
 351.3 ps (``clk``) and 137.9 ps (``hclk``) at SS, 232.5 ps and 79.9 ps at FF.
+
+Own checks of run P
+~~~~~~~~~~~~~~~~~~~
+
+After sign-off, ``make signoff`` ran the project's own checks on run P: the four-state check passes (no unknown
+control output in 598 core cycles); the scan shift simulation passes (8 chains of 2,593 to 2,594 flops, 20,745 scan
+flops, each chain's output following its input after its length, no SRAM enable while ``scan_en`` was high, and a
+lookup answered after the resets); the target check passes 14 of 14 (SLVT 15.2%, 18,825 of 124,084 cells). The
+clock-tree figures fail: at SS insertion 391.0 ps (limit 350) and skew among ``clk`` registers 71.5 ps (limit 50),
+earliest ``decode/out_empty`` at 319.5 ps, which the last-repair stage clocks 41.6 ps early on purpose (60.4 ps
+without it, run O); at TT 2 clock-gate pins at 78.7 ps of slew (limit 60), worst
+``gen_bank[4].bank.beat_gate.icg_clone180/CLK``; gate lead 12.6 ps at SS passes.

@@ -15,9 +15,9 @@ the flow, the last-repair stage (`make fix`) included, and its whole `signoff ru
 SIGNOFF PASS. `signoff run --release` on the same run, run beside it, gives SIGNOFF FAIL on one item only: its record check
 compared run P's setup slack (+1.6 ps) with run O's (-17.1 ps), which runs/signoff.csv still held until the
 `--record` run rewrote it; it has not been run again. Of the project's own checks in
-`make signoff`, the four-state check passes; the scan shift simulation, the target check and the clock-tree figures
-are in runs/trial17.rst where they ended (in runs L2, M and O the clock-tree figures missed their design table on
-insertion and skew, see Open items). Release 1.0 (tag v1.0, commit 6ea431d)
+`make signoff`, the four-state check, the scan shift simulation and the target check pass; the clock-tree figures
+fail their design table (insertion 391.0 ps and skew 71.5 ps at SS, 2 clock-gate pins at 78.7 ps of slew at TT;
+see Open items), so the block's clock tree is not what the plan asked for, although sign-off's clock checks pass. Release 1.0 (tag v1.0, commit 6ea431d)
 was run K, which was not signed off.
 
 ## Targets and results
@@ -36,11 +36,11 @@ was run K, which was not signed off.
 | Signal layers | M1 to M7 | routed on M2 to M7, 0 violations at the end of every detailed route (main, ECO and last-repair); routing, LVS and DRC on sign-off's windows pass | run P, sign-off |
 | Static IR drop, 2 mW per SRAM | within 2% per rail | 0.64% (4.04 mV) on VDD and 0.78% (4.90 mV) on VSS from the bump sites of the integration notes (estimates: the SRAM power is an allowance on a typical-only view) | run P, sign-off |
 | Power, sustained workload at SS | none set | 80.5 mW, of which SRAMs 42.3 mW and clock network 7.5 mW (an estimate, as above) | run P, sign-off |
-| SLVT share | at most 35% of cells | 15.2% (18,824 of 123,997) after the threshold swaps | run O, flow/vt_swap.tcl |
+| SLVT share | at most 35% of cells | 15.2% (18,825 of 124,084) | run P, scripts/check_targets.py |
 | Scan | 8 balanced chains | 8 chains, one of 2,594 flops and seven of 2,593 | run K, chain table of the hand-off views |
 | Port-register clock skew | within 5% of the period (45.5 ps) of the mean | meets by sign-off at every corner: 25.6 ps at SS, 21.8 ps at TT, 19.9 ps at FF for `clk` | run P, sign-off |
 | Clock-pin slew at TT | at most 60 ps | meets by sign-off on every register pin, worst 58.7 ps | run P, sign-off |
-| Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 391.0 ps, skew 60.4 ps at SS (41.0 ps at FF passes), slew 78.7 ps on 2 clock-gate pins at TT; gate lead 12.4 ps passes | run O, `make clock-tree` on the final database |
+| Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 391.0 ps, skew 71.5 ps at SS (60.4 ps before the last-repair stage clocked `decode/out_empty` 41.6 ps early on purpose), slew 78.7 ps on 2 clock-gate pins at TT; gate lead 12.6 ps passes | run P, `make clock-tree` on the final database |
 | Setup and hold at global route, after repair | within about 30 ps, no hold miss | setup +24.4 ps (margin 40 ps), hold +8.6 ps; routed -52.2 ps before the ECO, +0.8 ps after the ECO's repair on extracted parasitics, -127.1 ps after its route | run K, flow/grt_repair.tcl and flow/eco.tcl (runs/trial13.rst) |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
 | Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,904 cells after synthesis by sign-off's count, 125,305 placed after the tree, repair and ECO | run K, sign-off |
@@ -129,8 +129,11 @@ signoff/pending is empty: run P passes every check of `signoff`.
   net that no change touched; the three nets are now listed in flow/fix_reroute.txt and run P needed one run. Why
   those pins lose access in the incremental route is not understood.
 - Setup at SS (+1.6 ps), hold at FF (+1.3 ps) and data slew (318.4 ps of 320 ps) pass with little room (run P).
-- The clock tree misses insertion and skew at global route: it loses its balance on the tree nets that cross an
-  SRAM, and two changes that kept taps and branches off the SRAMs made it worse (runs/trial14.rst).
+- The clock tree misses insertion (391.0 ps against 350 ps) and skew (71.5 ps against 50 ps at SS, run P): it loses
+  its balance on the tree nets that cross an SRAM, and two changes that kept taps and branches off the SRAMs made
+  it worse (runs/trial14.rst, three trees in all). 11.1 ps of run P's skew is the last-repair stage's earlier clock
+  at `decode/out_empty`. Untried: lower tree levels that never cross an SRAM, or M6 and M7 for every tree net that
+  crosses a macro.
 - Four mutants survive with no legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106,
   itd_round.sv:100, and itd_missq.sv:1028 and :1041.
 - runs/signoff.csv comes from run P's whole run (`--record`).
