@@ -8,11 +8,11 @@ behaviour at the ports is specified in :doc:`interface`.
 
 The block is signed off by SIGNOFF PASS of run P (runs/trial17.rst), which ``make signoff`` made from a clean
 checkout of commit ce3336b (release 1.1) in an empty build folder, so its work folder is that checkout's build/flow.
-The views were built from it by ``make handoff`` and passed ``make handoff-check`` (runs/trial17.rst). The sizes,
-model figures, clock arrivals and chains below were measured on run M. Of run P's views, the clock latencies at the
-ports (351.3 ps for ``clk`` and 137.9 ps for ``hclk`` at SS, 232.5 ps and 79.9 ps at FF) and the chains (8 of 2,593
-to 2,594 flops) were read and equal run M's, and the GDS is 222.3 MB; the models were not compared arc by arc with
-run M's.
+The views were built from it by ``make handoff`` and passed ``make handoff-check`` (runs/trial17.rst). The sizes in
+the table of views are run P's; the model figures, clock arrivals and chains in the later sections were measured on
+run M. Of run P's views, the clock latencies at the ports (351.3 ps for ``clk`` and 137.9 ps for ``hclk`` at SS,
+232.5 ps and 79.9 ps at FF) and the chains (8 of 2,593 to 2,594 flops) were read and equal run M's; the models were
+not compared arc by arc with run M's.
 
 Views
 -----
@@ -29,10 +29,10 @@ of the views.
 
    * - File
      - Contents
-     - Size, run M
+     - Size, run P
    * - ``perthite_itd.gds``
      - The layout as streamed by the flow. The SRAMs are black boxes.
-     - 205 MB
+     - 222.3 MB
    * - ``perthite_itd.lef``
      - Abstract: outline, signal pins, ``VDD`` and ``VSS`` on M9, and obstructions on M1 to M9.
      - 404 kB
@@ -44,10 +44,10 @@ of the views.
      - 36.9 MB
    * - ``perthite_itd_ss.spef``, ``perthite_itd_ff.spef``
      - Parasitics of the final layout for the slow and the fast corner.
-     - 282 MB each
+     - 281.6 MB each
    * - ``perthite_itd_ss.lib``, ``perthite_itd_ff.lib``
      - Timing models of the functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
-     - 2.3 MB each
+     - 2.32 MB each
    * - ``perthite_itd_func_ss.sdc`` and the same for ``ff`` and for mode ``shift``
      - Constraints at the block's boundary, for each mode and corner.
      - 0.66 MB each
