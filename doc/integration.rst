@@ -528,9 +528,9 @@ signoff`` (build/signoff/final). Its verdict is SIGNOFF PASS: 28 checks pass and
 What these checks of run P leave out: DRC ran on 130 of the die's 646 windows, and 97,752 markers in 19 rules
 that stock blocks break too were not judged. ASAP7 has no LVS deck, so LVS traced
 the GDS's metal and vias to the cells' pins and extracted no device. Equivalence was proved with ``scan_en`` at 0.
-``signoff run --release`` on run P gave SIGNOFF FAIL with the same 28 checks passing and one failure, record: it ran
-beside the run above and compared its setup slack (+1.6 ps) with the figure of run O (-17.1 ps) that runs/signoff.csv
-still held; it has not been run again on the recorded figures. Run P's views were read back by ``make
+``signoff run --release`` on run P, run alone on the figures that run P recorded, gives SIGNOFF PASS with 29 checks
+passing (the 28 above and the release bars' goals check) and record passing (runs/trial17.rst). A first
+``--release`` run beside the ``--record`` run had failed record only, having read run O's figures. Run P's views were read back by ``make
 handoff-check`` and passed, but no top has been
 built with them, so the routing of a top to the abstract's pins and timing across the block's boundary in a top
 were not tried.

@@ -183,7 +183,7 @@ the figures of the last recorded whole run (see the README). Clock figures at gl
      - see record
      - :doc:`trial17`
    * - trial17, run P (make signoff from a clean checkout of ce3336b, the last-repair stage in the flow)
-     - GDS and whole sign-off: SIGNOFF PASS, 28 checks; --release beside it fails record only
+     - GDS and whole sign-off: SIGNOFF PASS, 28 checks; --release on the recorded figures: SIGNOFF PASS, 29 checks
      - +1.6 at SS, +182.6 at TT, +234.0 at FF (sign-off)
      - 0
      - +4.7 at SS, +5.6 at TT, +1.3 at FF (sign-off)

@@ -96,8 +96,13 @@ lines and 99.8% of branches; mutants 26 of 30 and 20 of 20 in control.
 
 ``signoff run --release`` (``--out build/signoff/release``, ``-j 5``) was started beside it at 00:01 and gave
 SIGNOFF FAIL: the same 28 checks pass and record fails on one item, ``setup_slack_ns: 0.001585, recorded as
--0.017068``, since it read runs/signoff.csv (run O's figures) before the ``--record`` run rewrote it. It has not
-been run again on the recorded figures.
+-0.017068``, since it read runs/signoff.csv (run O's figures) before the ``--record`` run rewrote it.
+
+``signoff run --release`` was run again on run P the next day, once, alone, on the figures that run P had recorded
+(the same checkout, whose runs/signoff.csv equals the committed one; ``--out build/signoff/release2``, ``-j 6``,
+02:28 to 03:58). It gives **SIGNOFF PASS perthite_itd: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults**. Against the ``--record`` run it adds the release bars' goals check (4 of 4 items) and record passes (19 of 19
+items), with the same 17 figures (setup slack 1.585 ps, hold slack 1.265 ps, power 80.484 mW, die 62,573 um2).
 
 ``make handoff WORK_HOME=build/flow`` and ``make handoff-check`` ran on run P at 00:01 and passed: GDS 222.3 MB,
 LEF 0.40 MB, netlists 20.2 MB and 36.9 MB (with supplies), SPEF 281.6 MB at each corner, Liberty 2.32 MB (SS) and

@@ -12,9 +12,9 @@ is hardened flat in ASAP7 for 1.1 GHz.
 **Status: SIGNOFF PASS (run P), release 1.1, tag v1.1 at commit ce3336b.** Run P is `make signoff` from a clean
 checkout of commit ce3336b in an empty build folder, run once, whole (runs/trial17.rst). Every stage to GDS ran in
 the flow, the last-repair stage (`make fix`) included, and its whole `signoff run --record` in both modes gives
-SIGNOFF PASS. `signoff run --release` on the same run, run beside it, gives SIGNOFF FAIL on one item only: its record check
-compared run P's setup slack (+1.6 ps) with run O's (-17.1 ps), which runs/signoff.csv still held until the
-`--record` run rewrote it; it has not been run again. Of the project's own checks in
+SIGNOFF PASS. `signoff run --release` on the same run, on the figures that it recorded, gives SIGNOFF PASS with 29
+checks passing, the release bars' goals check and record included (a first `--release` run beside the `--record`
+run had failed record only, having read run O's figures). Of the project's own checks in
 `make signoff`, the four-state check, the scan shift simulation and the target check pass; the clock-tree figures
 fail their design table (insertion 391.0 ps and skew 71.5 ps at SS, 2 clock-gate pins at 78.7 ps of slew at TT;
 see Open items), so the block's clock tree is not what the plan asked for, although sign-off's clock checks pass. Release 1.0 (tag v1.0, commit 6ea431d)
@@ -124,7 +124,6 @@ pins, chains, routing layers and the SLVT share.
 
 signoff/pending is empty: run P passes every check of `signoff`.
 
-- `signoff run --release` has not been run on the figures that run P recorded (see Status).
 - The last-repair stage needed four runs on run O to route clean, each stopped by a pin without access point on a
   net that no change touched; the three nets are now listed in flow/fix_reroute.txt and run P needed one run. Why
   those pins lose access in the incremental route is not understood.
