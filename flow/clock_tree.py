@@ -196,6 +196,53 @@ def location_of_port(name):
     raise SystemExit(f"clock tree: port {name} has no pin")
 
 
+# zones
+# With CLOCK_ZONES=1 no region, branch or group net crosses an SRAM. Below the top of the SRAMs a sink belongs to
+# the channel between two SRAM columns (split at the columns' centres); above them, to one half of the band, split
+# at the median of its sinks. Each zone takes regions in proportion to its sinks, at least one, and is one group,
+# so only the arms, which are nets of one load, cross an SRAM.
+zoned = os.environ.get("CLOCK_ZONES", "0") == "1"
+macro_boxes = [(micron(i.getBBox().xMin()), micron(i.getBBox().yMin()), micron(i.getBBox().xMax()),
+                micron(i.getBBox().yMax())) for i in block.getInsts() if i.getMaster().isBlock()]
+
+
+def zone_regions(points, regions):
+    if not macro_boxes:
+        raise SystemExit("clock tree: CLOCK_ZONES=1 but the block has no macros")
+    top = max(box[3] for box in macro_boxes)
+    centres = sorted({(box[0] + box[2]) / 2 for box in macro_boxes})
+    band = points[:, 1] >= top
+    split = float(np.median(points[band, 0])) if band.any() else 0.0
+    keys = []
+    for (x, y), above in zip(points, band):
+        keys.append(("band", int(x >= split)) if above else ("channel", sum(1 for c in centres if c < x)))
+    zones = sorted(set(keys))
+    members = {zone: np.array([i for i, key in enumerate(keys) if key == zone]) for zone in zones}
+    # largest remainder, at least one region a zone
+    share = {zone: len(members[zone]) * regions / len(points) for zone in zones}
+    count = {zone: max(1, int(share[zone])) for zone in zones}
+    for zone in sorted(zones, key=lambda z: share[z] - int(share[z]), reverse=True):
+        if sum(count.values()) >= regions:
+            break
+        count[zone] += 1
+    parts, part_group = [], []
+    for group, zone in enumerate(zones):
+        for part in bisect(points, members[zone], count[zone]):
+            parts.append(part)
+            part_group.append(group)
+        print("clock tree: zone %s %d: %d sinks in %d regions, group %d" % (zone[0], zone[1], len(members[zone]),
+                                                                           count[zone], group))
+    return parts, part_group
+
+
+def off_macro(x, y, margin=2.5):
+    """A point inside a macro moved sideways to the nearer side, out of its halo."""
+    for x0, y0, x1, y1 in macro_boxes:
+        if x0 - margin < x < x1 + margin and y0 - margin < y < y1 + margin:
+            return (x0 - margin if x - x0 < x1 - x else x1 + margin), y
+    return x, y
+
+
 def build(clock, regions, region_groups):
     clock_net = block.findNet(clock)
     registers, gates, memories = sinks_of(clock_net)
@@ -204,7 +251,12 @@ def build(clock, regions, region_groups):
         entries += [("gated", gate, iterm) for iterm in pins]
     entries += [("memory", None, iterm) for iterm in memories]
     points = np.array([location(entry[2]) for entry in entries])
-    parts = bisect(points, np.arange(len(entries)), regions)
+    if zoned and region_groups > 1:
+        parts, part_group = zone_regions(points, regions)
+    else:
+        parts = bisect(points, np.arange(len(entries)), regions)
+        per_group = math.ceil(len(parts) / region_groups)
+        part_group = [number // per_group for number in range(len(parts))]
 
     # gated leaves
     # A gate drives its registers itself, so it is cloned for every leaf group of its registers. The original
@@ -287,10 +339,9 @@ def build(clock, regions, region_groups):
     root = new_buffer("16f", f"{clock}_root", *entry)
     attach(input_of(root), clock_net)
     root_net = drive(root, f"{clock}_root")
-    per_group = math.ceil(len(parts) / region_groups)
     ends = []
-    for group in range(region_groups):
-        members = [tap for tap in region_taps if taps[tap.getName()][1] // per_group == group]
+    for group in range(max(part_group) + 1):
+        members = [tap for tap in region_taps if part_group[taps[tap.getName()][1]] == group]
         ends.append((members, centroid([micron_xy(tap) for tap in members])))
     longest = max(abs(end[0] - entry[0]) + abs(end[1] - entry[1]) for _, end in ends)
     repeats = max(0, math.ceil(longest / repeater_distance) - 1)
@@ -298,7 +349,10 @@ def build(clock, regions, region_groups):
         net = root_net
         arm = []
         for step in range(repeats):
-            repeater = new_buffer("16f", f"{clock}_arm{group}_{step}", *place_between(entry, end, (step + 1) / (repeats + 1)))
+            spot = place_between(entry, end, (step + 1) / (repeats + 1))
+            if zoned:
+                spot = off_macro(*spot)
+            repeater = new_buffer("16f", f"{clock}_arm{group}_{step}", *spot)
             attach(input_of(repeater), net)
             net = drive(repeater, f"{clock}_arm{group}_{step}")
             arm.append(repeater)
