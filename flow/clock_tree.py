@@ -411,7 +411,7 @@ def recover():
             memory_feeds.append((inst, memory))
     def upstream(inst):
         above = parent.get(inst.getName())
-        if above is not None and above.getName() == f"{inst.getName()}_pad":
+        while above is not None and re.fullmatch(re.escape(inst.getName()) + r"_pad\d*", above.getName()):
             above = parent.get(above.getName())
         return above
 
@@ -611,6 +611,21 @@ def balance(cells, measure, label):
         estimate()
         table = tabulate(pads, lambda cell: buffer_options, lambda cell: measure(owner[cell.getName()]))
         pick(pads, lambda cell: buffer_options, table, target, tree_slew)
+    # With zones, a cell near the pin can be early by more than one pad's delay: fixed BUFx2 pads go ahead of the
+    # sized one, a round at a time, until it is within 6 ps or the rounds run out.
+    if zoned and allow_pads and pads:
+        heads = {name: block.findInst(name) for name in owner}
+        for step in range(1, 6):
+            early = [name for name in owner if target - measure(owner[name])[0] > 6.0]
+            if not early:
+                break
+            for name in early:
+                heads[name] = pad(heads[name], f"{name}{step}")
+                heads[name].swapMaster(buffer_cell["2"])
+            estimate()
+            table = tabulate(pads, lambda cell: buffer_options, lambda cell: measure(owner[cell.getName()]))
+            pick(pads, lambda cell: buffer_options, table, target, tree_slew)
+            print("clock tree: %s, round %d of fixed paddings on %d cells" % (label, step, len(early)))
     table = tabulate(cells, lambda cell: buffer_options[3:][::-1], measure)
     pick(cells, lambda cell: buffer_options[3:][::-1], table, target, tree_slew)
     arrivals = [measure(cell)[0] for cell in cells]
