@@ -243,6 +243,20 @@ def off_macro(x, y, margin=2.5):
     return x, y
 
 
+def arm_spot(entry, end, margin=3.0):
+    """An arm's repeater in the pin's own channel, level with its group where the group lies in a channel, so
+    that the leg across the SRAMs is straight, and at the channel's top where the group lies above the SRAMs."""
+    top = max(box[3] for box in macro_boxes)
+    left = max([box[2] for box in macro_boxes if box[2] <= entry[0]] + [core_box[0]])
+    right = min([box[0] for box in macro_boxes if box[0] >= entry[0]] + [core_box[2]])
+    x = min(max(end[0], left + margin), right - margin)
+    if end[1] >= top:
+        return x, top - 2 * margin
+    if left < end[0] < right:
+        return x, (entry[1] + end[1]) / 2
+    return x, end[1]
+
+
 def build(clock, regions, region_groups):
     clock_net = block.findNet(clock)
     registers, gates, memories = sinks_of(clock_net)
@@ -350,7 +364,9 @@ def build(clock, regions, region_groups):
         arm = []
         for step in range(repeats):
             spot = place_between(entry, end, (step + 1) / (repeats + 1))
-            if zoned:
+            if zoned and repeats == 1 and region_groups > 1:
+                spot = arm_spot(entry, end)
+            elif zoned:
                 spot = off_macro(*spot)
             repeater = new_buffer("16f", f"{clock}_arm{group}_{step}", *spot)
             attach(input_of(repeater), net)
