@@ -202,6 +202,8 @@ def location_of_port(name):
 # at the median of its sinks. Each zone takes regions in proportion to its sinks, at least one, and is one group,
 # so only the arms, which are nets of one load, cross an SRAM.
 zoned = os.environ.get("CLOCK_ZONES", "0") == "1"
+arm_in_pin_channel = os.environ.get("CLOCK_ARM_IN_PIN_CHANNEL", "0") == "1"
+pad_reset = os.environ.get("CLOCK_PAD_RESET", "0") == "1"
 macro_boxes = [(micron(i.getBBox().xMin()), micron(i.getBBox().yMin()), micron(i.getBBox().xMax()),
                 micron(i.getBBox().yMax())) for i in block.getInsts() if i.getMaster().isBlock()]
 
@@ -364,7 +366,7 @@ def build(clock, regions, region_groups):
         arm = []
         for step in range(repeats):
             spot = place_between(entry, end, (step + 1) / (repeats + 1))
-            if zoned and repeats == 1 and region_groups > 1:
+            if zoned and arm_in_pin_channel and repeats == 1 and region_groups > 1:
                 spot = arm_spot(entry, end)
             elif zoned:
                 spot = off_macro(*spot)
@@ -612,6 +614,15 @@ def balance(cells, measure, label):
     """Cells at their largest size; those that arrive early get a padding buffer sized to the latest."""
     for cell in cells:
         cell.swapMaster(buffer_cell["16f"])
+    # With zones and CLOCK_PAD_RESET=1, a padding sized on placement estimates that sits on what is now the latest
+    # path goes to its fastest size before the latest arrival is read (tree Z4 of runs/trial18.rst, which was worse).
+    sized = [block.findInst(f"{cell.getName()}_pad") for cell in cells]
+    sized = {inst.getName(): cell for inst, cell in zip(sized, cells) if inst is not None}
+    if zoned and pad_reset and sized:
+        pads = [block.findInst(name) for name in sized]
+        estimate()
+        table = tabulate(pads, lambda cell: buffer_options, lambda cell: measure(sized[cell.getName()]))
+        pick(pads, lambda cell: buffer_options, table, 0.0, tree_slew)
     estimate()
     arrivals = {cell.getName(): measure(cell)[0] for cell in cells}
     target = max(arrivals.values())

@@ -191,3 +191,12 @@ the figures of the last recorded whole run (see the README). Clock figures at gl
      - 0 by the router; sign-off's DRC passes
      - see record
      - :doc:`trial17`
+   * - trial18 (zoned clock trees Z1 to Z4 on run P's placement, to global route)
+     - global route and the tree's global-route stage; no detailed route
+     - not timed
+     - not timed
+     - not timed
+     - see record
+     - not run
+     - see record
+     - :doc:`trial18`

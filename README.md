@@ -122,17 +122,26 @@ pins, chains, routing layers and the SLVT share.
 
 ## Open items
 
-signoff/pending is empty: run P passes every check of `signoff`.
+signoff/pending holds only the project's own rows for the clock-tree figures (keys `clock_tree:*`, which `signoff`
+does not judge): run P passes every check of `signoff`.
 
 - The last-repair stage needed four runs on run O to route clean, each stopped by a pin without access point on a
   net that no change touched; the three nets are now listed in flow/fix_reroute.txt and run P needed one run. Why
   those pins lose access in the incremental route is not understood.
 - Setup at SS (+1.6 ps), hold at FF (+1.3 ps) and data slew (318.4 ps of 320 ps) pass with little room (run P).
-- The clock tree misses insertion (391.0 ps against 350 ps) and skew (71.5 ps against 50 ps at SS, run P): it loses
-  its balance on the tree nets that cross an SRAM, and two changes that kept taps and branches off the SRAMs made
-  it worse (runs/trial14.rst, three trees in all). 11.1 ps of run P's skew is the last-repair stage's earlier clock
-  at `decode/out_empty`. Untried: lower tree levels that never cross an SRAM, or M6 and M7 for every tree net that
-  crosses a macro.
+- The clock tree misses insertion (391.0 ps against 350 ps) and skew (71.5 ps against 50 ps at SS, run P's final
+  database; 394.5 ps and 100.6 ps on its global route): it loses its balance on the tree nets that cross an SRAM,
+  and two changes that kept taps and branches off the SRAMs made it worse (runs/trial14.rst, three trees). 11.1 ps
+  of run P's skew is the last-repair stage's earlier clock at `decode/out_empty`. Four zoned trees whose regions,
+  taps and groups never cross an SRAM (`CLOCK_ZONES=1`, not the default; runs/trial18.rst, on run P's placement to
+  global route) miss too: the best, Z2, brings skew at global route to 71.7 ps at SS and 60.4 ps at FF and meets the
+  60 ps clock-pin slew at TT, but insertion stays at 390.9 ps (385.9 ps at best, Z1). What limits them: six driver
+  stages and a gate on the latest path (about 320 ps with their wires), the root's net and paddings sized on
+  placement estimates on that path, and detours at global route of the arms and group nets that cross an SRAM or
+  run in the crowded band. Untried: a global route that gives the clock's nets their tracks first (OpenROAD's global
+  router has neither a per-net layer range nor a clock priority), paddings added at the global-route stage. These
+  figures are the project's own check (`make clock-tree`), not sign-off's, and stand in signoff/pending as the
+  project's own rows (`clock_tree:*`).
 - Four mutants survive with no legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106,
   itd_round.sv:100, and itd_missq.sv:1028 and :1041.
 - runs/signoff.csv comes from run P's whole run (`--record`).
