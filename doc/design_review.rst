@@ -390,6 +390,71 @@ a gate behind a gate, a check that judged placement estimates as if they were gl
 no slew check at clock-gate and SRAM clock pins. The gate-lead figure cannot fail while every gate drives its own
 registers. It is kept because the plan's table names it, and the enable windows are judged by setup.
 
+The zoned tree of runs/trial18.rst (``CLOCK_ZONES=1``, not the flow's default) departs from the plan further:
+regions are cut per bank channel and per half of the band, so their sink counts differ, and each zone is a group of
+its own with one arm from the root. A reviewer with no part in it, given the requirements, a description of the
+design and the script, found the following. None of it is fixed, since the zoned tree is not in the flow, and each
+row stays open until a run that uses the tree covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - N1
+     - The six arms part at the root, so about 370 ps of each path's clock is unshared between zones, and the 5%
+       derates take about 37 ps of the 50 ps skew budget on every path from a bank channel to the band.
+     - serious
+     - Open. A trunk up the centre channel to the lower edge of the band, then legs of equal length to the taps.
+     - Figures at global route in runs/trial18.rst; no zoned tree reached sign-off.
+   * - N2
+     - The near zone is balanced with up to six paddings against wire on the far arms, and cell delay and wire delay
+       scale differently between corners.
+     - serious
+     - Open. Equal wire by construction (N1).
+     - Skew at FF in ``make clock-tree`` (Z2: 60.4 ps).
+   * - N3
+     - Scan shift across the ``hclk`` and ``clk`` domains, and between zones, sees the trees' difference in insertion
+       as hold.
+     - serious
+     - The chains keep the lockup latch of the released design. Open for the zoned tree.
+     - Shift hold in sign-off and ``make scan-sim`` on run P's released tree; not run on a zoned tree.
+   * - N4
+     - The largest-remainder share of regions ranks a zone already raised to one region, so the left bank channel
+       gets two regions of 620 sinks while the right one keeps one of 1,734.
+     - minor
+     - Open. Give each extra region to the zone with the most sinks a region.
+     - The script's zone lines in runs/trial18.rst.
+   * - N5
+     - Clones hang on their original's enable net wherever their registers are, which may be another zone.
+     - minor
+     - Left to repair on global-route parasitics, as for the released tree (K1).
+     - Setup in sign-off; not run on a zoned tree.
+   * - N6
+     - The SRAM clock lead is aimed at the mean of the input registers, some of which are in the band, and no figure
+       bounds it at SS or FF.
+     - minor
+     - Open. Aim at the worst input register and report the lead at both corners.
+     - Lead lines of the script; SRAM setup and hold in sign-off on run P only.
+   * - N7
+     - One repeater an arm holds only while the farthest group lies within about 260 um of the pin.
+     - minor
+     - Accepted; the farthest group on run P's placement is 242 um away.
+     - The script's arm line in runs/trial18.rst.
+   * - N8
+     - The resize after global route is not measured again inside the script after its incremental route.
+     - minor
+     - Accepted; ``make clock-tree`` measures the saved database.
+     - ``make clock-tree`` on each tree's global-route database.
+
+The reviewer also found that the script's first branch pass sizes the branches of ``clk`` and ``hclk`` to one target,
+and only those of ``clk`` are sized again. This holds for the released tree too. It is left as it is, because
+``hclk``'s registers end within 4.3 ps of each other at SS on run P's global route.
+
 Surviving mutants
 -----------------
 
