@@ -141,7 +141,7 @@ does not judge): run P passes every check of `signoff`.
   run in the crowded band. Untried: a global route that gives the clock's nets their tracks first (OpenROAD's global
   router has neither a per-net layer range nor a clock priority), paddings added at the global-route stage. These
   figures are the project's own check (`make clock-tree`), not sign-off's, and stand in signoff/pending as the
-  project's own rows (`clock_tree:*`).
+  project's own rows (`clock_tree:*`). The review of the zoned tree (N1 to N8 in doc/design_review.rst) is open.
 - Four mutants survive with no legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106,
   itd_round.sv:100, and itd_missq.sv:1028 and :1041.
 - runs/signoff.csv comes from run P's whole run (`--record`).
