@@ -452,7 +452,11 @@ def recover():
 
 
 stage = os.environ.get("CLOCK_TREE_STAGE", "place")
-allow_pads = stage == "place"
+# With zones and CLOCK_GRT_PADS=1 the global-route stage takes out every padding of the groups and taps, reads the
+# arrivals on global routes, and pads again from those; each change of the netlist is routed in an incremental
+# window before its arrivals are read. Buffer leaves that are early even at their smallest size get a padding too.
+grt_pads = zoned and stage != "place" and os.environ.get("CLOCK_GRT_PADS", "0") == "1"
+allow_pads = stage == "place" or grt_pads
 if stage == "place":
     build("clk", int(os.environ.get("CLOCK_REGIONS", "16")), 4)
     build("hclk", 1, 1)
@@ -463,6 +467,40 @@ if stage == "place":
 else:
     recover()
     original = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()}
+
+
+def window(edit):
+    """edit() inside an incremental window of the global router: new cells legalized, changed nets routed."""
+    tcl("global_route -start_incremental")
+    edit()
+    tcl("detailed_placement")
+    tcl("global_route -end_incremental")
+
+
+def padding_chain(cell):
+    """The paddings ahead of cell, nearest first."""
+    chain = []
+    above = input_of(cell).getNet().getFirstOutput()
+    while above is not None and re.fullmatch(re.escape(cell.getName()) + r"_pad\d*", above.getInst().getName()):
+        chain.append(above.getInst())
+        above = input_of(above.getInst()).getNet().getFirstOutput()
+    return chain
+
+
+def strip(cell):
+    """Every padding ahead of cell taken out: its input goes back on the net that fed the farthest one."""
+    chain = padding_chain(cell)
+    if not chain:
+        return 0
+    source = input_of(chain[-1]).getNet()
+    attach(input_of(cell), source)
+    for inst in chain:
+        net = output_of(inst).getNet()
+        odb.dbInst_destroy(inst)
+        if net is not None:
+            odb.dbNet_destroy(net)
+    return len(chain)
+
 
 # balance
 # Sizes are chosen from tables: every driver of a level is given each size in turn, the parasitics are estimated
@@ -555,6 +593,19 @@ def leaf_mean(drivers):
     return float(np.mean([sink_arrival(d[1], d[2])[0] for d in drivers]))
 
 
+if grt_pads:
+    # The router's routes are loaded from the database by the first estimate. Taken after an incremental window,
+    # that first estimate would find only the window's nets routed and read every other net as having no wire.
+    estimate()
+    tcl("source $::env(FASTROUTE_TCL)")
+    tcl("source $::env(PRE_GLOBAL_ROUTE_TCL)")
+    top_cells = [arm[-1] for arm, _ in arms if arm[-1].getName().startswith("clk_")]
+    top_cells += [block.findInst(name) for name, region in taps.items() if region[0] == "clk"]
+    counts = []
+    window(lambda: counts.extend(strip(cell) for cell in top_cells))
+    print(f"clock tree: {sum(counts)} paddings of {len(top_cells)} groups and taps taken out")
+
+
 # leaf stages to a common delay
 for clock in ("clk", "hclk"):
     cells = [d[1] for d in leaf_drivers if d[0][0] == clock]
@@ -607,6 +658,8 @@ def pad(cell, name):
     net = input_of(cell).getNet()
     attach(input_of(padding), net)
     attach(input_of(cell), drive(padding, name))
+    if stage != "place":
+        original[padding.getName()] = padding.getMaster().getName()
     return padding
 
 
@@ -631,8 +684,12 @@ def balance(cells, measure, label):
         existing = block.findInst(f"{cell.getName()}_pad")
         if existing is not None:
             owner[existing.getName()] = cell
-        elif allow_pads and target - arrivals[cell.getName()] > 6.0:
+        elif stage == "place" and target - arrivals[cell.getName()] > 6.0:
             owner[pad(cell, f"{cell.getName()}_pad").getName()] = cell
+    if grt_pads:
+        padded = {cell.getName() for cell in owner.values()}
+        early = [cell for cell in cells if cell.getName() not in padded and target - arrivals[cell.getName()] > 6.0]
+        window(lambda: owner.update({pad(cell, f"{cell.getName()}_pad").getName(): cell for cell in early}))
     pads = [block.findInst(name) for name in owner]
     if pads:
         estimate()
@@ -646,9 +703,16 @@ def balance(cells, measure, label):
             early = [name for name in owner if target - measure(owner[name])[0] > 6.0]
             if not early:
                 break
-            for name in early:
-                heads[name] = pad(heads[name], f"{name}{step}")
-                heads[name].swapMaster(buffer_cell["2"])
+            def chain():
+                for name in early:
+                    heads[name] = pad(heads[name], f"{name}{step}")
+                    heads[name].swapMaster(buffer_cell["2"])
+                    if stage != "place":
+                        original[heads[name].getName()] = heads[name].getMaster().getName()
+            if grt_pads:
+                window(chain)
+            else:
+                chain()
             estimate()
             table = tabulate(pads, lambda cell: buffer_options, lambda cell: measure(owner[cell.getName()]))
             pick(pads, lambda cell: buffer_options, table, target, tree_slew)
@@ -691,6 +755,24 @@ for clock in ("clk", "hclk"):
     pick(cells, leaf_options, table, current, leaf_slew)
     arrivals = [sink_arrival(d[1], d[2])[0] for d in drivers]
     print("clock tree: %s leaf drivers to %.1f ps, now %.1f to %.1f ps" % (clock, current, min(arrivals), max(arrivals)))
+    if grt_pads and clock == "clk":
+        early = [c for c, arrival in zip(cells, arrivals)
+                 if kind_of[c.getName()] == "buffer" and current - arrival > 8.0]
+
+        def leaf_pads():
+            for cell in early:
+                padding = pad(cell, f"{cell.getName()}_pad")
+                padding.swapMaster(buffer_cell["2"])
+                original[padding.getName()] = padding.getMaster().getName()
+        window(leaf_pads)
+        estimate()
+        starts = {c.getName(): input_arrival(c, leaf_input[kind_of[c.getName()]]) for c in cells}
+        table = tabulate(cells, leaf_options, leaf_stage)
+        table = {name: [(starts[name] + value, slew) for value, slew in rows] for name, rows in table.items()}
+        pick(cells, leaf_options, table, current, leaf_slew)
+        arrivals = [sink_arrival(d[1], d[2])[0] for d in drivers]
+        print("clock tree: %d early buffer leaves padded; clk leaf drivers now %.1f to %.1f ps" % (
+            len(early), min(arrivals), max(arrivals)))
 
 # SRAM clocks about 20 ps ahead of their input registers
 # The input registers are found back from the SRAM's inputs through at most four levels of logic.
@@ -732,8 +814,9 @@ for feed, memory in memory_feeds:
 if stage != "place":
     changed = [inst for inst in block.getInsts()
                if inst.getName() in original and inst.getMaster().getName() != original[inst.getName()]]
-    tcl("source $::env(FASTROUTE_TCL)")
-    tcl("source $::env(PRE_GLOBAL_ROUTE_TCL)")
+    if not grt_pads:
+        tcl("source $::env(FASTROUTE_TCL)")
+        tcl("source $::env(PRE_GLOBAL_ROUTE_TCL)")
     tcl("global_route -start_incremental")
     for inst in changed:
         size = inst.getMaster()
