@@ -606,6 +606,88 @@ if grt_pads:
     print(f"clock tree: {sum(counts)} paddings of {len(top_cells)} groups and taps taken out")
 
 
+# splits
+# With CLOCK_GRT_SPLIT=1 (and CLOCK_GRT_PADS=1) a clock gate, or a branch, that is late at its largest size by more
+# than 3 ps over the size-picking target is split in two by the location of its loads, the new half driven from the
+# same net, before any level is balanced: the latest paths set the insertion that everything else is padded to.
+grt_split = grt_pads and os.environ.get("CLOCK_GRT_SPLIT", "0") == "1"
+
+
+def halves(iterms):
+    points = np.array([location(iterm) for iterm in iterms])
+    axis = 0 if np.ptp(points[:, 0]) >= np.ptp(points[:, 1]) else 1
+    order = np.argsort(points[:, axis])
+    return [iterms[i] for i in order[:len(order) // 2]], [iterms[i] for i in order[len(order) // 2:]]
+
+
+def split(cell, kind):
+    """cell's loads halved; the farther half goes to a copy of cell at its centre, on cell's input net."""
+    output = output_of(cell)
+    loads = [i for i in output.getNet().getITerms() if not i.isOutputSignal()]
+    _, moved = halves(loads)
+    x, y = centroid([location(i) for i in moved])
+    name = f"{cell.getName()}_split"
+    copy = odb.dbInst_create(block, cell.getMaster(), name)
+    created.append(copy)
+    copy.setLocation(int(x * dbu), int(y * dbu))
+    copy.setPlacementStatus("PLACED")
+    if kind == "gate":
+        for pin in ("ENA", "SE"):
+            copy.findITerm(pin).connect(cell.findITerm(pin).getNet())
+        copy.findITerm("CLK").connect(cell.findITerm("CLK").getNet())
+    else:
+        copy.findITerm("A").connect(cell.findITerm("A").getNet())
+    net = drive(copy, name)
+    for iterm in moved:
+        attach(iterm, net)
+    original[name] = copy.getMaster().getName()
+    return copy
+
+
+if grt_split:
+    gates = [d for d in leaf_drivers if d[0][0] == "clk" and d[3] == "gate"]
+    cells = [d[1] for d in gates]
+    table = tabulate(cells, lambda cell: gate_options, leaf_stage)
+    target = float(np.percentile([fastest_fit(table[c.getName()], leaf_slew) for c in cells], 80))
+    late = [d for d in gates if fastest_fit(table[d[1].getName()], leaf_slew) > target + 3.0
+            and len([i for i in output_of(d[1]).getNet().getITerms() if not i.isOutputSignal()]) >= 6]
+    added = []
+    window(lambda: added.extend((d[0], split(d[1], "gate"), "GCLK", "gate") for d in late))
+    for entry in added:
+        leaf_drivers.append(entry)
+        kind_of[entry[1].getName()] = "gate"
+    print("clock tree: %d late clock gates split (leaf target %.1f ps)" % (len(added), target))
+
+    region_of_leaf = {d[1].getName(): d[0] for d in leaf_drivers}
+    branches = []
+    for name, region in taps.items():
+        if region[0] != "clk":
+            continue
+        for iterm in output_of(block.findInst(name)).getNet().getITerms():
+            inst = iterm.getInst()
+            if not iterm.isOutputSignal() and re.search(r"_branch\d+$", inst.getName()):
+                branches.append(inst)
+    leaves_of = {b.getName(): [i.getInst() for i in output_of(b).getNet().getITerms() if not i.isOutputSignal()]
+                 for b in branches}
+
+    def branch_reach(cell):
+        below = [l for l in leaves_of[cell.getName()] if l.getName() in region_of_leaf]
+        arrivals = [sink_arrival(l, "GCLK" if kind_of[l.getName()] == "gate" else "Y")[0] for l in below]
+        return float(np.mean(arrivals)) - input_arrival(cell, "A"), sink_arrival(cell, "Y")[1]
+
+    branches = [b for b in branches if any(l.getName() in region_of_leaf for l in leaves_of[b.getName()])]
+    table = tabulate(branches, lambda cell: buffer_options[1:], branch_reach)
+    target = float(np.percentile([fastest_fit(table[c.getName()], leaf_slew) for c in branches], 80))
+    late = [b for b in branches if fastest_fit(table[b.getName()], leaf_slew) > target + 3.0
+            and len(leaves_of[b.getName()]) >= 3]
+    for b in branches:
+        b.swapMaster(buffer_cell["16f"])
+    done = []
+    window(lambda: done.extend(split(b, "buffer") for b in late))
+    estimate()
+    print("clock tree: %d late branches split (branch target %.1f ps)" % (len(done), target))
+
+
 # leaf stages to a common delay
 for clock in ("clk", "hclk"):
     cells = [d[1] for d in leaf_drivers if d[0][0] == clock]
@@ -651,13 +733,13 @@ def group_measure(cell):
     return float(np.mean([leaf_mean(region_drivers[r]) for r in group_regions[cell.getName()]])), sink_arrival(cell, "Y")[1]
 
 
-def pad(cell, name):
+def pad(cell, name, pin="A"):
     """A buffer ahead of cell's input, in its place, to delay everything below it."""
     x, y = micron_xy(cell)
     padding = new_buffer("4", name, x, y)
-    net = input_of(cell).getNet()
+    net = input_of(cell, pin).getNet()
     attach(input_of(padding), net)
-    attach(input_of(cell), drive(padding, name))
+    attach(input_of(cell, pin), drive(padding, name))
     if stage != "place":
         original[padding.getName()] = padding.getMaster().getName()
     return padding
@@ -756,12 +838,11 @@ for clock in ("clk", "hclk"):
     arrivals = [sink_arrival(d[1], d[2])[0] for d in drivers]
     print("clock tree: %s leaf drivers to %.1f ps, now %.1f to %.1f ps" % (clock, current, min(arrivals), max(arrivals)))
     if grt_pads and clock == "clk":
-        early = [c for c, arrival in zip(cells, arrivals)
-                 if kind_of[c.getName()] == "buffer" and current - arrival > 8.0]
+        early = [c for c, arrival in zip(cells, arrivals) if current - arrival > 8.0]
 
         def leaf_pads():
             for cell in early:
-                padding = pad(cell, f"{cell.getName()}_pad")
+                padding = pad(cell, f"{cell.getName()}_pad", leaf_input[kind_of[cell.getName()]])
                 padding.swapMaster(buffer_cell["2"])
                 original[padding.getName()] = padding.getMaster().getName()
         window(leaf_pads)
@@ -771,7 +852,7 @@ for clock in ("clk", "hclk"):
         table = {name: [(starts[name] + value, slew) for value, slew in rows] for name, rows in table.items()}
         pick(cells, leaf_options, table, current, leaf_slew)
         arrivals = [sink_arrival(d[1], d[2])[0] for d in drivers]
-        print("clock tree: %d early buffer leaves padded; clk leaf drivers now %.1f to %.1f ps" % (
+        print("clock tree: %d early leaves padded; clk leaf drivers now %.1f to %.1f ps" % (
             len(early), min(arrivals), max(arrivals)))
 
 # SRAM clocks about 20 ps ahead of their input registers
