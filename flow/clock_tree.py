@@ -606,6 +606,24 @@ if grt_pads:
     print(f"clock tree: {sum(counts)} paddings of {len(top_cells)} groups and taps taken out")
 
 
+def leaves_below(cell):
+    """Leaf drivers reached from cell's output through buffers, paddings included."""
+    found, nets = [], [output_of(cell).getNet()]
+    while nets:
+        following = []
+        for net in nets:
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if iterm.isOutputSignal():
+                    continue
+                if inst.getName() in kind_of:
+                    found.append(inst)
+                elif not inst.getMaster().isSequential() and not inst.getMaster().isBlock():
+                    following.append(output_of(inst).getNet())
+        nets = following
+    return found
+
+
 # splits
 # With CLOCK_GRT_SPLIT=1 (and CLOCK_GRT_PADS=1) a clock gate, or a branch, that is late at its largest size by more
 # than 3 ps over the size-picking target is split in two by the location of its loads, the new half driven from the
@@ -620,12 +638,13 @@ def halves(iterms):
     return [iterms[i] for i in order[:len(order) // 2]], [iterms[i] for i in order[len(order) // 2:]]
 
 
-def split(cell, kind):
-    """cell's loads halved; the farther half goes to a copy of cell at its centre, on cell's input net."""
+def split(cell, kind, beside=False):
+    """cell's loads halved; the farther half goes to a copy of cell at its centre (or beside cell), on cell's
+    input net."""
     output = output_of(cell)
     loads = [i for i in output.getNet().getITerms() if not i.isOutputSignal()]
     _, moved = halves(loads)
-    x, y = centroid([location(i) for i in moved])
+    x, y = micron_xy(cell) if beside else centroid([location(i) for i in moved])
     name = f"{cell.getName()}_split"
     copy = odb.dbInst_create(block, cell.getMaster(), name)
     created.append(copy)
@@ -686,6 +705,34 @@ if grt_split:
     window(lambda: done.extend(split(b, "buffer") for b in late))
     estimate()
     print("clock tree: %d late branches split (branch target %.1f ps)" % (len(done), target))
+
+    # taps whose own leaves end late, at the largest size
+    clk_taps = [block.findInst(name) for name, region in taps.items() if region[0] == "clk"]
+    for tap in clk_taps:
+        tap.swapMaster(buffer_cell["16f"])
+    estimate()
+
+    def tap_reach(cell):
+        below = [l for l in leaves_below(cell) if l.getName() in region_of_leaf]
+        return float(np.mean([sink_arrival(l, "GCLK" if kind_of[l.getName()] == "gate" else "Y")[0] for l in below]))
+
+    reach = {tap.getName(): tap_reach(tap) for tap in clk_taps}
+    bar = float(np.percentile(list(reach.values()), 75)) + 5.0
+    late = [tap for tap in clk_taps if reach[tap.getName()] > bar
+            and len([i for i in output_of(tap).getNet().getITerms() if not i.isOutputSignal()]) >= 4]
+    done = []
+    window(lambda: done.extend(split(tap, "buffer") for tap in late))
+    for tap, copy in zip(late, done):
+        taps[copy.getName()] = taps[tap.getName()]
+    estimate()
+    print("clock tree: %d late taps split (over %.1f ps)" % (len(done), bar))
+
+    # the root drives every arm across the block, so its net is split in two, each half from a root at the pin
+    root = block.findInst("clk_root")
+    window(lambda: split(root, "buffer", beside=True))
+    estimate()
+    print("clock tree: clk root split, arms at %s" % ", ".join(
+        "%.1f" % input_arrival(arm[0], "A") for arm, _ in arms if arm[0].getName().startswith("clk_")))
 
 
 # leaf stages to a common delay
@@ -812,6 +859,11 @@ clk_taps = [block.findInst(name) for name, region in taps.items() if region[0] =
 
 
 def tap_measure(cell):
+    # With CLOCK_GRT_PADS=1 each tap is judged by the leaves below it alone, not by its region's mean.
+    if grt_pads:
+        below = leaves_below(cell)
+        return float(np.mean([sink_arrival(l, "GCLK" if kind_of[l.getName()] == "gate" else "Y")[0]
+                              for l in below])), sink_arrival(cell, "Y")[1]
     return leaf_mean(region_drivers[taps[cell.getName()]]), sink_arrival(cell, "Y")[1]
 
 
