@@ -474,7 +474,7 @@ def window(edit):
     tcl("global_route -start_incremental")
     edit()
     tcl("detailed_placement")
-    tcl("global_route -end_incremental")
+    tcl("global_route -end_incremental -allow_congestion")
 
 
 def padding_chain(cell):
@@ -596,9 +596,9 @@ def leaf_mean(drivers):
 if grt_pads:
     # The router's routes are loaded from the database by the first estimate. Taken after an incremental window,
     # that first estimate would find only the window's nets routed and read every other net as having no wire.
-    estimate()
     tcl("source $::env(FASTROUTE_TCL)")
     tcl("source $::env(PRE_GLOBAL_ROUTE_TCL)")
+    estimate()
     top_cells = [arm[-1] for arm, _ in arms if arm[-1].getName().startswith("clk_")]
     top_cells += [block.findInst(name) for name, region in taps.items() if region[0] == "clk"]
     counts = []
@@ -639,12 +639,15 @@ def halves(iterms):
 
 
 def split(cell, kind, beside=False):
-    """cell's loads halved; the farther half goes to a copy of cell at its centre (or beside cell), on cell's
-    input net."""
+    """cell's loads cut at the median along the longer side of their box; the upper half goes to a copy of cell at
+    its centre (or beside cell), on cell's input net, and cell moves to the centre of the half it keeps."""
     output = output_of(cell)
     loads = [i for i in output.getNet().getITerms() if not i.isOutputSignal()]
-    _, moved = halves(loads)
+    kept, moved = halves(loads)
     x, y = micron_xy(cell) if beside else centroid([location(i) for i in moved])
+    if not beside:
+        kx, ky = centroid([location(i) for i in kept])
+        cell.setLocation(int(kx * dbu), int(ky * dbu))
     name = f"{cell.getName()}_split"
     copy = odb.dbInst_create(block, cell.getMaster(), name)
     created.append(copy)
@@ -705,27 +708,6 @@ if grt_split:
     window(lambda: done.extend(split(b, "buffer") for b in late))
     estimate()
     print("clock tree: %d late branches split (branch target %.1f ps)" % (len(done), target))
-
-    # taps whose own leaves end late, at the largest size
-    clk_taps = [block.findInst(name) for name, region in taps.items() if region[0] == "clk"]
-    for tap in clk_taps:
-        tap.swapMaster(buffer_cell["16f"])
-    estimate()
-
-    def tap_reach(cell):
-        below = [l for l in leaves_below(cell) if l.getName() in region_of_leaf]
-        return float(np.mean([sink_arrival(l, "GCLK" if kind_of[l.getName()] == "gate" else "Y")[0] for l in below]))
-
-    reach = {tap.getName(): tap_reach(tap) for tap in clk_taps}
-    bar = float(np.percentile(list(reach.values()), 75)) + 5.0
-    late = [tap for tap in clk_taps if reach[tap.getName()] > bar
-            and len([i for i in output_of(tap).getNet().getITerms() if not i.isOutputSignal()]) >= 4]
-    done = []
-    window(lambda: done.extend(split(tap, "buffer") for tap in late))
-    for tap, copy in zip(late, done):
-        taps[copy.getName()] = taps[tap.getName()]
-    estimate()
-    print("clock tree: %d late taps split (over %.1f ps)" % (len(done), bar))
 
     # the root drives every arm across the block, so its net is split in two, each half from a root at the pin
     root = block.findInst("clk_root")
@@ -862,6 +844,8 @@ def tap_measure(cell):
     # With CLOCK_GRT_PADS=1 each tap is judged by the leaves below it alone, not by its region's mean.
     if grt_pads:
         below = leaves_below(cell)
+        if not below:
+            raise SystemExit(f"clock tree: no leaf below {cell.getName()}")
         return float(np.mean([sink_arrival(l, "GCLK" if kind_of[l.getName()] == "gate" else "Y")[0]
                               for l in below])), sink_arrival(cell, "Y")[1]
     return leaf_mean(region_drivers[taps[cell.getName()]]), sink_arrival(cell, "Y")[1]
@@ -947,16 +931,26 @@ for feed, memory in memory_feeds:
 if stage != "place":
     changed = [inst for inst in block.getInsts()
                if inst.getName() in original and inst.getMaster().getName() != original[inst.getName()]]
+    # Windows legalize cells at the sizes they have at that moment, which may be trial sizes, so with
+    # CLOCK_GRT_PADS=1 every cell of the tree is routed once more at its final size.
+    if grt_pads:
+        clock_cells = {d[1].getName() for d in leaf_drivers} | {inst.getName() for inst in created}
+        changed = [inst for inst in block.getInsts() if inst.getName() in clock_cells
+                   or re.match(r"^h?clk_", inst.getName())]
     if not grt_pads:
         tcl("source $::env(FASTROUTE_TCL)")
         tcl("source $::env(PRE_GLOBAL_ROUTE_TCL)")
     tcl("global_route -start_incremental")
     for inst in changed:
         size = inst.getMaster()
-        inst.swapMaster(db.findMaster(original[inst.getName()]))
+        other = db.findMaster(original.get(inst.getName(), size.getName()))
+        if other.getName() == size.getName():
+            family = gate_options if size.getName().startswith("ICG") else buffer_options
+            other = family[1] if family[0].getName() == size.getName() else family[0]
+        inst.swapMaster(other)
         inst.swapMaster(size)
-    print(f"clock tree: {len(changed)} cells resized")
+    print(f"clock tree: {len(changed)} cells " + ("routed again at their final size" if grt_pads else "resized"))
 tcl("detailed_placement")
 if stage != "place":
-    tcl("global_route -end_incremental")
+    tcl("global_route -end_incremental -allow_congestion" if grt_pads else "global_route -end_incremental")
 design.writeDb(target_db)
