@@ -455,6 +455,79 @@ The reviewer also found that the script's first branch pass sizes the branches o
 and only those of ``clk`` are sized again. This holds for the released tree too. It is left as it is, because
 ``hclk``'s registers end within 4.3 ps of each other at SS on run P's global route.
 
+The global-route stage that rebuilds the zoned tree's paddings and splits its late cells (``CLOCK_GRT_PADS=1``,
+``CLOCK_GRT_SPLIT=1``, runs/trial19.rst, both off by default) was read by another reviewer with no part in it, given
+the requirements, a description of the stage and the script at tree Z5d. Its findings follow. The stage is not in
+the flow, so a row that no run covers stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - The figures were taken on Z2's global route after many incremental windows, before the repair after global
+       route and before detailed routing, so they may not hold on the routed block.
+     - serious
+     - Open. Each tree names its commit and its database in runs/trial19.rst. Z5d's repair after global route is
+       recorded there. No tree of the stage was routed.
+     - Z5d's repair in runs/trial19.rst.
+   * - G2
+     - A tap looks late when its group's arm is long, so splitting it loads a group buffer already at its largest
+       size and makes the latest group later.
+     - serious
+     - Fixed. The tap split is taken out (Z5c rose 7.2 ps at the taps' target against Z5b).
+     - Z5c and Z5e in runs/trial19.rst.
+   * - G3
+     - The stage's incremental routes stop on any overflow, as the repair after global route once did (GRT-0116).
+     - serious
+     - Fixed. Every window ends with congestion allowed, as in ``flow/grt_repair.tcl``.
+     - Z5e ran to its end.
+   * - G4
+     - The routes were loaded by the first estimate before the router's layers and reserves were set.
+     - minor
+     - Fixed. The settings are sourced before the first estimate.
+     - Z5e.
+   * - G5
+     - Windows legalize cells at trial sizes, and a cell that ends at the size it had when the stage began was
+       never routed again.
+     - minor
+     - Fixed in part. Every tree cell is routed again at its final size in the last window (1,969 cells on Z5e).
+       Legalization at trial sizes still moves neighbours.
+     - Z5e's log.
+   * - G6
+     - The halves of a split gate or root share no path below the split, so the 5% derates apply to their
+       difference, which the check's mid arrivals do not show. The root split doubles the load on the ``clk`` pin.
+     - minor
+     - Open. Sign-off's setup and hold with common-path credit are needed, and the pin's capacitance goes into the
+       integration notes if the stage is taken into the flow.
+     - Not run.
+   * - G7
+     - Split and padding names do not match the names that a second run of the stage recovers.
+     - minor
+     - Accepted. The stage runs once, on the database of the main global route.
+     - The flow's Makefile.
+   * - G8
+     - A tap with no leaf below it would turn the taps' target into NaN and silently stop the balance.
+     - minor
+     - Fixed. The stage stops with an error.
+     - Z5e's commit.
+   * - G9
+     - The split moves the upper half of the loads rather than the farther one, and the original cell stayed at
+       the centre of all its former loads.
+     - minor
+     - Fixed. The original moves to the centre of the half it keeps, and the script says which half moves.
+     - Z5e.
+   * - G10
+     - Paddings of chained BUFx2 cells balance wire delay at SS only, so skew grows at FF.
+     - minor
+     - Open. FF skew is within its bound (36.6 ps on Z5e against 27.9 ps at SS).
+     - ``make clock-tree`` at FF in runs/trial19.rst.
+
 Surviving mutants
 -----------------
 

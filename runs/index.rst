@@ -200,3 +200,12 @@ the figures of the last recorded whole run (see the README). Clock figures at gl
      - not run
      - see record
      - :doc:`trial18`
+   * - trial19 (the zoned tree's global-route stage rebuilt, Z5 to Z5e, and Z6, on Z2's global route)
+     - the tree's global-route stage, and the repair after global route on Z5d; no detailed route
+     - -93.1 before the repair on Z5d, +38.6 after its setup repair (global-route parasitics)
+     - -20.3 before the repair on Z5d
+     - see record
+     - see record
+     - not run
+     - see record
+     - :doc:`trial19`

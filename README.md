@@ -17,7 +17,9 @@ checks passing, the release bars' goals check and record included (a first `--re
 run had failed record only, having read run O's figures). Of the project's own checks in
 `make signoff`, the four-state check, the scan shift simulation and the target check pass; the clock-tree figures
 fail their design table (insertion 391.0 ps and skew 71.5 ps at SS, 2 clock-gate pins at 78.7 ps of slew at TT;
-see Open items), so the block's clock tree is not what the plan asked for, although sign-off's clock checks pass. Release 1.0 (tag v1.0, commit 6ea431d)
+see Open items), so the block's clock tree is not what the plan asked for, although sign-off's clock checks pass.
+A zoned tree that meets the whole table at global route (runs/trial19.rst) is in the flow script behind switches
+that are off by default, and has not been routed. Release 1.0 (tag v1.0, commit 6ea431d)
 was run K, which was not signed off.
 
 ## Targets and results
@@ -129,19 +131,20 @@ does not judge): run P passes every check of `signoff`.
   net that no change touched; the three nets are now listed in flow/fix_reroute.txt and run P needed one run. Why
   those pins lose access in the incremental route is not understood.
 - Setup at SS (+1.6 ps), hold at FF (+1.3 ps) and data slew (318.4 ps of 320 ps) pass with little room (run P).
-- The clock tree misses insertion (391.0 ps against 350 ps) and skew (71.5 ps against 50 ps at SS, run P's final
-  database; 394.5 ps and 100.6 ps on its global route): it loses its balance on the tree nets that cross an SRAM,
-  and two changes that kept taps and branches off the SRAMs made it worse (runs/trial14.rst, three trees). 11.1 ps
-  of run P's skew is the last-repair stage's earlier clock at `decode/out_empty`. Four zoned trees whose regions,
-  taps and groups never cross an SRAM (`CLOCK_ZONES=1`, not the default; runs/trial18.rst, on run P's placement to
-  global route) miss too: the best, Z2, brings skew at global route to 71.7 ps at SS and 60.4 ps at FF and meets the
-  60 ps clock-pin slew at TT, but insertion stays at 390.9 ps (385.9 ps at best, Z1). What limits them: six driver
-  stages and a gate on the latest path (about 320 ps with their wires), the root's net and paddings sized on
-  placement estimates on that path, and detours at global route of the arms and group nets that cross an SRAM or
-  run in the crowded band. Untried: a global route that gives the clock's nets their tracks first (OpenROAD's global
-  router has neither a per-net layer range nor a clock priority), paddings added at the global-route stage. These
-  figures are the project's own check (`make clock-tree`), not sign-off's, and stand in signoff/pending as the
-  project's own rows (`clock_tree:*`). The review of the zoned tree (N1 to N8 in doc/design_review.rst) is open.
+- The released clock tree misses insertion (391.0 ps against 350 ps) and skew (71.5 ps against 50 ps at SS, run P's
+  final database; 394.5 ps and 100.6 ps on its global route): its paddings are sized on placement estimates and its
+  global-route stage can only resize, so the tree nets that detour at global route leave it unbalanced. 11.1 ps of
+  run P's skew is the last-repair stage's earlier clock at `decode/out_empty`. A zoned tree whose regions, taps and
+  groups never cross an SRAM (`CLOCK_ZONES=1`, runs/trial18.rst) and whose global-route stage takes out its
+  paddings, pads again from global-route arrivals, splits its late gates and branches and splits the root
+  (`CLOCK_GRT_PADS=1 CLOCK_GRT_SPLIT=1`, runs/trial19.rst, tree Z5e) meets the plan's whole clock table at global
+  route: insertion 339.7 ps, skew 27.9/29.8/36.6 ps at SS/TT/FF, clock-pin slew 48.0 ps at TT, port-register skew
+  13.4 ps at SS. On the same placement the repair after global route starts at -93.1 ps of setup instead of run
+  P's -223.5 ps (tree Z5d). These switches are off by default and no such tree has been routed or signed off, so
+  the block as released still misses the table. Taking the tree into the flow needs the review findings of the
+  zoned tree (N1 to N8) and of its global-route stage (G1 to G10, doc/design_review.rst) settled and a full run.
+  These figures are the project's own check (`make clock-tree`), not sign-off's, and stand in signoff/pending as
+  the project's own rows (`clock_tree:*`).
 - Four mutants survive with no legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106,
   itd_round.sv:100, and itd_missq.sv:1028 and :1041.
 - runs/signoff.csv comes from run P's whole run (`--record`).
