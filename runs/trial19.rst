@@ -111,28 +111,45 @@ and insertion rose by 11.0 ps. No split or root split was run on Z6.
 Repair on global-route parasitics
 ---------------------------------
 
-``flow/grt_repair.tcl`` was run on Z5d's tree. Its first report, before any repair, is set beside run P's.
+``flow/grt_repair.tcl`` was run on Z5d's and Z5e's trees at six threads, and its reports are set beside run P's.
 
 .. list-table::
    :header-rows: 1
 
-   * - Before the repair
+   * - Figure
      - Run P
      - Z5d
-   * - setup WNS at SS (ps)
+     - Z5e
+   * - setup WNS at SS before the repair (ps)
      - -223.5
      - -93.1
-   * - setup TNS at SS (ns)
+     - -96.2
+   * - setup TNS at SS before the repair (ns)
      - -139.6
      - -20.3
-   * - worst hold slack (ps)
+     - -21.4
+   * - worst hold slack before the repair (ps)
      - -33.5
      - -30.7
-   * - worst setup slack after the setup repair (ps)
+     - -29.0
+   * - worst setup slack after the repair (ps)
      - +0.6
      - +38.6
+     - +38.6
+   * - worst hold slack after the repair (ps)
+     - +7.8
+     - +9.8
+     - +9.9
+   * - cells resized, hold buffers inserted
+     - 777, 1,206
+     - 418, 776
+     - 574, 706
+   * - incremental routes ending with congestion (GRT-0115)
+     - 2
+     - 0
+     - 2
 
-Hold after the repair, and the same run on Z5e, are in the closing section below.
+The setup repair left 38.6 ps of slack where run P's had left 0.6 ps, and hold needed a third fewer buffers.
 
 Review
 ------
@@ -151,3 +168,7 @@ needs the zoned tree's own review findings (N1 to N8) and G1 to G10 settled, and
 GDS and 100 min of sign-off. Hold after splitting is judged only by the repair stage. Common-path credit between
 the two halves of a split gate or root is not in the clock check's mid arrivals, and sign-off's setup and hold
 have not read it.
+
+A run from run P's placement to GDS with ``CLOCK_ZONES=1 CLOCK_GRT_PADS=1 CLOCK_GRT_SPLIT=1`` on make's command line
+(run Q, a checkout of the commit that adds this record, build folder /var/cache/perthite/relQ-build) was started
+after these trees. It is not recorded here.
