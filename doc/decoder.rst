@@ -4,12 +4,14 @@ Decode-and-invert pipeline
 The decoder (``itd_decode``) takes one fill record from the fill response
 interface, builds the instance's inverse world-to-object matrix and writes the
 448-bit response data, with the record's ID and miss-queue entry, to the bank
-write port. It accepts at most one record every four cycles, in either format.
-From the cycle in which the first beat is taken to the first cycle of
-``wr_valid`` it takes 22 cycles for a quantized record and 23 cycles for a full
-record whose second beat follows directly. Every idle cycle between the two
-beats of a full record, every cycle that a record waits for the four-cycle
-spacing, and every cycle of back-pressure adds one cycle.
+write port. It starts at most one record every four cycles, in either format,
+and can take the first beat of the next record from the second cycle after a
+start, so two first beats can be three cycles apart. From the cycle in which the
+first beat is taken to the first cycle of ``wr_valid`` it takes 22 cycles for a
+quantized record and 23 cycles for a full record whose second beat follows
+directly. Every idle cycle between the two beats of a full record, every cycle
+that a record waits for the four-cycle spacing, and every cycle of back-pressure
+adds one cycle.
 
 The arithmetic is specified below to the bit. The reference model
 (``model/itd_model.py``) implements it with integers and is the golden
@@ -107,7 +109,7 @@ Reciprocals
    r\ :sub:`i` is 1/s\ :sub:`i` rounded once to FP32, nearest even, with an
    unbounded exponent. A result below 2\ :sup:`-126` after rounding is flushed
    to a zero of the scale's sign. This happens for every scale of magnitude
-   2\ :sup:`126` or more, and no reciprocal overflows.
+   above 2\ :sup:`126`, and no reciprocal overflows.
 
 Rotation words
    M\ :sub:`ij` (j < 3) is the exact product of the truncated entry and
@@ -148,21 +150,21 @@ translation meets a zero entry, or if infinite terms of both signs occur, and
 is infinite if any other term is infinite. Every NaN result is the word
 ``7FC00000``.
 
-=============================== ===================================================
-input                           result
-=============================== ===================================================
-scale ±0 or subnormal           r = ±∞: row words ±∞, NaN where the entry (or d) is zero
-scale ±∞, or 2\ :sup:`126` or more  r = ±0: row words ±0, NaN where d is infinite or NaN
-scale NaN                       the whole row is NaN
-zero quaternion                 R = 0: rotation words are zeros with the sign of r;
-                                d = +0, so translation words are −0 for a positive
-                                scale (NaN for zero, infinite or NaN scales and for
-                                infinite or NaN translations)
-translation subnormal           treated as a zero of its sign
-translation ±∞                  term ±∞ (NaN if its entry is zero), translation word
-                                ±∞ or NaN
-translation NaN                 translation word NaN
-=============================== ===================================================
+============================================== ===================================================
+input                                          result
+============================================== ===================================================
+scale ±0 or subnormal                          r = ±∞: row words ±∞, NaN where the entry (or d) is zero
+scale ±∞, or of magnitude above 2\ :sup:`126`  r = ±0: row words ±0, NaN where d is infinite or NaN
+scale NaN                                      the whole row is NaN
+zero quaternion                                R = 0: rotation words are zeros with the sign of r;
+                                               d = +0, so translation words are −0 for a positive
+                                               scale (NaN for zero, infinite or NaN scales and for
+                                               infinite or NaN translations)
+translation subnormal                          treated as a zero of its sign
+translation ±∞                                 term ±∞ (NaN if its entry is zero), translation word
+                                               ±∞ or NaN
+translation NaN                                translation word NaN
+============================================== ===================================================
 
 Identity and the full-format zero translation, for example, give
 M00 = M11 = M22 = ``3F7FFC00`` (1 − 2\ :sup:`-14`, because w = 1 − 2\ :sup:`-15`

@@ -343,8 +343,9 @@ Resets
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are active low and can be asserted and
 released at any time. Each passes a two-stage synchronizer on its own clock and resets its domain synchronously. Both
 clocks must run while either reset is low, and each reset must stay low for at least 8 cycles of ``hclk``. No port
-takes a transfer while the logic behind it is in reset, because the ready outputs are forced low from the first cycle
-of the synchronized reset.
+takes a transfer while the logic behind it is in reset: ``laneN_req_ready`` is forced low from the first cycle of the
+synchronized reset, and ``fill_rsp_ready``, which can still be high in that cycle, is low from the decoder's reset, one
+cycle later.
 
 The sequence after power-up is:
 

@@ -271,7 +271,7 @@ them. Idle cycles between the beats are allowed. ``fill_rsp_format`` must be the
 
 ``fill_rsp_ready`` is low while the decoder is in reset (see Resets) and while no request is waiting for its record,
 so a beat offered without a request outstanding is not taken. It can also be low in any other cycle, because the
-decoder takes at most one record per four cycles. The fill responder must be reset with the core (see Resets).
+decoder starts at most one record per four cycles. The fill responder must be reset with the core (see Resets).
 
 The rate of one record per four cycles assumes that the fill responder takes each request as soon as it is offered
 and offers its record within 32 cycles of the request transfer, with the two beats of a full record back to back. The
@@ -410,16 +410,18 @@ and answer OKAY.
      - MISSES
      - read only
      - 0x0000_0000
-     - Miss count of the last snapshot.
+     - Miss count of the snapshot taken by the last HITS read.
 
 Writes to STATUS, HITS and MISSES are ignored and answer OKAY. After a fabric reset STATUS bit 0 and bit 2 are 0 and bit
 1 shows the core reset as it is seen in the fabric domain.
 
 ENABLE crosses to the core as a level. ``laneN_req_ready`` follows a change of ENABLE within 5 cycles of ``clk`` after
-the ``hclk`` edge that writes the register.
+the ``hclk`` edge that writes the register. ``laneN_req_ready`` also falls within 5 cycles of ``clk`` after the ``hclk``
+edge that writes 1 to INVAL.
 
 Link up is set when the counter snapshot handshake between the two domains has completed once since the last reset of
-either domain. After either reset the fabric side starts one snapshot by itself, and its completion sets link up.
+either domain. After either reset the fabric side runs one snapshot handshake by itself, and its completion sets link
+up. Its counts are not kept.
 
 A write to INVAL and a read of HITS are core-backed. They answer ERROR while the core is in reset or link up is 0, and
 have no effect then. Every other access is answered by the fabric side alone, at any time. A write of 1 to INVAL while
@@ -436,8 +438,8 @@ core reset clears them.
 A snapshot copies both counters in the same ``clk`` cycle, and the two counts always belong together. Only a HITS read
 takes a snapshot. It waits, with ``hreadyout`` low, until the core has returned the copy, at most 8 cycles of ``hclk``,
 and returns the hit count. A MISSES read returns the miss count of the last snapshot and never waits. Software must
-therefore read HITS first and then MISSES. A MISSES read without a HITS read before it returns the count of an older
-snapshot, possibly the automatic one taken after a reset.
+therefore read HITS first and then MISSES. MISSES keeps the count of the last HITS read across a core reset, and reads 0
+after a fabric reset until HITS is read.
 
 Performance
 -----------
@@ -456,7 +458,8 @@ banks 0 to 3 in even cycles and banks 4 to 7 in odd cycles. Peak lookups per cyc
 
 The decoder completes at most one record per four cycles. The block sustains that rate with up to four waiting lookups
 per record while the fill latency stays within the figures given under Fill responses, whether the misses come from
-several lanes or from one lane alone with a new ID every cycle.
+several lanes or from one lane alone with a new ID every cycle. A record whose bank and set are those of a record
+written just before it waits for that record's pending replays, so such records lower the rate.
 
 Cache organization
 ------------------
@@ -483,14 +486,15 @@ is answered exactly once with the record of its own ID.
        next free. Its latency then exceeds 7 cycles. Which lane goes first is free.
    * - Two lanes look up the same ID
      - Both go to the same bank and are granted one after the other. If the ID is missing, both are answered after one
-       fill of the ID, unless the later miss reaches the miss queue after that fill was written (see below).
+       fill of the ID, unless the later miss is decided after that fill was written (see below).
    * - A lookup and a fill write on one set
      - The write has priority at the bank. A read granted before the write sees the old contents, a read granted after
        it sees the new. A read never sees a partly written entry, because the write and the read both hold the bank for
        two cycles.
    * - A miss and the fill of its ID
-     - A miss that reaches the miss queue before the write of its ID is granted joins that entry and is answered by a
-       replay after the write. A miss that arrives later is treated as a first miss and sends a new fill request.
+     - A miss that is decided before the write of its ID is granted joins that entry and is answered by a replay after
+       the write. A miss decided later, such as a named reissue that waited for a free entry, is treated as a first miss
+       and sends a new fill request.
    * - A miss that arrives in the cycle its ID's write is granted
      - It is never lost. Whether it joins the replays of that write or sends a new fill request is free.
    * - A replay that misses
@@ -533,8 +537,10 @@ Resets
 ------
 
 Each reset pin enters through a two-stage synchronizer, and the logic behind it is reset synchronously while the
-synchronized reset is asserted (the decoder one cycle later, see below). Both clocks must run while either reset is
-low, and each reset pin must be held low for at least 8 cycles of ``hclk``. A transfer that completes before the
+synchronized reset is asserted (the decoder one cycle later, see below). Both clocks must run while either reset is low,
+and each reset pin must be held low for at least 8 cycles of ``hclk``. Outside reset, ``hclk`` can be stopped between
+AHB transfers while lookups go on, and ``clk`` can be stopped while the lookup and fill interfaces are idle. A HITS read
+then waits, and an invalidate-all stays pending, until ``clk`` runs again. A transfer that completes before the
 synchronized reset is asserted is discarded with the rest of the state. No port accepts a transfer while the logic
 behind it is in reset.
 
@@ -546,16 +552,19 @@ behind it is in reset.
      - Core reset alone (``rst_n``)
      - Fabric reset alone (``hresetn``)
    * - Lookup ports
-     - ``laneN_req_ready`` and ``laneN_rsp_valid`` low. After the reset, the lanes take lookups again if ENABLE is set.
+     - ``laneN_req_ready`` low from the first cycle of the synchronized reset, ``laneN_rsp_valid`` from the second.
+       After the reset, the lanes take lookups again if ENABLE is set.
      - ENABLE clears, and ``laneN_req_ready`` falls once the change reaches the core.
    * - Lookups in flight
-     - Cleared. They are never answered, and the traversal unit must be reset with the core or drop them.
+     - Cleared. A response can still come in the first cycle of the synchronized reset, and none comes later. The
+       traversal unit must be reset with the core or drop them.
      - Completed and answered.
    * - Cache contents
      - Cleared. The SRAMs are not written, but every entry is marked invalid.
      - Kept.
    * - Miss queue and fill interface
-     - Cleared. ``fill_req_valid`` low, and ``fill_rsp_ready`` low while the decoder is in reset. Outstanding
+     - Cleared. ``fill_req_valid`` low from the second cycle of the synchronized reset, and ``fill_rsp_ready`` low
+       while the decoder is in reset. Outstanding
        requests are never answered, and the fill responder must be reset with the core.
      - Fills in flight complete.
    * - Counters
@@ -565,8 +574,8 @@ behind it is in reset.
      - Kept. STATUS bit 1 is set, link up clears, and a pending invalidate is dropped.
      - Cleared. ``hreadyout`` high and ``hresp`` low.
    * - Crossing handshakes
-     - Both halves reset. The fabric side starts one snapshot when the core reset ends.
-     - Both halves reset. The fabric side starts one snapshot when the fabric reset ends.
+     - Both halves reset. The fabric side starts one handshake when the core reset ends.
+     - Both halves reset. The fabric side starts one handshake when the fabric reset ends.
 
 An invalidate-all that has already reached the core when a fabric reset arrives either completes or is dropped. Which
 one is free, and every later response is correct in both cases.
