@@ -23,39 +23,39 @@ Fill records
 A full record arrives in two beats, beat 0 first, with ``fill_rsp_format`` = 0
 on both. Bits 255 to 64 of beat 1 are ignored.
 
-=========== ============ =================================
-beat, bits  field        format
-=========== ============ =================================
-0, [31:0]   scale x      FP32
-0, [63:32]  scale y      FP32
-0, [95:64]  scale z      FP32
-0, [111:96] q w          Q1.15, two's complement
-0, [127:112] q x         Q1.15, two's complement
-0, [143:128] q y         Q1.15, two's complement
-0, [159:144] q z         Q1.15, two's complement
-0, [191:160] t x         FP32
-0, [223:192] t y         FP32
-0, [255:224] t z         FP32
-1, [63:0]   attributes   copied to response bits [447:384]
-=========== ============ =================================
+============ ============ =================================
+beat, bits   field        format
+============ ============ =================================
+0, [31:0]    scale x      FP32
+0, [63:32]   scale y      FP32
+0, [95:64]   scale z      FP32
+0, [111:96]  q w          Q1.15, two's complement
+0, [127:112] q x          Q1.15, two's complement
+0, [143:128] q y          Q1.15, two's complement
+0, [159:144] q z          Q1.15, two's complement
+0, [191:160] t x          FP32
+0, [223:192] t y          FP32
+0, [255:224] t z          FP32
+1, [63:0]    attributes   copied to response bits [447:384]
+============ ============ =================================
 
 A quantized record is one beat with ``fill_rsp_format`` = 1.
 
-=========== ============ =================================
-bits        field        format
-=========== ============ =================================
-[15:0]      scale x      FP16
-[31:16]     scale y      FP16
-[47:32]     scale z      FP16
-[59:48]     q w          Q1.11, two's complement (12 bits)
-[71:60]     q x          Q1.11
-[83:72]     q y          Q1.11
-[95:84]     q z          Q1.11
-[127:96]    t x          FP32
-[159:128]   t y          FP32
-[191:160]   t z          FP32
-[255:192]   attributes   copied to response bits [447:384]
-=========== ============ =================================
+============ ============ =================================
+bits         field        format
+============ ============ =================================
+[15:0]       scale x      FP16
+[31:16]      scale y      FP16
+[47:32]      scale z      FP16
+[59:48]      q w          Q1.11, two's complement (12 bits)
+[71:60]      q x          Q1.11
+[83:72]      q y          Q1.11
+[95:84]      q z          Q1.11
+[127:96]     t x          FP32
+[159:128]    t y          FP32
+[191:160]    t z          FP32
+[255:192]    attributes   copied to response bits [447:384]
+============ ============ =================================
 
 A quantized component is widened to Q1.15 by appending four zero bits. An FP16
 scale is converted exactly to FP32 (exponent plus 112, fraction shifted left by
@@ -265,27 +265,27 @@ pipeline, the input state, the output state and ``wr_valid`` are not gated.
 Ports and flow control
 ----------------------
 
-================== ===== ====== ==========================================================
-port               dir   width  function
-================== ===== ====== ==========================================================
-``clk``            in    1      core clock
-``rst``            in    1      synchronous reset, active high
-``scan_en``        in    1      test enable of the clock gates
-``fill_rsp_valid`` in    1      fill response beat valid
-``fill_rsp_format`` in   1      0 full record, 1 quantized record
-``fill_rsp_data``  in    256    fill response beat
-``fill_rsp_ready`` out   1      beat accepted when high with ``fill_rsp_valid``
-``mq_fill_valid``  in    1      the oldest entry with a request outstanding has no response yet
-``mq_fill_id``     in    24     ID of that entry
-``mq_fill_entry``  in    4      that entry
-``dec_fill_take``  out   1      pulse one cycle after the first beat is taken
-``wr_valid``       out   1      a decoded record waits for its bank write
-``wr_id``          out   24     its ID
-``wr_entry``       out   4      its miss-queue entry
-``wr_data``        out   448    its response data
-``wr_grant``       in    1      pulse: the write is granted this cycle
-``dec_idle``       out   1      no beat, record or result anywhere in the decoder
-================== ===== ====== ==========================================================
+=================== ===== ====== ==========================================================
+port                dir   width  function
+=================== ===== ====== ==========================================================
+``clk``             in    1      core clock
+``rst``             in    1      synchronous reset, active high
+``scan_en``         in    1      test enable of the clock gates
+``fill_rsp_valid``  in    1      fill response beat valid
+``fill_rsp_format`` in    1      0 full record, 1 quantized record
+``fill_rsp_data``   in    256    fill response beat
+``fill_rsp_ready``  out   1      beat accepted when high with ``fill_rsp_valid``
+``mq_fill_valid``   in    1      the oldest entry with a request outstanding has no response yet
+``mq_fill_id``      in    24     ID of that entry
+``mq_fill_entry``   in    4      that entry
+``dec_fill_take``   out   1      pulse one cycle after the first beat is taken
+``wr_valid``        out   1      a decoded record waits for its bank write
+``wr_id``           out   24     its ID
+``wr_entry``        out   4      its miss-queue entry
+``wr_data``         out   448    its response data
+``wr_grant``        in    1      pulse: the write is granted this cycle
+``dec_idle``        out   1      no beat, record or result anywhere in the decoder
+=================== ===== ====== ==========================================================
 
 ``fill_rsp_ready`` is low while ``rst`` is high and while the pipeline is
 stalled. For the first beat of a record it also needs ``mq_fill_valid``, no
