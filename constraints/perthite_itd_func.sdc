@@ -80,7 +80,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # scan ports
 # SI pins keep their setup check with scan_en held low, so scan_in gets 30% of the core period like scan_en in
-# the flow. scan_out is timed on both clocks because one chain ends in the hclk segment.
+# the flow. scan_out gets delays on both clocks, because one chain ends in the hclk segment, and is then not timed.
 set_input_delay {*}$core -max 270 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 270 [get_ports scan_out*]

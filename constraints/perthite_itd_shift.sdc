@@ -50,10 +50,10 @@ set_output_delay {*}$fabric -max 3000 -add_delay [get_ports scan_out*]
 set_output_delay {*}$fabric -min 0 -add_delay [get_ports scan_out*]
 
 # clock crossings
+# hold from clk to hclk is checked: the tester drives both clocks in phase, and scan_lockup, which holds while clk is
+# high, must keep the first hclk flop of chain 2 from taking the new bit at the same edge
 # the tester drives both clocks, but the functional crossings still see no phase relation, so they are bounded to one shift period
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks hclk]
-# a lockup latch holds the only shift path from clk to hclk, and the functional ones have no hold requirement
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # hclk reaches clk only through synchronizers, so the wires are bounded to one shift period
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks hclk] -to [get_clocks clk]
 # the clocks have no phase relation in the functional paths, so there is no hold requirement from hclk to clk

@@ -372,7 +372,8 @@ foreach chain $ordered port $ports {
     lappend report [list $port $position [$flop getName] [[$flop getMaster] getName] $clock_of($flop) [expr {$position % 2}]]
   }
   if {[llength $fabric_sequence]} {
-    # the latch holds the last clk bit through the low phase, so the hclk segment can follow at any skew
+    # the latch (DLLx1) is transparent while clk is low and holds the last clk bit while clk is high, so the hclk segment
+    # follows at a skew between the clocks of less than half a period
     set latch [odb::dbInst_create $block $latch_master scan_lockup]
     lassign [scan_center [lindex $fabric_sequence 0]] x y
     $latch setLocation $x $y

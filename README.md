@@ -22,6 +22,10 @@ A zoned tree that meets the whole table at global route (runs/trial19.rst) is in
 that are off by default, and has not been routed. Release 1.0 (tag v1.0, commit 6ea431d)
 was run K, which was not signed off.
 
+Run P was signed off with shift-mode constraints that did not check hold from `clk` to `hclk`. They now check it, so
+that the path from the lockup latch `scan_lockup` to the first `hclk` flop of chain 2 has its hold check; run P's
+layout has not yet been signed off against them (see Open items).
+
 ## Targets and results
 
 | Target | Specification | Measured | Source |
@@ -147,4 +151,8 @@ does not judge): run P passes every check of `signoff`.
   the project's own rows (`clock_tree:*`).
 - Four mutants survive with no legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106,
   itd_round.sv:100, and itd_missq.sv:1028 and :1041.
-- runs/signoff.csv comes from run P's whole run (`--record`).
+- runs/signoff.csv comes from run P's whole run (`--record`), made with the earlier shift-mode constraints. A whole
+  `signoff run --record` against the shift-mode constraints as they stand is still to be run; on run R's clock-tree
+  database (the flow of run P, rebuilt from an empty build folder), with placement estimates, every hold path from
+  `clk` to `hclk` in shift mode meets: +5,235.4 ps at SS and +5,175.1 ps at FF from `scan_lockup` to
+  `ahb.cdc.snap_misses[31]`, and at least +236.8 ps (SS) and +169.9 ps (FF) on the functional crossings.
