@@ -15,6 +15,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(if $(SDC_FILE),SDC_FILE=$(SDC_FILE)) \
 	$(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 
+# A fresh checkout dates every file anew. Tracked files whose content is the same as at the last make run in this
+# WORK_HOME get that run's dates back first, so that only the stages whose inputs changed run again.
+ifeq ($(filter clean-flow,$(MAKECMDGOALS)),)
+SOURCE_TIMES := $(shell python3 scripts/source_times.py $(WORK_HOME)/source_times.tsv)
+endif
+
 .PHONY: all synth floorplan global-place place clean-flow
 
 all: gds

@@ -126,6 +126,11 @@ pins, chains, routing layers and the SLVT share.
 | `make handoff WORK_HOME=<run>` | GDS, LEF abstract, netlists with and without supplies, SPEF, SS and FF timing models, boundary SDC by mode and corner, the pin table and the chain table, in build/handoff, from a run that has reached GDS; the flow is never started |
 | `make handoff-check` | reads the views back as an integrator would (OpenROAD, KLayout) and compares the timing models with the block's own timing of the netlist and SPEF |
 
+Every make run first gives each tracked file whose content is unchanged since the last make run in the same
+`WORK_HOME` the date it had then (scripts/source_times.py, record in `WORK_HOME`/source_times.tsv). A fresh checkout
+pointed at an earlier build folder therefore runs only the stages whose inputs' content changed, as far as the
+Makefile's and the flow's own dependencies list them.
+
 ## Open items
 
 signoff/pending holds only the project's own rows for the clock-tree figures (keys `clock_tree:*`, which `signoff`
