@@ -501,7 +501,10 @@ Sign-off
 --------
 
 This section gives the whole sign-off of run P (runs/trial17.rst), judged by ``signoff run --record`` in ``make
-signoff`` (build/signoff/final). Its verdict is SIGNOFF PASS: 28 checks pass and six have nothing to judge.
+signoff`` (build/signoff/final). Its verdict is SIGNOFF PASS: 28 checks pass and six have nothing to judge. Run P
+was judged with shift-mode constraints that did not check hold from ``clk`` to ``hclk``. The constraints check it now,
+on the path from ``scan_lockup`` to the first ``hclk`` flop of chain 2 among others, and no whole sign-off of a routed
+layout against them has been run yet.
 
 .. list-table::
    :header-rows: 1
