@@ -157,7 +157,9 @@ does not judge): run P passes every check of `signoff`.
 - Four mutants survive with no legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106,
   itd_round.sv:100, and itd_missq.sv:1028 and :1041.
 - runs/signoff.csv comes from run P's whole run (`--record`), made with the earlier shift-mode constraints. A whole
-  `signoff run --record` against the shift-mode constraints as they stand is still to be run; on run R's clock-tree
-  database (the flow of run P, rebuilt from an empty build folder), with placement estimates, every hold path from
-  `clk` to `hclk` in shift mode meets: +5,235.4 ps at SS and +5,175.1 ps at FF from `scan_lockup` to
-  `ahb.cdc.snap_misses[31]`, and at least +236.8 ps (SS) and +169.9 ps (FF) on the functional crossings.
+  `signoff run --record` against the shift-mode constraints as they stand is still to be run. Run R, run P's flow
+  rebuilt from an empty build folder (runs/trial20.rst), repeats run P's figures through the repair after global
+  route and had not reached GDS at the end of the session. With this checkout's shift-mode SDC on run R's databases,
+  every hold path from `clk` to `hclk` meets: from `scan_lockup` to `ahb.cdc.snap_misses[31]` +5,193.9 ps at SS
+  and +5,133.1 ps at FF, the functional crossings at least +206.1 ps and +135.4 ps (5_1_grt.odb after repair,
+  global-route parasitics).
