@@ -41,7 +41,7 @@ stage of the flow reads as a design input.
      - setup -223.52 ps (TNS -139.6 ns) and hold -33.54 ps before, +0.57 ps and +7.80 ps after: as run P
    * - detailed route
      - started 23:47
-     - see below
+     - 66,148 violations after the first iteration, as run P; 18,544 after the second
 
 The machine takes longer for each stage than run P's did; run R had not reached GDS when this record was written.
 
