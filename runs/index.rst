@@ -210,7 +210,7 @@ the figures of the last recorded whole run (see the README). Clock figures at gl
      - see record
      - :doc:`trial19`
    * - trial20, run R (make gds from a clean checkout of 156edcb, for the sign-off of the shift-mode constraints)
-     - repair after global route; detailed route started, not finished in the session
+     - detailed route (0 violations); ECO started
      - -223.5 before the repair at global route, +0.57 after it (as run P)
      - -139.6 before the repair
      - +7.80 after the repair at global route (as run P)

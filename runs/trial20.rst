@@ -39,9 +39,13 @@ stage of the flow reads as a design input.
    * - repair after global route
      - 23:47
      - setup -223.52 ps (TNS -139.6 ns) and hold -33.54 ps before, +0.57 ps and +7.80 ps after: as run P
-   * - detailed route
-     - started 23:47
-     - 66,148 violations after the first iteration, as run P; 18,544 after the second
+   * - detailed route and fill
+     - 01:38 (5_3_route_before_eco.odb)
+     - 66,148 violations after the first iteration, as run P, and 0 at the end; 97.8 min, peak 27.2 GB (run P 52.8
+       min, 28.0 GB); wire 1,510,078 um
+   * - ECO
+     - started 01:38
+     - not finished when this was written
 
 The machine takes longer for each stage than run P's did; run R had not reached GDS when this record was written.
 
@@ -76,6 +80,6 @@ build/signoff/early-shift``, ``-j 2``) gives SIGNOFF PARTIAL with lock, placemen
 Not yet run
 -----------
 
-The detailed route, the ECO, threshold and last-repair stages, the final stage and GDS of run R, and the whole
+The ECO, threshold and last-repair stages, the final stage and GDS of run R, and the whole
 ``signoff run --record`` in both modes that the changed constraints need. Until then runs/signoff.csv and the sign-off
 figures in the README and the integration notes are run P's, judged with the earlier shift-mode constraints.
