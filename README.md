@@ -158,8 +158,8 @@ does not judge): run P passes every check of `signoff`.
   itd_round.sv:100, and itd_missq.sv:1028 and :1041.
 - runs/signoff.csv comes from run P's whole run (`--record`), made with the earlier shift-mode constraints. A whole
   `signoff run --record` against the shift-mode constraints as they stand is still to be run. Run R, run P's flow
-  rebuilt from an empty build folder (runs/trial20.rst), repeats run P's figures through the repair after global
-  route and its detailed route, and had not reached GDS when this was written. With this checkout's shift-mode SDC on run R's databases,
-  every hold path from `clk` to `hclk` meets: from `scan_lockup` to `ahb.cdc.snap_misses[31]` +5,193.9 ps at SS
-  and +5,133.1 ps at FF, the functional crossings at least +206.1 ps and +135.4 ps (5_1_grt.odb after repair,
+  rebuilt from an empty build folder (runs/trial20.rst), repeats run P's figures through the repair after global route
+  and its detailed route, and had not reached GDS when this was written. With this checkout's shift-mode SDC on run
+  R's databases, every hold path from `clk` to `hclk` meets: from `scan_lockup` to `ahb.cdc.snap_misses[31]` +5,193.9
+  ps at SS and +5,133.1 ps at FF, the functional crossings at least +206.1 ps and +135.4 ps (5_1_grt.odb after repair,
   global-route parasitics).
