@@ -56,5 +56,11 @@ set_output_delay {*}$fabric -min 0 -add_delay [get_ports scan_out*]
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks hclk]
 # hclk reaches clk only through synchronizers, so the wires are bounded to one shift period
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks hclk] -to [get_clocks clk]
-# the clocks have no phase relation in the functional paths, so there is no hold requirement from hclk to clk
+# hold from hclk to clk is not checked; no scan path runs from an hclk flop to a clk flop, since the one hclk segment
+# ends chain 2. The paths that this covers have no hold requirement in shift:
+# - the hclk-referenced budgets of scan_en and scan_in into clk registers and the SRAMs' enables, whose clk-referenced
+#   budgets are checked;
+# - the clk-referenced budget of scan_out[2], which an hclk flop drives, whose hclk-referenced budget is checked;
+# - the crossings into the first stages of the fabric-to-core synchronizers, which may take the old or the new value,
+#   as in functional mode, and which take scan_in while scan_en is high.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
