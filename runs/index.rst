@@ -210,10 +210,10 @@ the figures of the last recorded whole run (see the README). Clock figures at gl
      - see record
      - :doc:`trial19`
    * - trial20, run R (make gds from a clean checkout of 156edcb, for the sign-off of the shift-mode constraints)
-     - detailed route (0 violations); ECO started
-     - -223.5 before the repair at global route, +0.57 after it (as run P)
-     - -139.6 before the repair
-     - +7.80 after the repair at global route (as run P)
+     - GDS; own checks as run P; whole sign-off started
+     - +1.6 at SS after the last repairs (as run P, the stage's own extraction)
+     - 0
+     - +4.7 at SS, +1.3 at FF after the last repairs (as run P)
      - see record
      - not run
      - see record

@@ -44,10 +44,30 @@ stage of the flow reads as a design input.
      - 66,148 violations after the first iteration, as run P, and 0 at the end; 97.8 min, peak 27.2 GB (run P 52.8
        min, 28.0 GB); wire 1,510,078 um
    * - ECO
-     - started 01:38
-     - not finished when this was written
+     - 05:15 (5_4_eco.odb), restarted 03:21
+     - setup -81.29 ps and hold -7.58 ps on the ECO's repair, as run P; 37 clock drivers sized up, 597 hold buffers,
+       1,600 nets routed again globally; detailed route 0 violations at the end (90.9 min, peak 31.4 GB)
+   * - threshold swaps
+     - 05:52 (5_5_vt.odb)
+     - setup -17.1 ps (TNS -50.2 ps) and hold -5.5 ps at SS, -6.1 ps at FF after them; 521 cells swapped, the wires
+       of 1,335 nets on them unchanged; as run P
+   * - last repairs
+     - 06:32 (5_6_fix.odb)
+     - one run: the five repairs of run P (``decode/out_empty`` clocked 41.6 ps earlier, 2, 2 and 1 hold buffers,
+       ``net40071`` split), 15 nets routed again to 0 violations (25.7 min, peak 31.3 GB); setup +1.6 ps at SS, hold
+       +4.7 ps at SS and +1.3 ps at FF on its own extraction, as run P
+   * - final stage and GDS
+     - 06:38, 06:54 (6_final.gds)
+     - 124,084 cells, die 62,572.9 um2 (``make targets``), as run P
 
-The machine takes longer for each stage than run P's did; run R had not reached GDS when this record was written.
+The machine takes longer for each stage than run P's did.
+
+The ECO stage had started at 01:38 from the same build folder and was cut by the end of the machine's session; make
+started it again from 5_3_route_before_eco.odb. Before that, the checkout was brought to commit c45c956 (a
+fast-forward). The files it changed are constraints, the sign-off configuration's latch waiver, a comment in
+flow/scan_stitch.tcl, the documents, scripts/source_times.py and the Makefile's first step, none of them read by a
+stage of the flow, and make ran only the stages from the ECO on. Before sign-off it was brought to commit 541dd3f,
+which changes only a comment of the shift-mode SDC.
 
 The restored hold check before routing
 --------------------------------------
@@ -77,9 +97,39 @@ runs/trial17.rst).
 build/signoff/early-shift``, ``-j 2``) gives SIGNOFF PARTIAL with lock, placement, exceptions (3 of 3), constrained
 (19 of 19) and sdc (21 of 21) passing; 13 exceptions.
 
-Not yet run
------------
 
-The ECO, threshold and last-repair stages, the final stage and GDS of run R, and the whole
-``signoff run --record`` in both modes that the changed constraints need. Until then runs/signoff.csv and the sign-off
-figures in the README and the integration notes are run P's, judged with the earlier shift-mode constraints.
+The hold exception from ``hclk`` to ``clk`` that stays
+------------------------------------------------------
+
+The shift-mode SDC keeps ``set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]``. To find what it
+covers, the same scratch script read the SDC less that one line on run R's 5_1_grt.odb (global routes, after repair)
+at SS and listed every hold endpoint from ``hclk`` to ``clk``: 22,095, of which 22,066 scan enables and the eight
+SRAMs' ``ce_in`` and ``we_in`` from the ``hclk``-referenced budget of ``scan_en``, the first flops of the eight
+chains from the ``hclk``-referenced budget of ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[2]``'s ``clk``-referenced
+budget (launched by ``ahb.data_register[2]``, the last flop of chain 2), and the first stages of four fabric-to-core
+synchronizers (from ``ahb.cdc.inv_req``, ``ahb.cdc.snap_req``, ``ahb.enable`` and ``ahb.cdc.link_reset``). Without
+the exception they would fail by up to 172.1 ps, since the ``hclk`` budgets count from the mean ``hclk`` arrival
+(about 140 ps) and ``clk`` registers are clocked about 350 ps after the edge. No scan path runs from an ``hclk`` flop
+to a ``clk`` flop: chain 2's ``hclk`` segment is the end of its chain (chain table of run R: chain 2 holds 2,500
+``clk`` flops, the latch and then 93 ``hclk`` flops). Commit 541dd3f makes the exception's comment name these paths
+and why none has a hold requirement in shift; the constraint itself is unchanged. ``signoff run --early`` on
+3_place.odb with that commit (``--out build/signoff/early-shift2``, ``-j 2``) again passes exceptions (3 of 3),
+constrained (19 of 19) and sdc (21 of 21), with 13 exceptions.
+
+Own checks of run R
+-------------------
+
+The project's own checks of ``make signoff`` ran beside sign-off, from the same checkout (commit 541dd3f), on run R's
+final database, with the Makefile's commands: the four-state check passes (no unknown control output in 598 core
+cycles); the scan shift simulation passes (8 chains of 2,593 to 2,594 flops, 20,745 scan flops, each chain's output
+following its input after its length, no SRAM enable while ``scan_en`` was high, a lookup answered after the resets);
+the target check passes 14 of 14 (SLVT 15.2%, 18,825 of 124,084 cells). The clock-tree figures fail as on run P: at SS
+insertion 391.0 ps (limit 350) and skew among ``clk`` registers 71.5 ps (limit 50), earliest ``decode/out_empty`` at
+319.5 ps; at TT 2 clock pins over 60 ps of slew, worst ``gen_bank[4].bank.beat_gate.icg_clone180/CLK`` at 78.7 ps;
+gate lead 12.6 ps at SS passes.
+
+Sign-off of run R
+-----------------
+
+``signoff run signoff/perthite_itd.toml -D work=build/flow --out build/signoff/final --record -j 12`` from run R's
+checkout at commit 541dd3f, started at 06:54 once GDS was written. Not finished when this was written.
