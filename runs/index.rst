@@ -210,7 +210,7 @@ the figures of the last recorded whole run (see the README). Clock figures at gl
      - see record
      - :doc:`trial19`
    * - trial20, run R (make gds from a clean checkout of 156edcb, for the sign-off of the shift-mode constraints)
-     - GDS; own checks as run P; whole sign-off started
+     - GDS; own checks as run P; whole sign-off with record running (slack 36 of 36 items)
      - +1.6 at SS after the last repairs (as run P, the stage's own extraction)
      - 0
      - +4.7 at SS, +1.3 at FF after the last repairs (as run P)

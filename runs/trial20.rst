@@ -132,4 +132,43 @@ Sign-off of run R
 -----------------
 
 ``signoff run signoff/perthite_itd.toml -D work=build/flow --out build/signoff/final --record -j 12`` from run R's
-checkout at commit 541dd3f, started at 06:54 once GDS was written. Not finished when this was written.
+checkout at commit 541dd3f, started at 06:54 once GDS was written. At 09:00 it had passed lock, size, structure,
+design, bench, coverage, placement, equivalence, mutants, RTL, gate simulation, crossings, electrical, parasitics,
+slack (36 of 36 items), corners and power, and was running its remaining layout checks. Its timing reports
+(build/signoff/final/timing/MODE/CORNER/sta.tsv) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup
+     - Worst hold
+     - Hold, ``scan_lockup`` to ``ahb.cdc.snap_misses[31]`` (SI)
+   * - func, SS
+     - +1.6 ps (``missq.waiter_state[43]`` to ``missq.waiter_store[26].gate.icg_clone1234/ENA``)
+     - +4.7 ps
+     - no hold check: in functional mode the clocks are asynchronous and hold from ``clk`` to ``hclk`` is a false
+       path (setup +846.3 ps against the crossing bound)
+   * - func, TT
+     - +182.6 ps
+     - +5.6 ps
+     - no hold check
+   * - func, FF
+     - +234.0 ps
+     - +1.3 ps (``decode/recip/quotient[224]`` to ``decode/recip/quotient_less[252]``)
+     - no hold check
+   * - shift, SS
+     - +4,880.4 ps (the latch's setup, from ``ahb.cdc.miss_count[13]``)
+     - +4.7 ps
+     - +5,214.3 ps
+   * - shift, TT
+     - +4,908.1 ps (the same)
+     - +5.6 ps
+     - +5,171.7 ps
+   * - shift, FF
+     - +4,924.7 ps (the same)
+     - +1.3 ps
+     - +5,145.3 ps
+
+Every figure but the last column equals run P's (runs/trial17.rst). The restored check is met by about half the
+10 ns shift period at every corner, within 21 ps of the estimates on run R's databases before routing.
