@@ -6,13 +6,14 @@ lane and fill pins of its top edge facing that unit. The die is 333.936 x 187.38
 every side for the power ring. The block has one supply, two asynchronous clocks and a reset for each of them. Its
 behaviour at the ports is specified in :doc:`interface`.
 
-The block is signed off by SIGNOFF PASS of run P (runs/trial17.rst), which ``make signoff`` made from a clean
-checkout of commit ce3336b (release 1.1) in an empty build folder, so its work folder is that checkout's build/flow.
-The views were built from it by ``make handoff`` and passed ``make handoff-check`` (runs/trial17.rst). The sizes in
-the table of views are run P's; the model figures, clock arrivals and chains in the later sections were measured on
-run M. Of run P's views, the clock latencies at the ports (351.3 ps for ``clk`` and 137.9 ps for ``hclk`` at SS,
-232.5 ps and 79.9 ps at FF) and the chains (8 of 2,593 to 2,594 flops) were read and equal run M's; the models were
-not compared arc by arc with run M's.
+The block is signed off by SIGNOFF PASS of run R (runs/trial20.rst): ``make gds`` from a clean checkout of commit
+156edcb in an empty build folder, brought forward to commit 541dd3f, by commits that no stage of the flow reads,
+before its whole sign-off. Its work folder is that checkout's build/flow. The views were built from it by ``make
+handoff`` and passed ``make handoff-check`` (runs/trial20.rst). The last release, 1.1 (tag v1.1, commit ce3336b), is
+run P, whose stages gave the same figures. The sizes in the table of views are run R's; the model figures, clock
+arrivals and chains in the later sections were measured on run M. Of run R's views, the clock latencies at the ports
+(351.3 ps for ``clk`` and 137.9 ps for ``hclk`` at SS, 232.5 ps and 79.9 ps at FF) and the chains (8 of 2,593 to
+2,594 flops) were read and equal run M's; the models were not compared arc by arc with run M's.
 
 Views
 -----
@@ -29,7 +30,7 @@ of the views.
 
    * - File
      - Contents
-     - Size, run P
+     - Size, run R
    * - ``perthite_itd.gds``
      - The layout as streamed by the flow. The SRAMs are black boxes.
      - 222.3 MB
@@ -500,22 +501,21 @@ the models, the power and the IR drop above, and DRC and LVS, which take the SRA
 Sign-off
 --------
 
-This section gives the whole sign-off of run P (runs/trial17.rst), judged by ``signoff run --record`` in ``make
-signoff`` (build/signoff/final). Its verdict is SIGNOFF PASS: 28 checks pass and six have nothing to judge. Run P
-was judged with shift-mode constraints that did not check hold from ``clk`` to ``hclk``. The constraints check it now,
-on the path from ``scan_lockup`` to the first ``hclk`` flop of chain 2 among others, and no whole sign-off of a routed
-layout against them has been run yet.
+This section gives the whole sign-off of run R (runs/trial20.rst), judged by ``signoff run --record`` with
+``make signoff``'s configuration (build/signoff/final). Its verdict is SIGNOFF PASS: 28 checks pass and six have
+nothing to judge.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Check
-     - Run P
+     - Run R
    * - slack
      - Setup +1.6 ps at SS, +182.6 ps at TT and +234.0 ps at FF in functional mode, at least 4.88 ns in shift mode.
-       Hold +4.7 ps at SS, +5.6 ps at TT and +1.3 ps at FF in both modes. Output setup +49.4 ps and output hold
-       +46.0 ps at their worst corners.
+       Hold +4.7 ps at SS, +5.6 ps at TT and +1.3 ps at FF in both modes; in shift mode, from ``scan_lockup`` to
+       the first ``hclk`` flop of chain 2, +5,214.3 ps at SS, +5,171.7 ps at TT and +5,145.3 ps at FF. Output
+       setup +49.4 ps and output hold +46.0 ps at their worst corners.
    * - electrical
      - Data slew 318.4 ps at FF (318.3 ps at SS) against 320 ps; capacitance 21.1 fF against 23.04 fF.
    * - clocks
@@ -529,12 +529,10 @@ layout against them has been run yet.
      - Frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults and record (which wrote its 17 figures
        to runs/signoff.csv).
 
-What these checks of run P leave out: DRC ran on 130 of the die's 646 windows, and 97,752 markers in 19 rules
+What these checks of run R leave out: DRC ran on 130 of the die's 646 windows, and 97,752 markers in 19 rules
 that stock blocks break too were not judged. ASAP7 has no LVS deck, so LVS traced
 the GDS's metal and vias to the cells' pins and extracted no device. Equivalence was proved with ``scan_en`` at 0.
-``signoff run --release`` on run P, run alone on the figures that run P recorded, gives SIGNOFF PASS with 29 checks
-passing (the 28 above and the release bars' goals check) and record passing (runs/trial17.rst). A first
-``--release`` run beside the ``--record`` run had failed record only, having read run O's figures. Run P's views were read back by ``make
+Run R's views were read back by ``make
 handoff-check`` and passed, but no top has been
 built with them, so the routing of a top to the abstract's pins and timing across the block's boundary in a top
 were not tried.

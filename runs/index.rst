@@ -210,10 +210,10 @@ the figures of the last recorded whole run (see the README). Clock figures at gl
      - see record
      - :doc:`trial19`
    * - trial20, run R (make gds from a clean checkout of 156edcb, for the sign-off of the shift-mode constraints)
-     - GDS; own checks as run P; whole sign-off with record running (slack 36 of 36 items)
-     - +1.6 at SS after the last repairs (as run P, the stage's own extraction)
+     - GDS and whole sign-off: SIGNOFF PASS, 28 checks, shift-mode hold from ``clk`` to ``hclk`` checked
+     - +1.6 at SS, +182.6 at TT, +234.0 at FF (sign-off)
      - 0
-     - +4.7 at SS, +1.3 at FF after the last repairs (as run P)
+     - +4.7 at SS, +5.6 at TT, +1.3 at FF (sign-off); ``scan_lockup`` +5,145.3 at FF in shift
      - see record
      - not run
      - see record

@@ -6,8 +6,8 @@ perthite_itd,bench_records_per_cycle,0.25
 perthite_itd,cell_area_um2,18619.5
 perthite_itd,core_area_um2,60339.5
 perthite_itd,die_area_um2,62572.9
-perthite_itd,excepted_endpoints,44708
-perthite_itd,exceptions,14
+perthite_itd,excepted_endpoints,44536
+perthite_itd,exceptions,13
 perthite_itd,hold_slack_ns,0.001265
 perthite_itd,max_delays_ns,12.909
 perthite_itd,period_ns,0.909

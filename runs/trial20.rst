@@ -132,10 +132,15 @@ Sign-off of run R
 -----------------
 
 ``signoff run signoff/perthite_itd.toml -D work=build/flow --out build/signoff/final --record -j 12`` from run R's
-checkout at commit 541dd3f, started at 06:54 once GDS was written. At 09:00 it had passed lock, size, structure,
-design, bench, coverage, placement, equivalence, mutants, RTL, gate simulation, crossings, electrical, parasitics,
-slack (36 of 36 items), corners and power, and was running its remaining layout checks. Its timing reports
-(build/signoff/final/timing/MODE/CORNER/sta.tsv) give:
+checkout at commit 541dd3f, started at 06:54 once GDS was written, ended at 09:43 and gives **SIGNOFF PASS
+perthite_itd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record** (record wrote its 17
+figures to runs/signoff.csv). Against run P's recorded figures only two change, both from the constraints: 13
+exceptions (14) and 44,536 excepted endpoints (44,708). The other figures equal run P's: data slew 318.3 ps at SS and
+318.4 ps at FF against 320 ps; port-register skew 25.6, 21.8 and 19.9 ps; clock-pin slew 58.7 ps at TT; routing 0
+opens, 0 shorts, 0 rule violations, wire 1.512 m; DRC 0 judged violations on 130 of 646 windows (97,752 markers in 19
+rules that stock blocks break too, not judged); LVS passes; IR drop 0.64% (4.04 mV) VDD and 0.78% (4.90 mV) VSS; power
+80.48 mW; 104,904 cells after synthesis; coverage 99.9% of lines and 99.8% of branches; mutants 26 of 30 and 20 of 20
+in control. The timing reports (build/signoff/final/timing/MODE/CORNER/sta.tsv) give:
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +177,7 @@ slack (36 of 36 items), corners and power, and was running its remaining layout 
 
 Every figure but the last column equals run P's (runs/trial17.rst). The restored check is met by about half the
 10 ns shift period at every corner, within 21 ps of the estimates on run R's databases before routing.
+
+``make handoff`` and ``make handoff-check`` ran on run R beside the sign-off (07:06 to 07:40) and pass, with the same
+sizes and port clock latencies as run P's views (351.3 ps and 137.9 ps at SS, 232.5 ps and 79.9 ps at FF). No
+``signoff run --release`` was run on run R.

@@ -7,46 +7,46 @@ interface, decoded from a full or quantized record, inverted and written into on
 AHB-Lite slave on its own clock holds the enable, starts invalidate-all and reads the hit and miss counters. The block
 is hardened flat in ASAP7 for 1.1 GHz.
 
-![Run P routed, from the flow's final report](runs/trial17_route.png)
+![Run R routed, from the flow's final report](runs/trial20_route.png)
 
-**Status: SIGNOFF PASS (run P), release 1.1, tag v1.1 at commit ce3336b.** Run P is `make signoff` from a clean
-checkout of commit ce3336b in an empty build folder, run once, whole (runs/trial17.rst). Every stage to GDS ran in
-the flow, the last-repair stage (`make fix`) included, and its whole `signoff run --record` in both modes gives
-SIGNOFF PASS. `signoff run --release` on the same run, on the figures that it recorded, gives SIGNOFF PASS with 29
-checks passing, the release bars' goals check and record included (a first `--release` run beside the `--record`
-run had failed record only, having read run O's figures). Of the project's own checks in
-`make signoff`, the four-state check, the scan shift simulation and the target check pass; the clock-tree figures
-fail their design table (insertion 391.0 ps and skew 71.5 ps at SS, 2 clock-gate pins at 78.7 ps of slew at TT;
-see Open items), so the block's clock tree is not what the plan asked for, although sign-off's clock checks pass.
-A zoned tree that meets the whole table at global route (runs/trial19.rst) is in the flow script behind switches
-that are off by default, and has not been routed. Release 1.0 (tag v1.0, commit 6ea431d)
-was run K, which was not signed off.
+**Status: SIGNOFF PASS (run R) at commit 541dd3f.** Run R is `make gds` from a clean checkout of commit 156edcb
+in an empty build folder, brought forward to commit 541dd3f before sign-off by commits that no stage of the flow
+reads, and then the sign-off and own checks of `make signoff` (sign-off at 12 jobs), each run once, whole
+(runs/trial20.rst). Its whole
+`signoff run --record` in both modes gives SIGNOFF PASS with 28 checks passing. In shift mode hold is checked from
+`clk` to `hclk`; the path from the lockup latch `scan_lockup` to the first `hclk` flop of chain 2
+(`ahb.cdc.snap_misses[31]`) meets it by 5,214.3 ps at SS, 5,171.7 ps at TT and 5,145.3 ps at FF. Of the project's
+own checks, the four-state check, the scan shift simulation and the target check pass; the clock-tree figures fail
+their design table (insertion 391.0 ps and skew 71.5 ps at SS, 2 clock-gate pins at 78.7 ps of slew at TT; see Open
+items), so the block's clock tree is not what the plan asked for, although sign-off's clock checks pass. A zoned tree
+that meets the whole table at global route (runs/trial19.rst) is in the flow script behind switches that are off by
+default, and has not been routed. `make handoff` and `make handoff-check` pass on run R.
 
-Run P was signed off with shift-mode constraints that did not check hold from `clk` to `hclk`. They now check it, so
-that the path from the lockup latch `scan_lockup` to the first `hclk` flop of chain 2 has its hold check; run P's
-layout has not yet been signed off against them (see Open items).
+The last release, 1.1 (tag v1.1, commit ce3336b), is run P (runs/trial17.rst): the same flow and layout figures,
+signed off with shift-mode constraints that left hold from `clk` to `hclk` unchecked. Release 1.0 (tag v1.0, commit
+6ea431d) was run K, which was not signed off.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | meets: WNS +1.6 ps in func at SS (`missq.waiter_state[43]` to a clock-gate enable of the miss queue), +182.6 ps at TT, +234.0 ps at FF; output setup +49.4 ps at SS; shift at least +4.88 ns | run P, sign-off (runs/trial17.rst) |
+| Core clock `clk` at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 909 ps | meets: WNS +1.6 ps in func at SS (`missq.waiter_state[43]` to a clock-gate enable of the miss queue), +182.6 ps at TT, +234.0 ps at FF; output setup +49.4 ps at SS; shift at least +4.88 ns | run R, sign-off (runs/trial20.rst) |
 | Core clock, run J (before the ECO worked) | 909 ps | WNS -82.6 ps, TNS -25.05 ns (968 endpoints) in func at SS, at clock-gate enables | run J, sign-off at commit b5896dd (runs/trial12.rst) |
 | Fabric clock `hclk` | 2.0 ns, 60 ps uncertainty | meets, worst +360.6 ps at SS (to `hrdata[31]`) | run K, sign-off |
-| Hold at FF, 8 ps uncertainty | no violation | meets: +1.3 ps at FF, +4.7 ps at SS, +5.6 ps at TT, in func and shift; output hold +46.0 ps at FF | run P, sign-off |
+| Hold at FF, 8 ps uncertainty | no violation | meets: +1.3 ps at FF, +4.7 ps at SS, +5.6 ps at TT, in func and shift; in shift `scan_lockup` to the first `hclk` flop of chain 2 +5,145.3 ps at FF; output hold +46.0 ps at FF | run R, sign-off |
 | Lookups per cycle, four lanes on distinct free banks | 4.0 | 4.000 | bench run test=workload |
 | Decoded records per cycle, fill phase, 32-cycle fill latency | at least 0.25 | 0.250 | bench run test=workload |
 | Decoded records per cycle, one lane missing alone, a new ID every cycle | at least 0.25 | 0.250 over 320 records (0.170 on the frozen RTL) | bench run test=workload |
 | Hit latency without contention | at most 7 cycles | 7 | bench run test=workload |
 | Outline | about 1.8:1, 48% starting utilization | core 329.616 x 183.06 um (1.80:1), die 333.936 x 187.38 um, 48.0% at floorplan | run F, scripts/check_targets.py |
-| Signal layers | M1 to M7 | routed on M2 to M7, 0 violations at the end of every detailed route (main, ECO and last-repair); routing, LVS and DRC on sign-off's windows pass | run P, sign-off |
-| Static IR drop, 2 mW per SRAM | within 2% per rail | 0.64% (4.04 mV) on VDD and 0.78% (4.90 mV) on VSS from the bump sites of the integration notes (estimates: the SRAM power is an allowance on a typical-only view) | run P, sign-off |
-| Power, sustained workload at SS | none set | 80.5 mW, of which SRAMs 42.3 mW and clock network 7.5 mW (an estimate, as above) | run P, sign-off |
-| SLVT share | at most 35% of cells | 15.2% (18,825 of 124,084) | run P, scripts/check_targets.py |
+| Signal layers | M1 to M7 | routed on M2 to M7, 0 violations at the end of every detailed route (main, ECO and last-repair); routing, LVS and DRC on sign-off's windows pass | run R, sign-off |
+| Static IR drop, 2 mW per SRAM | within 2% per rail | 0.64% (4.04 mV) on VDD and 0.78% (4.90 mV) on VSS from the bump sites of the integration notes (estimates: the SRAM power is an allowance on a typical-only view) | run R, sign-off |
+| Power, sustained workload at SS | none set | 80.5 mW, of which SRAMs 42.3 mW and clock network 7.5 mW (an estimate, as above) | run R, sign-off |
+| SLVT share | at most 35% of cells | 15.2% (18,825 of 124,084) | run R, scripts/check_targets.py |
 | Scan | 8 balanced chains | 8 chains, one of 2,594 flops and seven of 2,593 | run K, chain table of the hand-off views |
-| Port-register clock skew | within 5% of the period (45.5 ps) of the mean | meets by sign-off at every corner: 25.6 ps at SS, 21.8 ps at TT, 19.9 ps at FF for `clk` | run P, sign-off |
-| Clock-pin slew at TT | at most 60 ps | meets by sign-off on every register pin, worst 58.7 ps | run P, sign-off |
-| Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 391.0 ps, skew 71.5 ps at SS (60.4 ps before the last-repair stage clocked `decode/out_empty` 41.6 ps early on purpose), slew 78.7 ps on 2 clock-gate pins at TT; gate lead 12.6 ps passes | run P, `make clock-tree` on the final database |
+| Port-register clock skew | within 5% of the period (45.5 ps) of the mean | meets by sign-off at every corner: 25.6 ps at SS, 21.8 ps at TT, 19.9 ps at FF for `clk` | run R, sign-off |
+| Clock-pin slew at TT | at most 60 ps | meets by sign-off on every register pin, worst 58.7 ps | run R, sign-off |
+| Clock tree, routed | insertion at most 350 ps, skew at most 50 ps, gate lead at most 30 ps beyond the gate, clock-pin slew at most 60 ps at TT | fails: insertion 391.0 ps, skew 71.5 ps at SS (60.4 ps before the last-repair stage clocked `decode/out_empty` 41.6 ps early on purpose), slew 78.7 ps on 2 clock-gate pins at TT; gate lead 12.6 ps passes | run R (as run P), `make clock-tree` on the final database |
 | Setup and hold at global route, after repair | within about 30 ps, no hold miss | setup +24.4 ps (margin 40 ps), hold +8.6 ps; routed -52.2 ps before the ECO, +0.8 ps after the ECO's repair on extracted parasitics, -127.1 ps after its route | run K, flow/grt_repair.tcl and flow/eco.tcl (runs/trial13.rst) |
 | Pin order | the plan's order, top edge M5/M7 | 2,249 top pins in order, 107 bottom pins | run F, scripts/check_targets.py |
 | Size | about 50,000 placed cells (the specification's ceiling is 100,000) | 104,904 cells after synthesis by sign-off's count, 125,305 placed after the tree, repair and ECO | run K, sign-off |
@@ -134,14 +134,14 @@ Makefile's and the flow's own dependencies list them.
 ## Open items
 
 signoff/pending holds only the project's own rows for the clock-tree figures (keys `clock_tree:*`, which `signoff`
-does not judge): run P passes every check of `signoff`.
+does not judge): run R passes every check of `signoff`.
 
 - The last-repair stage needed four runs on run O to route clean, each stopped by a pin without access point on a
-  net that no change touched; the three nets are now listed in flow/fix_reroute.txt and run P needed one run. Why
+  net that no change touched; the three nets are now listed in flow/fix_reroute.txt and runs P and R needed one run. Why
   those pins lose access in the incremental route is not understood.
-- Setup at SS (+1.6 ps), hold at FF (+1.3 ps) and data slew (318.4 ps of 320 ps) pass with little room (run P).
-- The released clock tree misses insertion (391.0 ps against 350 ps) and skew (71.5 ps against 50 ps at SS, run P's
-  final database; 394.5 ps and 100.6 ps on its global route): its paddings are sized on placement estimates and its
+- Setup at SS (+1.6 ps), hold at FF (+1.3 ps) and data slew (318.4 ps of 320 ps) pass with little room (run R, as run P).
+- The released clock tree misses insertion (391.0 ps against 350 ps) and skew (71.5 ps against 50 ps at SS, run R's
+  final database, as run P's; 394.5 ps and 100.6 ps on its global route): its paddings are sized on placement estimates and its
   global-route stage can only resize, so the tree nets that detour at global route leave it unbalanced. 11.1 ps of
   run P's skew is the last-repair stage's earlier clock at `decode/out_empty`. A zoned tree whose regions, taps and
   groups never cross an SRAM (`CLOCK_ZONES=1`, runs/trial18.rst) and whose global-route stage takes out its
@@ -156,10 +156,3 @@ does not judge): run P passes every check of `signoff`.
   the project's own rows (`clock_tree:*`).
 - Four mutants survive with no legal stimulus, for the reasons given in doc/design_review.rst: itd_cdc.sv:106,
   itd_round.sv:100, and itd_missq.sv:1028 and :1041.
-- runs/signoff.csv comes from run P's whole run (`--record`), made with the earlier shift-mode constraints. A whole
-  `signoff run --record` against the shift-mode constraints as they stand is still to be run. Run R, run P's flow
-  rebuilt from an empty build folder (runs/trial20.rst), repeats run P's figures through the repair after global route
-  and its detailed route, and had not reached GDS when this was written. With this checkout's shift-mode SDC on run
-  R's databases, every hold path from `clk` to `hclk` meets: from `scan_lockup` to `ahb.cdc.snap_misses[31]` +5,193.9
-  ps at SS and +5,133.1 ps at FF, the functional crossings at least +206.1 ps and +135.4 ps (5_1_grt.odb after repair,
-  global-route parasitics).
